@@ -1,0 +1,169 @@
+Groundsel interface
+===================
+
+This document gives what is seen at Groundsel's ports and registers. The formats, the descriptor layout,
+the bank map and the arithmetic are in the specification (Groundsel projector slice).
+
+Ports
+-----
+
+Every port but ``pclk``, ``presetn`` and the APB ports belongs to ``clk``. Every valid/ready port
+transfers in a cycle in which both are high. A valid output stays high with its data unchanged until the
+transfer. An input's data is read only in a transfer cycle.
+
+========================= ===== ====== =================================================================
+port                      dir   width  use
+========================= ===== ====== =================================================================
+``clk``                   in    1      core clock, 709 ps
+``rst_n``                 in    1      core reset, active low, asynchronous assertion
+``pclk``                  in    1      APB clock, 10 ns, asynchronous to clk
+``presetn``               in    1      APB reset, active low, asynchronous assertion
+``brick_in_valid``        in    1      fill beat valid
+``brick_in_ready``        out   1      fill beat taken
+``brick_in_data``         in    256    fill beat (one x, y column)
+``brick_out_valid``       out   1      drain beat valid
+``brick_out_ready``       in    1      drain beat taken
+``brick_out_data``        out   256    drain beat
+``desc_valid``            in    1      descriptor valid
+``desc_ready``            out   1      descriptor taken
+``desc_data``             in    128    descriptor
+``proj_out_valid``        out   1      blurred projection sample valid (forward mode)
+``proj_out_ready``        in    1      sample taken
+``proj_out_data``         out   64     bits 31:0 sample, sign-extended from 24 bits; bit 32 last of view;
+                                       other bits 0
+``proj_in_valid``         in    1      correction sample valid (transpose mode)
+``proj_in_ready``         out   1      correction taken
+``proj_in_data``          in    64     bits 31:0 correction, signed; bit 32 last of view; others ignored
+``apb_psel``              in    1      APB select
+``apb_penable``           in    1      APB enable
+``apb_pwrite``            in    1      APB write
+``apb_paddr``             in    12     byte address; bits 1:0 are ignored
+``apb_pwdata``            in    32     write data
+``apb_prdata``            out   32     read data
+``apb_pready``            out   1      always high: every access takes two pclk cycles
+``apb_pslverr``           out   1      error response (see Registers)
+``scan_en``               in    1      scan shift enable; 0 in functional mode
+``scan_in``               in    16     scan chain inputs (0 to 14 clk, 15 pclk)
+``scan_out``              out   16     scan chain outputs; 0 until the chains are stitched in the layout
+========================= ===== ====== =================================================================
+
+Brick port
+~~~~~~~~~~
+
+A fill is exactly 1,024 beats, beat b being column ``x = b[4:0]``, ``y = b[9:5]``. The block counts the
+beats, so the fill's first beat is the first beat after reset or after the previous fill's last.
+``brick_in_ready`` is high when a fill is running, and otherwise when the descriptor queue is empty, no
+step is in flight and no command is pending or running. A fill may pause between beats
+(``brick_in_valid`` low) for any time; the fill is running until its last beat has been written.
+
+A drain starts on the DRAIN command and sends exactly 1,024 beats in the same order. It holds its data
+while ``brick_out_ready`` is low, for any time.
+
+Descriptor port
+~~~~~~~~~~~~~~~
+
+``desc_ready`` is high when the queue (8 entries) has room, the core is out of reset, and no command is
+pending or running. Descriptors may arrive during a fill; they wait in the queue until the fill ends.
+
+Projection port
+~~~~~~~~~~~~~~~
+
+In forward mode each view gives ``R * DET_COLS`` samples in raster order, R being the number of rows that
+the view's channel values fill (a short last row is padded with zero channel values). ``proj_out_valid``
+may stay low for long stretches, because each channel takes its steps first. ``proj_out_ready`` may be
+low for any time, in mid-view and in the flush, with no loss. ``proj_in_ready`` is low in forward mode.
+
+In transpose mode the corrections of each view arrive on ``proj_in`` in raster order, and the last one
+carries the last flag. A view's pairs wait for their blurred corrections, so corrections must run ahead of
+the descriptors by at least one detector row and one sample, or the pipeline waits (it never
+deadlocks as long as corrections and descriptors come in the same view order). ``proj_out_valid`` stays
+low in transpose mode. A correction is accepted when the blur's input FIFO has room.
+
+Registers
+---------
+
+The registers sit on pclk. Offsets are byte addresses. Unmapped offsets read 0, ignore writes and give no
+error.
+
+====== =============== ====== ============= ==============================================================
+offset name            access reset         fields
+====== =============== ====== ============= ==============================================================
+0x00   ID              RO     0x4753_0001   block identifier
+0x04   CTRL            RW     0             bit 0 MODE (0 forward, 1 transpose); bit 1 ZBASE (transpose
+                                            zbase 0 or 8)
+0x08   DET_COLS        RW     512           bits 9:0 detector window width; 0 and values over 512 act as
+                                            512
+0x0C   WEIGHT01        RW     0x0400_0400   bits 11:0 W0, bits 27:16 W1 (sub-ray weights)
+0x10   WEIGHT23        RW     0x0400_0400   bits 11:0 W2, bits 27:16 W3
+0x14   KADDR           RW     0             bits 7:0 kernel store address (view)
+0x18   KDATA0          RW     0             kernel word bits 31:0
+0x1C   KDATA1          RW     0             kernel word bits 63:32
+0x20   KDATA2          RW     0             kernel word bits 95:64
+0x24   KDATA3          RW     0             kernel word bits 127:96 (bits 107:96 are used)
+0x28   CMD             WO     -             bits 2:0 command: 1 APPLY, 2 KERNEL, 3 CLEAR, 4 DRAIN; other
+                                            codes do nothing; reads 0
+0x2C   STATUS          RO/W1C -             bit 0 CORE_RESET, bit 1 BUSY, bit 2 DROPPED (write 1 to
+                                            clear), bit 3 IDLE, bit 4 MODE (active), bit 5 OP
+0x30   STEPS           RO     0             steps issued since the core's reset, modulo 2^32
+0x34   CONFLICTS       RO     0             extra arbiter slots since the core's reset, modulo 2^32
+====== =============== ====== ============= ==============================================================
+
+The configuration registers (CTRL, DET_COLS, WEIGHT01, WEIGHT23) are held on the APB side. APPLY sends
+all of them to the core, which uses them from the cycle in which it is next idle. KERNEL sends KDATA0 to
+KDATA3 and KADDR to the kernel store. CLEAR and DRAIN start those operations.
+
+STATUS bits:
+
+============ ============================================================================================
+bit          meaning
+============ ============================================================================================
+CORE_RESET   the core domain is in reset (seen through its synchronizer)
+BUSY         a command is crossing to the core and has not been taken
+DROPPED      a command was dropped because the core was reset while it crossed (sticky)
+IDLE         the core was idle at its latest status snapshot, and that snapshot reflects every command
+             taken so far
+MODE         the mode that the core is using
+OP           a fill, drain or clear is running or a command is pending in the core
+============ ============================================================================================
+
+STEPS and CONFLICTS come from the latest status snapshot, so they trail the core by a few pclk cycles.
+
+Responses
+~~~~~~~~~
+
+- A write to CMD while BUSY is set, or while CORE_RESET is set, ends with ``pslverr`` and is ignored.
+- A read of STEPS or CONFLICTS while CORE_RESET is set ends with ``pslverr`` and reads 0.
+- Every other access ends without error. APB registers are accessible while the core is in reset, and the
+  APB reset does not change the core.
+
+Where requests meet
+-------------------
+
+==================================================== ============================================================
+case                                                 outcome
+==================================================== ============================================================
+fill beat and descriptor in the same cycle, core     the fill starts; the descriptor is queued and runs after the
+idle                                                 fill's last beat
+fill requested while descriptors are queued or in    ``brick_in_ready`` stays low until they have finished,
+flight                                               write-backs included
+descriptors during a fill                            accepted while the queue has room, dispatched after the fill
+CLEAR or DRAIN with descriptors queued               the descriptors finish first; from the command's arrival in
+                                                     the core ``desc_ready`` and ``brick_in_ready`` are low
+CLEAR or DRAIN during a fill                         waits for the fill's last beat
+APPLY (mode change) during traffic                   taken by the core, applied when the core is next idle
+KERNEL while the blur fetches a kernel               the fetch goes first, the write in the next free cycle
+KERNEL to a view whose kernel is in use              the copy in the blur is unchanged; later fetches see the write
+second command while the first is crossing           ``pslverr``, ignored (poll STATUS.BUSY)
+APB access to a core register while the core is in   ``pslverr`` (CMD, STEPS, CONFLICTS); other registers as normal
+reset
+two entries of one step on one word                  one read; in transpose both groups' sums are added in one
+                                                     write-back
+two steps in a row on one word (transpose)           the second read takes the first's sum (forwarding)
+``proj_out_ready`` low, any length, any point        no sample lost or repeated; the blur and then dispatch stop
+``proj_in_valid`` low, any length (transpose)        pairs wait for their corrections
+``brick_out_ready`` low, any length                  the drain pauses with no loss
+rst_n during traffic                                 all core traffic is dropped; SRAM contents are kept; ports
+                                                     are quiet until the reset ends; the first transfer may come
+                                                     in the first cycle after it
+presetn during traffic                               core traffic goes on; a command still crossing is dropped
+==================================================== ============================================================

@@ -1,0 +1,470 @@
+Groundsel projector slice
+=========================
+
+Groundsel is one slice of a CT reconstruction accelerator. It holds one brick of the volume in sixteen
+single-port SRAM banks and traces detector rays through it. In forward mode each detector channel is the
+weighted sum of four focal-spot sub-rays, each sub-ray's line integral is built from bilinearly
+interpolated voxels, and the detector image is blurred by the view's 3x3 crosstalk kernel before it leaves
+on the projection port. Transpose mode is the exact adjoint: correction samples come in on the same port,
+are blurred with the flipped kernel, and are scatter-added along the same sub-rays into 32-bit voxel
+accumulators.
+
+The block is hardened flat in ASAP7 at 709 ps (1.41 GHz) at the slow corner, with about 85,000 placed
+cells and 19 SRAM macros. This document is the specification: formats, the descriptor, the bank map, both
+pipelines cycle by cycle, the blur, ordering, clocks and resets, and the floorplan. The ports and registers
+are in the interface document (Groundsel interface).
+
+Size
+----
+
+``LANES`` is the number of sub-ray lanes, in groups of four. We build 8 lanes, that is two channel groups
+and two detector channels per step. The RTL also accepts 4 (one group, every descriptor then goes alone).
+Peak forward throughput is LANES/4 channel-steps per cycle, and peak transpose throughput is half that,
+because each bank alternates read and write cycles.
+
+Number formats
+--------------
+
+============================== ================================================================
+quantity                       format
+============================== ================================================================
+voxel                          16-bit unsigned
+sub-ray position               24-bit two's complement, 8 integer and 16 fraction bits
+slope (position change a step) 18-bit two's complement, 2 integer and 16 fraction bits
+interpolation fraction         8 bits (bits 15:8 of the position)
+bilinear corner weight         17 bits, product of two 9-bit factors
+sub-ray weight                 12-bit unsigned, from the weight registers
+kernel coefficient             12-bit signed
+line integral, channel value   32 bits, modulo 2^32
+voxel accumulator              32 bits, modulo 2^32, never saturated
+blurred sample                 24-bit signed, rounded half up and saturated
+============================== ================================================================
+
+Descriptor
+----------
+
+A descriptor describes one detector channel crossing the resident brick: the four sub-rays of its channel
+group. All four have the same slopes. Sub-rays 1 and 3 are offset by ``spread_u`` in u, sub-rays 2 and 3
+by ``spread_v`` in v. A spread is below one voxel, so the four footprints always lie in one 3x3 window.
+
+======== ============ ============================================================================
+bits     field        meaning
+======== ============ ============================================================================
+23:0     ``u0``       u of sub-ray 0 at the first slice, 8.16 signed
+47:24    ``v0``       v of sub-ray 0 at the first slice, 8.16 signed
+65:48    ``du``       change of u per slice, 2.16 signed
+83:66    ``dv``       change of v per slice, 2.16 signed
+91:84    ``spread_u`` u offset of sub-rays 1 and 3, 0.8 unsigned
+99:92    ``spread_v`` v offset of sub-rays 2 and 3, 0.8 unsigned
+104:100  ``s0``       first slice along the dominant axis, 0 to 31
+110:105  ``n``        step count, 0 to 63
+112:111  ``axis``     dominant axis: 0 x, 1 y, 2 z; 3 acts as 2
+120:113  ``view``     view number, which is also the kernel store address
+121      ``last``     last descriptor of its view
+127:122  reserved     ignored
+======== ============ ============================================================================
+
+The secondary axes (u, v) are (y, z) for an x-dominant view, (x, z) for y and (x, y) for z. At step i
+(0 to n-1) the slice is ``d = s0 + i`` and sub-ray k (0 to 3) is at
+
+    U_k = u0 + i*du + (k & 1 ? spread_u << 8 : 0)
+    V_k = v0 + i*dv + (k & 2 ? spread_v << 8 : 0)
+
+in 24-bit arithmetic that wraps. The stepper forms ``u0 + i*du`` by adding ``du`` once a step. The
+footprint corner of sub-ray k is ``(U_k >>> 16, V_k >>> 16)`` (8-bit signed, rounded down) and its
+fractions are ``fu_k = U_k[15:8]`` and ``fv_k = V_k[15:8]``.
+
+Brick buffer and bank map
+-------------------------
+
+A forward brick is 32 x 32 x 16 voxels (x, y, z). A word is 64 bits and holds four voxels along z, so
+``w = z >> 2`` and voxel ``z & 3`` sits at bits ``16*(z&3) +: 16``. Bank and address are
+
+    bank    = { x[2] ^ y[0] ^ y[1], x[0] ^ x[2] ^ y[0], y[1] ^ w[0], x[1] ^ y[2] ^ w[1] }
+    address = { x[4:1], y[4:1] }
+
+with bank bit 3 first. The map is one-to-one. Any 2x2 footprint in any plane lands in distinct banks,
+every fill beat (four words of one column) touches four distinct banks, and every slice reaches all
+sixteen banks. In an x or y slice any window of 8 rows by 2 words is free of conflicts, and in a z slice
+any window of 3 x 3 or 4 x 2 words. The model repeats this check exhaustively (``make model-check``).
+
+A transpose brick is 32 x 32 x 8 accumulators of 32 bits, two per word: ``w = z' >> 1`` and accumulator
+``z' & 1`` at bits ``32*(z'&1) +: 32``, with the same bank and address. It covers ``z = zbase + z'`` with
+``zbase`` 0 or 8 (register bit ``CTRL.ZBASE``), so two transpose passes cover a forward brick.
+
+A voxel or accumulator outside the resident brick is invalid: x or y outside 0 to 31, z outside 0 to 15
+in forward mode, or z outside zbase to zbase+7 in transpose mode. An invalid slot reads as zero in
+forward mode and is dropped in transpose mode. The neighbouring brick supplies the rest of such a
+footprint, so the sum over bricks is the whole interpolation in both modes.
+
+Channel groups and windows
+--------------------------
+
+Sub-ray k of group g runs in lane ``4*g + k``. At each step the group's window is the 3x3 set of voxels
+``(pa + a, qa + b)``, a and b from 0 to 2, in slice d, anchored at sub-ray 0's corner
+``(pa, qa) = (U_0 >>> 16, V_0 >>> 16)``. Lane k's offset in the window is
+``(ou_k, ov_k) = ((U_k >>> 16) - pa, (V_k >>> 16) - qa)`` taken modulo 2, which is 0 or 1. The window
+coordinates are plain integers (pa + 2 may be 128), and they map to (x, y, z) as follows.
+
+====== ========== ========== ==========
+axis   x          y          z
+====== ========== ========== ==========
+x      d          pa + a     qa + b
+y      pa + a     d          qa + b
+z      pa + a     qa + b     d
+====== ========== ========== ==========
+
+Entry ``e = 3*a + b`` of group g is *needed* when the group is active at this step and some lane k has
+``ou_k <= a <= ou_k + 1`` and ``ov_k <= b <= ov_k + 1``. A needed entry whose voxel is valid is
+*requested*: it asks for its word (bank, address). In an x or y view a group's nine entries fall in at
+most six words, and in a z view in nine. Entries of both groups form a list of 18, group 0 first.
+
+Arbitration
+-----------
+
+A conflict is two different addresses asked of one bank at one step. The arbiter serves a step in one or
+more slots, and a slot reads at most one address in each bank.
+
+- The *leader* of a requested entry is the first requested entry in the list with the same bank and
+  address. Entries with one leader share one read.
+- The *rank* of a leader is the number of leaders before it in the list with the same bank.
+- Slot s serves every requested entry whose leader has rank s. A step takes ``k = 1 + max(rank)`` slots,
+  and at least one slot when nothing is requested.
+
+A forward slot takes one cycle and a transpose slot two. Slots, ranks and the slot count are computed
+before the step reaches the arbiter's grant register, so the stall to the front of the pipeline is a
+registered signal that is known when the step arrives (see Forward pipeline).
+
+Lane arithmetic, forward
+------------------------
+
+For active lane k of group g at one step, with ``A = 256 - fu``, ``B = fu``, ``C = 256 - fv``,
+``D = fv`` and the window voxels ``v_ab`` at ``(ou_k + a, ov_k + b)`` (zero when not requested):
+
+    w00 = A*C, w10 = B*C, w01 = A*D, w11 = B*D
+    s      = v00*w00 + v10*w10 + v01*w01 + v11*w11        (exact, below 2^32)
+    sample = s >> 8                                       (24 bits)
+    part   = (sample * W_k) >> 12                         (W_k from SUBRAY_WEIGHT, below 2^24)
+    LI_k   = LI_k + part   modulo 2^32                    (cleared at the pair's first step)
+
+At the pair's end, the channel value of group g is ``LI_0 + LI_1 + LI_2 + LI_3`` of its lanes, modulo
+2^32. A group that is masked for all steps (zero steps) gives a channel value of 0.
+
+Lane arithmetic, transpose
+--------------------------
+
+Group g's channel value ``t_g`` is a blurred correction (24-bit signed, see Detector blur). For active
+lane k at one step:
+
+    g_k  = (t_g * W_k) >>> 12                              (24-bit signed, formed once a pair)
+    c_ab = ((g_k * w_ab) >>> 8)   modulo 2^32              (w_ab as above)
+    X_g(a, b) = sum of c over the lanes of group g whose footprint covers window entry (a, b),
+                taking lane k's corner (a - ou_k, b - ov_k), modulo 2^32
+
+Each requested entry then adds ``X_g(a, b)`` into its accumulator, modulo 2^32. Entries that are not
+requested are dropped. When entries of both groups hit one accumulator, both sums are added; because
+accumulators wrap, the order of merges is free and the result is exact.
+
+Pair dispatch
+-------------
+
+The descriptor queue holds 8 descriptors. The head goes alone when it is marked ``last`` (group 1 is
+then masked for the whole pair); otherwise it goes with the next descriptor as a pair, so a pair never
+spans two views. Both groups start together and run for ``L = max(n0, n1, 1)`` steps, and a group is
+masked from its own step count on. So a pair of rays that miss the brick still takes one slot and
+delivers two zero channel values. Pairs follow back to back with no bubble, and results leave in
+descriptor order, which is the detector raster that the blur expects.
+
+A pair is dispatched when all of these hold:
+
+- in forward mode, the blur's input FIFO has room for the pair's one or two results (credits; nothing
+  between the stepper and the blur ever waits for ``proj_out_ready``);
+- in transpose mode, the blurred channel values for its one or two descriptors are available;
+- when the head is the first descriptor of a view, that view's kernel has been fetched into the blur's
+  next-kernel register (see Kernel handling);
+- no fill, drain or clear is running (see Ordering).
+
+Forward pipeline
+----------------
+
+============ ================================================================================
+stage        work
+============ ================================================================================
+S0           stepper registers: pair state and sub-ray 0's position at step i
+S1           sub-ray positions, footprint corners, fractions, anchors and lane offsets
+W1           window entries: coordinates, validity, need, bank and address
+W2           leaders, ranks and slot count
+H            the held step, whose slots are issued one a cycle
+A            grant register at the arbiter: per bank address and enable, per entry load control
+G0           bank address register in the bank channel, after up to 150 um of wire
+G1           SRAM read (218 ps clock to output, 240 ps with the 10% typical-view derate)
+G2           bank read register at the channel mouth, loaded every cycle
+G3           window register: each group's nine voxels, each loaded in its slot from its bank's word
+G4           lane operand register: each lane's four voxels from its group's window
+L1 to L5     corner weights, products, sample, sub-ray weight, line-integral accumulation
+B1, B2       bundle sum of each group and the push into the blur's input FIFO
+============ ================================================================================
+
+The gather, from the bank address register (G0) to the lane operand register (G4), takes four cycles.
+
+A step of k slots holds H for k cycles. The slot count is known in W2, so the arbiter loads a counter
+when the step enters H and raises a registered, replicated ``stall`` for the k - 1 cycles in which H
+must not take a new step. The stall stops S0, S1, W1, W2 and H through their clock-gate enables. Every
+stage after H runs every cycle and carries a valid bit, so each slot travels with its controls: the G3
+entries that it serves load in its cycle, entries that are not requested load zero in the step's first
+slot, and the step's last slot carries the lane information (fractions, active lanes, pair flags) to G4.
+A fakeram read is valid for one cycle only (its output is unknown after a cycle with ``ce`` low), so G2
+is never stalled, and a stage stalls only before it issues a read.
+
+Transpose pipeline
+------------------
+
+============ ================================================================================
+stage        work
+============ ================================================================================
+S0, S1       as in forward mode; ``g_k`` is formed from ``t_g`` at the pair's first step
+W1           window entries as in forward mode; corner weights ``w_ab`` of each lane
+W2           leaders, ranks, slot count; contributions ``c_ab`` of each lane
+H            the held step with its window sums ``X_g``; one slot every two cycles
+A            grant register: per bank address, enable and 64-bit delta (both halves, both groups)
+G0           bank address and delta register in the channel
+G1           SRAM read; the delta moves to a second register
+G2           bank read register
+S            sum register: read word (or the forwarded sum) plus delta
+(write)      the SRAM writes the sum at the next edge
+============ ================================================================================
+
+The read-modify-write of one bank runs as follows, counting clock edges from the edge that loads G0.
+Slots issue on every second edge, so a bank reads only on odd edges and writes only on even ones.
+
+====== ===========================================================================
+edge   event
+====== ===========================================================================
+0      G0 loads address a, the read enable and delta δ
+1      the SRAM reads a; the delta register loads δ
+2      G2 captures the read word; G0 may load the next slot
+3      S loads ``base + δ`` for each 32-bit half; the write address register loads a
+4      the SRAM writes S at a
+====== ===========================================================================
+
+``base`` is the read word, unless the same bank's previous slot, two edges earlier, wrote address a: that
+write happens at edge 2, after this slot's read, so the read word is stale and ``base`` is that slot's sum,
+still in S (forwarding). Only the one previous slot can be in flight at a read, so one comparison per bank
+suffices. The delta of a bank in one slot is, for each half, the window sum of the group 0 entry served
+there plus that of the group 1 entry (at most one of each, because one group's entries are distinct
+voxels). A word of an x or y view receives both halves from one group when its two entries are
+``b`` and ``b + 1`` of one column, and a z view's nine words need nine updates, so the scatter network
+carries nine entries per group in every view.
+
+Detector blur
+-------------
+
+The blur takes one sample a cycle, in raster order over a detector window ``DET_COLS`` channels wide (1
+to 512). A view ends with the sample that carries the view's last flag. If that sample does not end a
+row, the rest of the row is zero. With R rows, the blur's output for ``r`` from 0 to R-1 and ``c`` from
+0 to ``DET_COLS - 1`` is
+
+    acc = sum over a, b in {-1, 0, 1} of K(a, b) * x(r + a, c + b)
+    y   = sat24((acc + 2^18) >>> 19)
+
+where x is zero outside the view (negative or too large row or column), ``sat24`` clamps to
+``[-2^23, 2^23 - 1]``, and ``acc`` is exact (48 bits are enough). In forward mode x is the 32-bit channel
+value taken as unsigned and ``K(a, b) = k(a, b)``. In transpose mode x is the 32-bit correction taken as
+signed and ``K(a, b) = k(-a, -b)``, the flipped kernel. The kernel word holds ``k(a, b)`` at bits
+``12*(3*(a+1) + (b+1)) +: 12``, where a is the row offset and b the column offset.
+
+Outputs leave in raster order, and the last output of the view carries the last flag. Output (r - 1,
+c - 1) is formed when input (r, c) arrives, so at the end of each row the blur runs one extra step with a
+zero column, and at the end of the view one extra row of zeros (the flush). A view therefore takes
+``(R + 1) * (DET_COLS + 1)`` blur steps.
+
+The two row buffers (256 x 64 SRAMs) hold the two previous rows, two 32-bit samples a word. For each
+pair of columns the buffer that holds row r - 2 is read and then written with row r, and the other buffer
+(row r - 1) is read once, so each buffer sees at most two accesses in two cycles. The roles swap at each
+row. Every row-buffer read is captured by a register that is never stalled.
+
+Every blur step that can produce an output, flush steps included, issues only when the output queue has
+room for every output already in the blur pipeline plus this one. So a long ``proj_out_ready`` low stops
+the blur without loss, in mid-view and during the flush alike. The output queue sits at the east edge and
+is as deep as the blur pipeline plus two. In transpose mode the blur's outputs go to the dispatcher
+instead, under the same rule.
+
+In transpose mode the j-th descriptor of a view uses the view's j-th blurred sample. When the view's last
+descriptor has been dispatched, the rest of that view's blurred samples (the padding of a short last row)
+are dropped up to the one with the last flag. If a view has more descriptors than blurred samples, the
+extra descriptors use a channel value of 0.
+
+Kernel handling
+---------------
+
+The blur holds a current and a next kernel (108 bits each), each with a valid bit. When the head of the
+descriptor queue is the first descriptor of a view (the first since reset or after a descriptor marked
+last), the dispatcher reads that view's word from the kernel store into the next-kernel register, but only
+when the register is empty; until then it holds the view's first pair. The blur starts a view by moving
+the next kernel to the current one, and waits if the next kernel is not valid. In forward mode the blur
+ends a view after its own last output (the flush), and in transpose mode after the view's last correction
+has been blurred; the current kernel is then invalid. So a view is never blurred with another view's
+kernel, and at most one view's kernel waits ahead of the view in use.
+
+A kernel write from APB goes to the kernel store in the first cycle that the fetch does not use it. A
+kernel word written before its view's first descriptor is accepted is the one used.
+
+Ordering of brick operations and descriptors
+--------------------------------------------
+
+A fill, a drain or a clear never overlaps a projection, so the arbiter never sees them.
+
+- The core is *idle* when the descriptor queue is empty, no step is in flight (through the bundle sum in
+  forward mode, through the last write-back in transpose mode), the blur holds no sample, its output
+  queue is empty, and no fill, drain or clear is running.
+- A fill starts with its first beat, which is accepted only when the descriptor queue is empty, no step
+  is in flight, and no command is pending or running. It is 1,024 beats, always in full. Descriptors that
+  arrive during the fill are accepted into the queue (while it has room) and wait until the last beat has
+  been written.
+- A clear, a drain and a configuration update (APPLY) are commands from APB. From the cycle in which the
+  core takes the command, ``desc_ready`` and ``brick_in_ready`` are low. The command waits until the
+  descriptor queue is empty and no step is in flight (APPLY waits for idle), then runs to its end.
+  Descriptors accepted before the command are therefore finished first, write-backs included.
+- Pair dispatch is held from an operation's start to its last bank access.
+
+A clear writes zero to every word of every bank in 256 cycles. A drain reads the brick in beat order
+and sends 1,024 beats on ``brick_out``, and waits for ``brick_out_ready`` with no loss: it issues a beat's
+reads only when its output buffer has room for every beat already read. The mode and zbase change only by
+APPLY, so they change only when the core is idle.
+
+Beat b of a fill or drain is the column ``x = b[4:0]``, ``y = b[9:5]``; its word w (0 to 3) is bits
+``64*w +: 64`` of the beat, at bank ``bank(x, y, w)`` and address ``{x[4:1], y[4:1]}``. In a forward brick
+voxel z is therefore at bits ``16*z +: 16``, and in a transpose brick accumulator z' at ``32*z' +: 32``.
+
+Clocks
+------
+
+============ =========== ================================== ========================================
+clock        port        period                             use
+============ =========== ================================== ========================================
+``clk``      clk         709 ps in func, 10 ns in shift     core
+``pclk``     pclk        10 ns                              APB registers, asynchronous to clk
+============ =========== ================================== ========================================
+
+================ =============== =====================================================
+mode             case analysis   clocks
+================ =============== =====================================================
+``func``         scan_en = 0     clk 709 ps, pclk 10 ns
+``shift``        scan_en = 1     clk and pclk 10 ns from the tester
+================ =============== =====================================================
+
+Every pipeline stage with an enable is clocked through a clock gate (an ICG behind the ``clock_gate``
+wrapper, test enable tied to ``scan_en``). The synchronized reset of the domain is ORed into every gate
+enable, so gated stages are clocked during reset.
+
+Crossings
+---------
+
+All traffic between the domains goes through two handshakes with held data. Commands (APPLY with the
+configuration, KERNEL with a kernel word, CLEAR and DRAIN) cross from pclk to clk, and a status snapshot
+crosses back continuously. Each handshake is four-phase: the source holds its data and raises ``req``, the
+destination synchronizes ``req`` in two flops, captures the data when it sees ``req`` and raises ``ack``,
+and the source drops ``req`` when it sees ``ack``. Both ends and both level signals are cleared by either
+domain's reset, so after any reset both are idle; a command in flight is dropped, never replayed or half
+applied, and ``STATUS.DROPPED`` records it when the core reset alone dropped it. The core takes a command
+only when it has room for it (one pending command and one pending kernel write), and acknowledges it in
+the cycle in which it takes it. A crossing path is bounded by one core period (709 ps) in the
+constraints, which is far below the synchronizer's margin.
+
+Resets
+------
+
+Each domain has an active-low reset: ``rst_n`` for clk and ``presetn`` for pclk. Each is asserted
+asynchronously at a two-flop synchronizer (DFFASRHQNx1, the only registers without scan) and released
+through it. Each reset also has a synchronizer in the other domain, which clears that domain's end of the
+handshakes. Every other register uses a synchronized reset synchronously or has none.
+
+========================= =============================================================================
+reset                     effect
+========================= =============================================================================
+``rst_n`` alone           the core, the blur, the queues and the core's configuration return to their
+                          reset values (forward mode, zbase 0, DET_COLS 512, weights 1,024); SRAM
+                          contents (brick, kernels) are kept; APB registers keep their values; a
+                          command in flight is dropped and ``STATUS.DROPPED`` is set
+``presetn`` alone         APB registers return to their reset values; the core keeps its configuration
+                          and its traffic; a command not yet taken by the core is dropped
+both                      everything above
+========================= =============================================================================
+
+While a domain is in reset none of its ports accepts a transfer: ready and valid outputs are low, and an
+APB access to a core register (CMD, STEPS, CONFLICTS) while the core is in reset ends with ``pslverr``.
+
+The minimum assertion is three cycles of the domain's clock (2.2 ns for ``rst_n``, 30 ns for
+``presetn``). It is derived as follows. The asynchronous assertion clears both synchronizers of the
+reset at once, so the other domain needs no cycle inside the pulse. After release each synchronizer holds
+its domain in reset for two more edges. Every valid bit and FIFO pointer is reset, and every clock gate is
+open during reset, so one edge clears the pipelines; a gate's latch may hold a random enable at the first
+edge, so two edges are needed, and the third cycle of the pulse is margin for a pulse that starts just
+before an edge.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long edges west and east, sized from 56% utilization of cells
+and macros. The plan's estimate of 12,400 um2 of cells and 14,045 um2 of macros (18 x 702.2 and 1 x
+1,404.5) gives a core of about 177 by 266 um; the first synthesis fixes the figure, and the outline is
+frozen at RTL freeze.
+
+The brick banks stand in two rows of eight: one flush with the north core edge, one above a south strip.
+Each row is four mirrored pairs whose pin edges face a shared channel of 8 to 10 um, with the two banks'
+address and read registers in the channel. The band between the rows carries the network, and the G2
+registers sit at the channel mouths. The window registers sit with their group's lanes in the middle of
+the band, group 0 west of centre and group 1 east, with the steppers and the arbiter beside them. Brick
+fill and drain occupy a strip along the west edge of the band, where the brick pins are. The blur and its
+three SRAMs occupy the east end of the band, SRAM pin edges facing the blur logic, and a strip along the
+east edge is kept for the projection port registers. The south strip holds the descriptor queue, the APB
+registers and the crossings, under the descriptor and APB pins.
+
+Signals route on M1 to M7. The power grid has straps on M8 and M9 and reaches the rails and the macros'
+M4 pins through via stacks and macro grids. The IR budget is 3% per rail with 1.5 mW per 256x64 macro and
+2.5 mW for the 256x128.
+
+Clock tree, scan and Vt
+-----------------------
+
+The clk tree is built from the south edge toward the centre of the band and balanced at the registers.
+Port registers lie within 35 ps of the mean arrival at every corner. The SRAM clock pins are taken off
+the macro tree and hung on the register tree at an arrival chosen from the first tree, so that the SRAMs'
+50 ps hold is met with few buffers.
+
+Every register but the reset synchronizers is a muxed-D scan flop (SDFH, whose only output is QN, so
+chains invert). There are 16 chains: 0 to 14 on clk and 15 on pclk, balanced within each domain and
+stitched by location after global placement. No chain crosses a domain or ends on a synchronizer's first
+stage. LVT is the base flavour; SLVT is used only where the slow corner needs it, at most 32% of cells.
+
+Timing budget at the slow corner
+--------------------------------
+
+=========================== =====================================================================
+path                        budget
+=========================== =====================================================================
+G1, SRAM to bank read reg   240 ps clock to output plus 50 um of wire, in 688 ps (709 less 21)
+W1, W2                      coordinate decode and 153 address compares, then ranks and slot count
+A to G0                     up to 150 um of buffered wire, no logic
+G2 to G3                    up to 140 um of wire and a 16:1 word select with a 4:1 voxel select
+G3 to G4                    a 4:1 select and the lane's local wire
+bundle sum to blur          one register stage across about 80 um
+projection port             709 - 461 - 21 = 227 ps inside, so the port registers sit at the east edge
+brick port                  709 - 284 - 21 = 404 ps inside, two pipeline stages to the farthest bank
+descriptor port             709 - 320 - 21 = 368 ps inside
+=========================== =====================================================================
+
+Sizes and margins
+-----------------
+
+======================== ======= =========================================================================
+item                     value   reason
+======================== ======= =========================================================================
+descriptor queue         8       covers the dispatch loop and a kernel fetch with no bubble
+blur input FIFO          16      credits for eight pairs, the forward pipeline's depth of short pairs
+blur output queue        depth   blur pipeline plus two, so a one-cycle-late stop loses nothing
+                         + 2
+transpose slot           2       a bank reads on odd and writes on even edges
+drain output buffer      4       the three-cycle bank read latency plus one
+window                   3 x 3   a spread below one voxel keeps four footprints in it
+======================== ======= =========================================================================
