@@ -1,0 +1,29 @@
+# Synthesis of the block at the slow corner
+
+set_thread_count $::env(NUM_THREADS)
+
+# Libraries: LVT first for the units, SLVT where timing needs it, macros last
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+
+# Registers are swapped for scan flops in the layout, so only QN flops may
+# be mapped: DFFHQx4 has only Q.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Register names and polarity must match the RTL for equivalence and scan
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+link_design $::env(DESIGN_TOP)
+
+read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+
+report_design_area
+report_cell_usage
+report_checks -path_count 5
+write_netlist -flat $::env(SYNTH_NETLIST)
