@@ -1,0 +1,117 @@
+# Groundsel block flow. Tool commands come from tools/tools.mk.
+
+DESIGN := groundsel
+DESIGN_JSON ?= design.json
+NUM_THREADS ?= 4
+BUILD_DIR := build/$(DESIGN)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# Slow corner: LVT first, then SLVT, macros last
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS := $(foreach flavor,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib*))) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+MODES := func shift
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SYNTH_CONSTRAINTS := $(filter-out constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_shift.sdc constraints/clocks_shift.sdc,$(CONSTRAINTS))
+SETUP := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
+
+export NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FLOW_SDC
+export DESIGN_TOP := $(DESIGN)
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
+export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+
+.PHONY: synth floorplan place report clock early check check-fails vt-mix vt-mix-fails force
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/5_place.odb
+report: $(BUILD_DIR)/5_place_timing.rpt
+clock: $(BUILD_DIR)/6_clock.odb
+
+# A stage is redone when the content of its inputs changes. Each key file
+# holds a hash of the inputs and is rewritten only when that hash differs.
+define content_key
+@mkdir -p $(BUILD_DIR); cat $(1) > /dev/null || exit 1; new=$$(mktemp $@.XXXXXX); \
+	{ echo '$(strip $(2))'; cat $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
+endef
+
+$(BUILD_DIR)/1_synth.key: force
+	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS),$(SLOW_LIBS))
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
+	RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
+
+$(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/1_synth.v force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl,$(SLOW_LIBS))
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
+	$(PNR_RUN) flow/$(DESIGN)/floorplan.tcl > $(BUILD_DIR)/2_floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+
+$(BUILD_DIR)/3_place_global.key: $(BUILD_DIR)/2_floorplan.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl)
+$(BUILD_DIR)/3_place_global.odb: $(BUILD_DIR)/3_place_global.key
+	STAGE=global $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/3_place_global.log 2>&1 || { tail -20 $(BUILD_DIR)/3_place_global.log; exit 1; }
+
+$(BUILD_DIR)/4_scan.key: $(BUILD_DIR)/3_place_global.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl)
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.key
+	STAGE=stitch $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/4_scan.log 2>&1 || { tail -20 $(BUILD_DIR)/4_scan.log; exit 1; }
+
+$(BUILD_DIR)/5_place.key: $(BUILD_DIR)/4_scan.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl)
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.key
+	STAGE=detail $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/5_place.log 2>&1 || { tail -20 $(BUILD_DIR)/5_place.log; exit 1; }
+
+$(BUILD_DIR)/6_clock.key: $(BUILD_DIR)/5_place.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl)
+$(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
+	$(PNR_RUN) flow/$(DESIGN)/clock.tcl > $(BUILD_DIR)/6_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/6_clock.log; exit 1; }
+
+# The DEF of each stage is written with its database
+$(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+
+$(BUILD_DIR)/5_place_timing.key: $(BUILD_DIR)/5_place.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/report.tcl)
+$(BUILD_DIR)/5_place_timing.rpt: $(BUILD_DIR)/5_place_timing.key
+	@rm -f $@.new
+	for mode in $(MODES); do \
+		REPORT_SDC=constraints/$(DESIGN)_$$mode.sdc REPORT_FILE=$@.new $(PNR_RUN) flow/lib/report.tcl > $(BUILD_DIR)/5_place_timing_$$mode.log 2>&1 || { tail -20 $(BUILD_DIR)/5_place_timing_$$mode.log; exit 1; }; \
+	done
+	@mv $@.new $@
+	@grep '^==' $@
+
+force: ;
+
+# Constraints and taps of the placed design against the specification's limits
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+early: $(BUILD_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Floorplan and scan targets on the placed design
+check: $(BUILD_DIR)/5_place.def
+	CHECK_DEF=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(MISS|Utilization|Chain|check_floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a copy of the placed DEF with brick_in_valid moved
+# to the east edge.
+check-fails: $(BUILD_DIR)/5_place.def
+	awk '/^DIEAREA/ { east = $$7 - 42 } /^ *- brick_in_valid / { moved = 1 } \
+		moved && /PLACED/ { sub(/\( [0-9]+ /, "( " east " "); moved = 0 } { print }' $< > $(BUILD_DIR)/check_moved_pin.def
+	CHECK_DEF=$(BUILD_DIR)/check_moved_pin.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_moved_pin.log 2>&1; \
+		test $$? -eq 1 && grep 'MISS: brick_in_valid on the east edge' $(BUILD_DIR)/check_moved_pin.log
+
+# Vt mix of the placed design against the SLVT limit
+vt-mix: $(BUILD_DIR)/5_place.def
+	python3 scripts/vt_mix.py $<
+
+# The Vt check must fail on a copy of the netlist with every LVT cell made SLVT
+vt-mix-fails: $(BUILD_DIR)/1_synth.v
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $< > $(BUILD_DIR)/vt_all_slvt.v
+	python3 scripts/vt_mix.py $(BUILD_DIR)/vt_all_slvt.v > $(BUILD_DIR)/vt_all_slvt.log; \
+		test $$? -eq 1 && grep '^FAIL: SLVT' $(BUILD_DIR)/vt_all_slvt.log

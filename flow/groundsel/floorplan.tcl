@@ -1,0 +1,126 @@
+# Outline, macros, pins, keep-outs and taps for groundsel
+
+source flow/groundsel/setup.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design groundsel
+read_sdc $::env(FLOW_SDC)
+
+# Outline from the netlist. Registers count at the size of the scan flop
+# that replaces them after this step.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set name [$master getName]
+    if {[regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} scan_name]} {
+        set master [[ord::get_db] findMaster $scan_name]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+set core_llx [expr {[$core xMin] / double($scale)}]
+set core_lly [expr {[$core yMin] / double($scale)}]
+set core_urx [expr {[$core xMax] / double($scale)}]
+set core_ury [expr {[$core yMax] / double($scale)}]
+
+# Brick banks: two rows of four mirrored pairs from the west edge. In R0 the
+# fakeram pins lie on its west edge, so the west bank of a pair is MY and
+# the pair's pins face the channel between them.
+set banks [find_macros fakeram_256x64 {g_bank\\?\[\d+\\?\][./]u_bank[./]u_sram[./]u_macro$}]
+if {[llength $banks] != 16} {
+    error "expected 16 brick banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($scale)}]
+set bank_height [expr {[$bank_master getHeight] / double($scale)}]
+set row_width [expr {8 * $bank_width + 4 * $bank_channel}]
+if {$row_width > $core_urx - $core_llx} {
+    error [format "bank row of %.2f um does not fit the core width of %.2f um" $row_width [expr {$core_urx - $core_llx}]]
+}
+set row_y [list [expr {$core_ury - $bank_height}] [expr {$core_lly + $south_strip_height}]]
+for {set index 0} {$index < 16} {incr index} {
+    set bank [lindex $banks $index]
+    set row [expr {$index / 8}]
+    set slot [expr {$index % 8}]
+    set pair [expr {$slot / 2}]
+    set x [expr {$core_llx + $pair * (2 * $bank_width + $bank_channel)}]
+    if {$slot % 2} {
+        set x [expr {$x + $bank_width + $bank_channel}]
+        set orient R0
+    } else {
+        set orient MY
+    }
+    place_macro -macro_name [$bank getName] -location [list $x [lindex $row_y $row]] -orientation $orient -exact
+}
+
+# Blur memories at the east end of the band, pin edges facing the blur
+# logic between them, east of them the strip for the projection port
+set band_bottom [expr {[lindex $row_y 1] + $bank_height}]
+set band_top [lindex $row_y 0]
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set rows_x [expr {$core_urx - $east_strip_width - $bank_width}]
+set kernel_x [expr {$rows_x - $blur_channel - $bank_width}]
+set kernel [lindex [find_macros fakeram_256x128 {u_blur[./]u_kernel[./]u_macro}] 0]
+set row0 [lindex [find_macros fakeram_256x64 {u_blur[./]u_row0[./]u_macro}] 0]
+set row1 [lindex [find_macros fakeram_256x64 {u_blur[./]u_row1[./]u_macro}] 0]
+place_macro -macro_name [$kernel getName] -location [list $kernel_x [expr {$band_middle - $bank_height}]] -orientation MY -exact
+place_macro -macro_name [$row0 getName] -location [list $rows_x $band_middle] -orientation R0 -exact
+place_macro -macro_name [$row1 getName] -location [list $rows_x [expr {$band_middle - $bank_height}]] -orientation R0 -exact
+
+foreach inst [concat $banks [list $kernel $row0 $row1]] {
+    $inst setPlacementStatus FIRM
+}
+
+# Rows cut around the macros with a keep-out, then taps. Row pieces that no
+# tap reaches are dropped.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by interface, in the band on the long edges
+set band_pins [format "%.2f-%.2f" $band_bottom $band_top]
+set west_pins {}
+set east_pins {}
+set south_pins {}
+foreach term [[ord::get_db_block] getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[string match brick_* $name]} {
+        lappend west_pins $name
+    } elseif {[string match proj_* $name]} {
+        lappend east_pins $name
+    } else {
+        lappend south_pins $name
+    }
+}
+set south_middle [expr {($core_llx + $core_urx) / 2}]
+set_io_pin_constraint -pin_names $west_pins -region left:$band_pins
+set_io_pin_constraint -pin_names $east_pins -region right:$band_pins
+set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[format "%.2f-%.2f" [expr {$south_middle - 4}] [expr {$south_middle + 4}]]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $south_pins {^(clk|rst_n)$}] -region bottom:*
+set_routing_layers -signal $signal_layers -clock $clock_layers
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+source flow/groundsel/pdn.tcl
+source flow/groundsel/scan.tcl
+swap_scan_flops
+
+save_stage 2_floorplan

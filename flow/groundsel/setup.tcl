@@ -1,0 +1,48 @@
+# Block settings and technology for groundsel
+
+source flow/lib/common.tcl
+
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# Technology, cells and macros
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor {L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128} {
+    read_lef $platform_dir/lef/$macro.lef
+}
+
+# Slow corner, LVT and SLVT, macros last
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+
+# Floorplan targets
+set core_utilization 0.56
+set core_aspect 1.5
+set core_margin 2.16
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# South strip for descriptor queue, APB registers and crossings
+set south_strip_height 24.03
+# Channel between the pin edges of a bank pair
+set bank_channel 9.0
+# Free strip at the east edge for the projection port registers
+set east_strip_width 16.2
+# Blur logic between the kernel store and the row buffers
+set blur_channel 20.0
+# Keep-out from rows around every macro
+set macro_halo 1.0
+
+# Routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Cells the layout may not add
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
