@@ -1,0 +1,90 @@
+// Bundle sum of each channel group at the end of a pair (B1), then the push of one or two
+// channel values into the blur's input FIFO (B2), group 0 first.
+module bundle_sum #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  sum_valid,
+  input  logic                  sum_single,
+  input  logic [LANES/4-1:0]    sum_view_last,
+  input  logic [LANES*32-1:0]   line_integral,
+
+  output logic [1:0]            res_push,
+  output logic [31:0]           res_data0,
+  output logic [31:0]           res_data1,
+  output logic                  res_last0,
+  output logic                  res_last1
+);
+
+  localparam int GROUPS = LANES / 4;
+
+  logic                b1_gclk;
+  logic                b2_gclk;
+  logic [31:0]         channel [GROUPS];
+  logic [GROUPS-1:0]   b1_view_last;
+  logic                b1_single;
+  logic                b1_valid;
+  logic                b2_valid;
+  logic                b2_single;
+  logic [31:0]         b2_data [2];
+  logic [1:0]          b2_last;
+
+  // B1: four line integrals of each group
+  clock_gate u_b1_gate (
+    .clk         (clk),
+    .enable      (sum_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (b1_gclk)
+  );
+
+  always_ff @(posedge b1_gclk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      channel[g] <= line_integral[(4*g+0)*32 +: 32] + line_integral[(4*g+1)*32 +: 32]
+                  + line_integral[(4*g+2)*32 +: 32] + line_integral[(4*g+3)*32 +: 32];
+    end
+    b1_view_last <= sum_view_last;
+    b1_single    <= sum_single | (GROUPS == 1);
+  end
+
+  // B2: push register beside the blur
+  clock_gate u_b2_gate (
+    .clk         (clk),
+    .enable      (b1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (b2_gclk)
+  );
+
+  always_ff @(posedge b2_gclk) begin
+    b2_data[0] <= channel[0];
+    b2_last[0] <= b1_view_last[0];
+    b2_single  <= b1_single;
+    if (GROUPS > 1) begin
+      b2_data[1] <= channel[GROUPS-1];
+      b2_last[1] <= b1_view_last[GROUPS-1];
+    end else begin
+      b2_data[1] <= 32'd0;
+      b2_last[1] <= 1'b0;
+    end
+  end
+
+  // Valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b1_valid <= 1'b0;
+      b2_valid <= 1'b0;
+    end else begin
+      b1_valid <= sum_valid;
+      b2_valid <= b1_valid;
+    end
+  end
+
+  assign res_push  = {2{rst_n & b2_valid}} & {~b2_single, 1'b1};
+  assign res_data0 = b2_data[0];
+  assign res_data1 = b2_data[1];
+  assign res_last0 = b2_last[0];
+  assign res_last1 = b2_last[1];
+
+endmodule
