@@ -1,0 +1,148 @@
+// Blur input FIFO of 16 samples, each with the last-of-view flag in bit 32.
+// Forward results arrive up to two a cycle from the bundle sums, and every entry taken is
+// returned to the projector as a credit on res_pop. Transpose corrections come in through a
+// port register at the projection port, and proj_in_ready counts that register as occupied.
+module blur_input_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cfg_mode,
+  input  logic [1:0]  res_push,
+  input  logic [31:0] res_data0,
+  input  logic [31:0] res_data1,
+  input  logic        res_last0,
+  input  logic        res_last1,
+  output logic        res_pop,
+  input  logic        proj_in_valid,
+  output logic        proj_in_ready,
+  input  logic [63:0] proj_in_data,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  output logic        head_last,
+  output logic        empty
+);
+
+  localparam int Depth = 16;
+
+  logic        correction_valid;
+  logic [32:0] correction;
+  logic        room;
+  logic        correction_take;
+  logic        credit;
+
+  logic        write0;
+  logic        write1;
+  logic [32:0] entry0;
+  logic [32:0] entry1;
+  logic [1:0]  writes;
+
+  logic [3:0]  write_pointer;
+  logic [3:0]  write_pointer_next;
+  logic [3:0]  read_pointer;
+  logic [4:0]  count;
+  logic [4:0]  count_next;
+  logic [32:0] storage [Depth];
+
+  // correction port register
+  assign proj_in_ready   = room & cfg_mode & rst_n;
+  assign correction_take = proj_in_valid & proj_in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      correction_valid <= 1'b0;
+    end else begin
+      correction_valid <= correction_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    correction <= proj_in_data[32:0];
+  end
+
+  // write ports
+  assign write0 = cfg_mode ? correction_valid : res_push[0];
+  assign write1 = ~cfg_mode & res_push[1];
+  assign entry0 = cfg_mode ? correction : {res_last0, res_data0};
+  assign entry1 = {res_last1, res_data1};
+  assign writes = {1'b0, write0} + {1'b0, write1};
+
+  assign write_pointer_next = write_pointer + 4'd1;
+
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
+    logic        select0;
+    logic        select1;
+    logic        entry_clk;
+    logic [32:0] entry;
+
+    assign select0 = write0 & (write_pointer == 4'(i));
+    assign select1 = write1 & (write_pointer_next == 4'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select0 | select1 | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= select1 ? entry1 : entry0;
+    end
+
+    assign storage[i] = entry;
+  end
+
+  // read port
+  assign head_valid = (count != 5'd0);
+  assign head_data  = storage[read_pointer][31:0];
+  assign head_last  = storage[read_pointer][32];
+  assign empty      = ~head_valid & ~correction_valid;
+
+  // pointers and occupancy
+  assign count_next = count + {3'b0, writes} - {4'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + {2'b0, writes};
+      read_pointer  <= read_pointer + {3'b0, pop};
+      count         <= count_next;
+    end
+  end
+
+  // The correction taken this cycle sits in the port register next cycle, so the room
+  // registered for next cycle leaves a place for it. Both compares come from internal state,
+  // and the port's valid only selects between them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else if (correction_take) begin
+      room <= (count_next < 5'd15);
+    end else begin
+      room <= (count_next < 5'd16);
+    end
+  end
+
+  // credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= pop & ~cfg_mode;
+    end
+  end
+
+  assign res_pop = credit & rst_n;
+
+  // overflow and underflow
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count_next <= 5'(Depth));
+      assert (!(res_push[1] && !res_push[0]));
+    end
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+// Blur window and kernel arithmetic. Each step shifts one detector column into the 3x3 window,
+// and a step that forms an output then takes two more cycles: the three row sums of the nine
+// 33x12 products, then their total, rounded half up to 24 bits and saturated. The kernel comes
+// in already flipped for transpose mode.
+// The window needs no clearing at a row start: the zero column that ends every row is still
+// in it when the row's first output is formed, in place of column -1.
+module blur_mac (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         column_valid,
+  input  logic [95:0]  column,
+  input  logic         column_output,
+  input  logic         column_last,
+  input  logic         samples_signed,
+  input  logic [107:0] kernel,
+  output logic         sample_valid,
+  output logic [23:0]  sample,
+  output logic         sample_last
+);
+
+  // window[3*row + col]: row 0 is r-2, row 2 is r; col 0 is the newest column
+  logic [31:0] window [9];
+  logic        window_output;
+  logic        window_last;
+  logic        window_clk;
+
+  logic signed [46:0] row_sum_next [3];
+  logic signed [46:0] row_sum [3];
+  logic               sum_clk;
+
+  logic signed [47:0] total;
+  logic               overflow;
+
+  // window
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (column_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  for (genvar row = 0; row < 3; row++) begin : g_window_row
+    always_ff @(posedge window_clk) begin
+      window[3*row]     <= column[32*row +: 32];
+      window[3*row + 1] <= window[3*row];
+      window[3*row + 2] <= window[3*row + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_output <= 1'b0;
+      window_last   <= 1'b0;
+    end else begin
+      window_output <= column_valid & column_output;
+      window_last   <= column_valid & column_last;
+    end
+  end
+
+  // Row a of the window meets kernel row a, and window column col holds offset b = 1 - col,
+  // so its coefficient sits at index 3*row + 2 - col.
+  for (genvar row = 0; row < 3; row++) begin : g_row_sum
+    logic signed [32:0] operand [3];
+    logic signed [11:0] weight [3];
+
+    for (genvar col = 0; col < 3; col++) begin : g_tap
+      assign operand[col] = {samples_signed & window[3*row + col][31], window[3*row + col]};
+      assign weight[col]  = kernel[12*(3*row + 2 - col) +: 12];
+    end
+
+    assign row_sum_next[row] = operand[0] * weight[0] + operand[1] * weight[1] + operand[2] * weight[2];
+  end
+
+  // row sums
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (window_output | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    row_sum[0] <= row_sum_next[0];
+    row_sum[1] <= row_sum_next[1];
+    row_sum[2] <= row_sum_next[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_last  <= 1'b0;
+    end else begin
+      sample_valid <= window_output;
+      sample_last  <= window_output & window_last;
+    end
+  end
+
+  // total, rounding and saturation
+  assign total    = 48'(row_sum[0]) + 48'(row_sum[1]) + 48'(row_sum[2]) + 48'sd262144;
+  assign overflow = ~(&total[47:42]) & (|total[47:42]);
+
+  always_comb begin
+    if (!overflow) begin
+      sample = total[42:19];
+    end else if (total[47]) begin
+      sample = 24'h800000;
+    end else begin
+      sample = 24'h7fffff;
+    end
+  end
+
+endmodule
