@@ -1,0 +1,83 @@
+// Four-phase handshake that carries one held word from src_clk to dst_clk.
+// The source loads the word and raises req; the destination sees req through two flops, offers the
+// word, and raises ack once it is taken. The source drops req when it sees ack, and is ready again
+// when it sees ack low. The word itself is never synchronized: it is held while req is high.
+module cdc_handshake #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_valid,
+  output logic             src_ready,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic             dst_valid,
+  input  logic             dst_ready,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             src_req;
+  logic             src_ack_seen;
+  logic [WIDTH-1:0] src_word;
+  logic             dst_ack;
+  logic             dst_req_seen;
+  logic             req_level;
+  logic             ack_level;
+
+  // Reset-qualified levels
+  // The synchronized resets assert asynchronously, so these gates drop req and ack at once. A short
+  // reset of the other domain could otherwise release the far end before the near end's next edge
+  // clears its flop, and a stale req would replay the word.
+  assign req_level = src_req & src_rst_n;
+  assign ack_level = dst_ack & dst_rst_n;
+
+  // Source end
+  sync_2ff u_ack_sync (
+    .clk      (src_clk),
+    .rst_n    (src_rst_n),
+    .async_in (ack_level),
+    .sync_out (src_ack_seen)
+  );
+
+  assign src_ready = src_rst_n & ~src_req & ~src_ack_seen;
+
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      src_req <= 1'b0;
+    end else if (src_valid && src_ready) begin
+      src_req <= 1'b1;
+    end else if (src_ack_seen) begin
+      src_req <= 1'b0;
+    end
+  end
+
+  // Held word. The unit has no scan enable, so this bank keeps a plain load enable.
+  always_ff @(posedge src_clk) begin
+    if (src_valid && src_ready) begin
+      src_word <= src_data;
+    end
+  end
+
+  // Destination end
+  sync_2ff u_req_sync (
+    .clk      (dst_clk),
+    .rst_n    (dst_rst_n),
+    .async_in (req_level),
+    .sync_out (dst_req_seen)
+  );
+
+  assign dst_valid = dst_rst_n & dst_req_seen & ~dst_ack;
+  assign dst_data  = src_word;
+
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      dst_ack <= 1'b0;
+    end else if (dst_valid && dst_ready) begin
+      dst_ack <= 1'b1;
+    end else if (!dst_req_seen) begin
+      dst_ack <= 1'b0;
+    end
+  end
+
+endmodule
