@@ -5,3 +5,6 @@ PNR_RUN = laypnr -exit
 
 # Cells by unit, with every module kept
 UNIT_CELLS_RUN = gatesyn tools/unit_cells.tcl
+
+# Four-state simulation of a file list: $(1) files, $(2) top, $(3) seed, $(4) plusargs
+FOUR_STATE_RUN = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
