@@ -48,7 +48,10 @@ module apb_regs
   logic       write;
   logic       read;
 
+  logic       setup;
+
   assign index  = apb_paddr[11:2];
+  assign setup  = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
   assign write  = access & apb_pwrite;
   assign read   = access & ~apb_pwrite;
@@ -66,7 +69,6 @@ module apb_regs
 
   assign busy        = cmd_pending | cmd_crossing;
   assign cmd_write   = write & (index == RegCmd);
-  assign cmd_refused = busy | core_in_reset;
   assign cmd_accept  = cmd_write & ~cmd_refused & (apb_pwdata[2:0] >= 3'(CmdApply)) & (apb_pwdata[2:0] <= 3'(CmdDrain));
   assign cmd_valid   = rst_n & ~core_in_reset & cmd_pending;
   assign cmd_sent    = cmd_valid & cmd_ready;
@@ -305,8 +307,23 @@ module apb_regs
     endcase
   end
 
-  assign apb_prdata  = (read && !(core_register && core_in_reset)) ? read_value : 32'd0;
+  // Responses are registered in the setup phase, so that no port reaches another through logic
+  // alone (both sides of the bus have half the period). A command is refused or taken by the state
+  // seen in the setup phase, which keeps the action and pslverr consistent. The response registers
+  // have no reset, so an access in the first cycle after presetn rises reads as before.
+  logic [31:0] read_data;
+  logic        read_error;
+  logic        write_refused;
+
+  always_ff @(posedge pclk) begin
+    read_error    <= setup & ~apb_pwrite & core_register & core_in_reset;
+    read_data     <= (setup && !apb_pwrite && !(core_register && core_in_reset)) ? read_value : 32'd0;
+    write_refused <= setup & apb_pwrite & (index == RegCmd) & (busy | core_in_reset);
+    cmd_refused   <= busy | core_in_reset;
+  end
+
+  assign apb_prdata  = read_data;
   assign apb_pready  = 1'b1;
-  assign apb_pslverr = (cmd_write & cmd_refused) | (read & core_register & core_in_reset);
+  assign apb_pslverr = read_error | write_refused;
 
 endmodule

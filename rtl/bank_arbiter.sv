@@ -27,8 +27,8 @@ module bank_arbiter
   output logic                           front_stall,
 
   // W2 and H to the scatter network
-  output logic [LANES-1:0]               w2_ou,
-  output logic [LANES-1:0]               w2_ov,
+  output logic [9*LANES-1:0]             w2_entry_ou,
+  output logic [9*LANES-1:0]             w2_entry_ov,
   output logic                           hold,
   output logic                           slot_rmw,
   output logic [LANES/4*9-1:0]           slot_serve,
@@ -270,6 +270,8 @@ module bank_arbiter
   logic [Entries*8-1:0]         w2_addr;
   logic [Entries*2-1:0]         w2_select;
   logic [Entries*SlotWidth-1:0] w2_served;
+  logic [LANES-1:0]             w2_ou;
+  logic [LANES-1:0]             w2_ov;
   logic                         w2_pair_last;
   logic [TagWidth-1:0]          w2_tag;
 
@@ -296,6 +298,8 @@ module bank_arbiter
     w2_served <= entry_served;
     w2_ou <= w1_ou;
     w2_ov <= w1_ov;
+    w2_entry_ou <= {9{w1_ou}};
+    w2_entry_ov <= {9{w1_ov}};
     w2_pair_last <= w1_pair_last;
     w2_tag <= w1_tag;
   end
@@ -525,8 +529,11 @@ module bank_arbiter
     end
   end
 
-  // Stall copies agree, and a forward step never waits on a stall with nothing left to issue
+  // Stall and offset copies agree, and a forward step never waits on a stall with nothing left
+  // to issue
   assert property (@(posedge clk) disable iff (!rst_n) stall_copy == {StallCopies{stall_copy[0]}});
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (w2_entry_ou === {9{w2_ou}}) && (w2_entry_ov === {9{w2_ov}}));
   assert property (@(posedge clk) disable iff (!rst_n) (stall && !cfg_mode) |-> (h_valid && more_slots));
 
 endmodule

@@ -45,7 +45,9 @@ module blur_input_fifo (
   logic [32:0] storage [Depth];
 
   // correction port register
-  assign proj_in_ready   = room & cfg_mode & rst_n;
+  // No reset term here: cfg_mode is low from the first edge of a core reset, and the top masks
+  // the port from the reset's assertion.
+  assign proj_in_ready   = room & cfg_mode;
   assign correction_take = proj_in_valid & proj_in_ready;
 
   always_ff @(posedge clk) begin

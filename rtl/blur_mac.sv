@@ -1,7 +1,7 @@
 // Blur window and kernel arithmetic. Each step shifts one detector column into the 3x3 window,
-// and a step that forms an output then takes two more cycles: the three row sums of the nine
-// 33x12 products, then their total, rounded half up to 24 bits and saturated. The kernel comes
-// in already flipped for transpose mode.
+// and a step that forms an output then takes two more cycles: the nine 33x12 products, then
+// their total with the rounding constant, which leaves rounded to 24 bits and saturated. The
+// kernel comes in already flipped for transpose mode.
 // The window needs no clearing at a row start: the zero column that ends every row is still
 // in it when the row's first output is formed, in place of column -1.
 module blur_mac (
@@ -25,11 +25,15 @@ module blur_mac (
   logic        window_last;
   logic        window_clk;
 
-  logic signed [46:0] row_sum_next [3];
-  logic signed [46:0] row_sum [3];
-  logic               sum_clk;
+  logic signed [44:0] product_next [9];
+  logic signed [44:0] product [9];
+  logic               product_valid;
+  logic               product_last;
+  logic               product_clk;
 
+  logic signed [47:0] total_next;
   logic signed [47:0] total;
+  logic               total_clk;
   logic               overflow;
 
   // window
@@ -60,30 +64,58 @@ module blur_mac (
 
   // Row a of the window meets kernel row a, and window column col holds offset b = 1 - col,
   // so its coefficient sits at index 3*row + 2 - col.
-  for (genvar row = 0; row < 3; row++) begin : g_row_sum
-    logic signed [32:0] operand [3];
-    logic signed [11:0] weight [3];
-
+  for (genvar row = 0; row < 3; row++) begin : g_row
     for (genvar col = 0; col < 3; col++) begin : g_tap
-      assign operand[col] = {samples_signed & window[3*row + col][31], window[3*row + col]};
-      assign weight[col]  = kernel[12*(3*row + 2 - col) +: 12];
-    end
+      logic signed [32:0] operand;
+      logic signed [11:0] weight;
 
-    assign row_sum_next[row] = operand[0] * weight[0] + operand[1] * weight[1] + operand[2] * weight[2];
+      assign operand = {samples_signed & window[3*row + col][31], window[3*row + col]};
+      assign weight  = kernel[12*(3*row + 2 - col) +: 12];
+      assign product_next[3*row + col] = operand * weight;
+    end
   end
 
-  // row sums
-  clock_gate u_sum_gate (
+  // products
+  clock_gate u_product_gate (
     .clk         (clk),
     .enable      (window_output | ~rst_n),
     .test_enable (scan_en),
-    .gclk        (sum_clk)
+    .gclk        (product_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    row_sum[0] <= row_sum_next[0];
-    row_sum[1] <= row_sum_next[1];
-    row_sum[2] <= row_sum_next[2];
+  always_ff @(posedge product_clk) begin
+    for (int tap = 0; tap < 9; tap++) begin
+      product[tap] <= product_next[tap];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_last  <= 1'b0;
+    end else begin
+      product_valid <= window_output;
+      product_last  <= window_output & window_last;
+    end
+  end
+
+  // total with the rounding constant
+  always_comb begin
+    total_next = 48'sd262144;
+    for (int tap = 0; tap < 9; tap++) begin
+      total_next = total_next + 48'(product[tap]);
+    end
+  end
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (product_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total <= total_next;
   end
 
   always_ff @(posedge clk) begin
@@ -91,13 +123,12 @@ module blur_mac (
       sample_valid <= 1'b0;
       sample_last  <= 1'b0;
     end else begin
-      sample_valid <= window_output;
-      sample_last  <= window_output & window_last;
+      sample_valid <= product_valid;
+      sample_last  <= product_last;
     end
   end
 
-  // total, rounding and saturation
-  assign total    = 48'(row_sum[0]) + 48'(row_sum[1]) + 48'(row_sum[2]) + 48'sd262144;
+  // rounding and saturation
   assign overflow = ~(&total[47:42]) & (|total[47:42]);
 
   always_comb begin

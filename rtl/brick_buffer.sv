@@ -45,8 +45,8 @@ module brick_buffer
   localparam int Entries = LANES / 4 * 9;
 
   // Arbiter to networks and banks
-  logic [LANES-1:0]     w2_ou;
-  logic [LANES-1:0]     w2_ov;
+  logic [9*LANES-1:0]   w2_entry_ou;
+  logic [9*LANES-1:0]   w2_entry_ov;
   logic                 hold;
   logic                 slot_rmw;
   logic [Entries-1:0]   slot_serve;
@@ -84,8 +84,8 @@ module brick_buffer
     .s1_pair_last (s1_pair_last),
     .s1_tag       (s1_tag),
     .front_stall  (front_stall),
-    .w2_ou        (w2_ou),
-    .w2_ov        (w2_ov),
+    .w2_entry_ou  (w2_entry_ou),
+    .w2_entry_ov  (w2_entry_ov),
     .hold         (hold),
     .slot_rmw     (slot_rmw),
     .slot_serve   (slot_serve),
@@ -114,8 +114,8 @@ module brick_buffer
     .scan_en     (scan_en),
     .cfg_mode    (cfg_mode),
     .hold        (hold),
-    .w2_ou       (w2_ou),
-    .w2_ov       (w2_ov),
+    .w2_entry_ou (w2_entry_ou),
+    .w2_entry_ov (w2_entry_ov),
     .w2_contrib  (w2_contrib),
     .slot_rmw    (slot_rmw),
     .slot_serve  (slot_serve),

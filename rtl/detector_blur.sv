@@ -1,7 +1,7 @@
 // Detector blur: the view's 3x3 crosstalk kernel over its detector image, in raster order.
 // A step issues one column of the window, taking a sample from the input FIFO or a virtual zero
 // (padding of a short last row, the zero column at each row end, the zero row of the flush).
-// The two row buffers hold rows r-2 and r-1, and five pipeline registers lie between the issue
+// The two row buffers hold rows r-2 and r-1, and six pipeline registers lie between the issue
 // and the output queue. A view opens by moving the fetched next kernel to the current one and
 // closes when its last output has been written to the queue.
 module detector_blur (
@@ -36,8 +36,8 @@ module detector_blur (
   output logic         blur_idle
 );
 
-  // issue register, read, column, window, row sums
-  localparam int PipeDepth   = 5;
+  // issue register, read, column, window, products, total
+  localparam int PipeDepth   = 6;
   localparam int QueueDepth  = PipeDepth + 2;
   localparam int CreditWidth = $clog2(QueueDepth + 1);
 
@@ -197,6 +197,19 @@ module detector_blur (
     end
   end
 
+  // Local copy of the mode for the kernel flip and the view's sign
+  // It trails cfg_mode by one cycle, which no view start can see: the mode changes only while
+  // the blur is idle, and a view start waits for a kernel fetch of at least two cycles.
+  logic view_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_mode <= 1'b0;
+    end else begin
+      view_mode <= cfg_mode;
+    end
+  end
+
   // current kernel, flipped in transpose mode
   for (genvar tap = 0; tap < 9; tap++) begin : g_flip
     assign flipped_kernel[12*tap +: 12] = next_kernel[12*(8 - tap) +: 12];
@@ -210,7 +223,7 @@ module detector_blur (
   );
 
   always_ff @(posedge current_clk) begin
-    current_kernel <= cfg_mode ? flipped_kernel : next_kernel;
+    current_kernel <= view_mode ? flipped_kernel : next_kernel;
   end
 
   // view open and close
@@ -232,7 +245,7 @@ module detector_blur (
       view_signed <= 1'b0;
       width       <= 10'd512;
     end else if (view_start) begin
-      view_signed <= cfg_mode;
+      view_signed <= view_mode;
       width       <= (cfg_det_cols == 10'd0 || cfg_det_cols > 10'd512) ? 10'd512 : cfg_det_cols;
     end
   end
@@ -283,7 +296,7 @@ module detector_blur (
   end
 
   // Every output in flight or in the queue holds a credit from its issue to the cycle after
-  // its pop, six cycles at full rate, which the two places beyond the pipeline depth cover.
+  // its pop, seven cycles at full rate, which the two places beyond the pipeline depth cover.
   // Issued and returned credits are counted apart because the pop comes late from the port
   // and may only step a counter of its own.
   always_ff @(posedge clk) begin
@@ -496,6 +509,8 @@ module detector_blur (
     .pop             (queue_pop),
     .empty           (queue_empty)
   );
+
+  assert property (@(posedge clk) disable iff (!rst_n) view_start |-> (view_mode == cfg_mode));
 
   assign blur_idle = fifo_empty & queue_empty & ~view_active & ~next_valid & ~fetch_read & ~fetch_land;
 

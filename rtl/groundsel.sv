@@ -2,7 +2,7 @@
 module groundsel
   import groundsel_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = Lanes
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -70,6 +70,29 @@ module groundsel
     .arst_n (presetn),
     .rst_n  (apb_rst_core_n)
   );
+
+  // A copy for the port handshakes, so that ready and valid fall as soon as rst_n asserts
+  // without loading the core's reset tree onto the port paths
+  logic port_rst_n;
+
+  reset_sync u_rst_port (
+    .clk    (clk),
+    .arst_n (rst_n),
+    .rst_n  (port_rst_n)
+  );
+
+  // Port handshakes, held low while the core is in reset
+  logic unit_brick_in_ready;
+  logic unit_brick_out_valid;
+  logic unit_desc_ready;
+  logic unit_proj_in_ready;
+  logic unit_proj_out_valid;
+
+  assign brick_in_ready  = unit_brick_in_ready & port_rst_n;
+  assign brick_out_valid = unit_brick_out_valid & port_rst_n;
+  assign desc_ready      = unit_desc_ready & port_rst_n;
+  assign proj_in_ready   = unit_proj_in_ready & port_rst_n;
+  assign proj_out_valid  = unit_proj_out_valid & port_rst_n;
 
   // Crossing ends see both resets
   logic pclk_end_rst_n;
@@ -210,9 +233,9 @@ module groundsel
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .brick_in_valid  (brick_in_valid),
-    .brick_in_ready  (brick_in_ready),
+    .brick_in_ready  (unit_brick_in_ready),
     .brick_in_data   (brick_in_data),
-    .brick_out_valid (brick_out_valid),
+    .brick_out_valid (unit_brick_out_valid),
     .brick_out_ready (brick_out_ready),
     .brick_out_data  (brick_out_data),
     .fill_allow      (fill_allow),
@@ -266,7 +289,7 @@ module groundsel
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .desc_valid      (desc_valid),
-    .desc_ready      (desc_ready),
+    .desc_ready      (unit_desc_ready),
     .desc_data       (desc_data),
     .cfg_mode        (cfg_mode),
     .cfg_weights     (cfg_weights),
@@ -354,9 +377,9 @@ module groundsel
     .res_last1      (res_last1),
     .res_pop        (res_pop),
     .proj_in_valid  (proj_in_valid),
-    .proj_in_ready  (proj_in_ready),
+    .proj_in_ready  (unit_proj_in_ready),
     .proj_in_data   (proj_in_data),
-    .proj_out_valid (proj_out_valid),
+    .proj_out_valid (unit_proj_out_valid),
     .proj_out_ready (proj_out_ready),
     .proj_out_data  (proj_out_data),
     .tq_valid       (tq_valid),

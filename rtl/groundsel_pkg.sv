@@ -13,8 +13,11 @@ package groundsel_pkg;
   localparam int DescViewLsb    = 113;
   localparam int DescLastBit    = 121;
 
+  // Sub-ray lanes of the block, set from the first synthesis's cell count
+  localparam int Lanes = 4;
+
   // lane payload carried from S1 to G4
-  localparam int TagWidth = 160;
+  localparam int TagWidth = 72;
 
   // command crossing payload
   localparam int CmdWidth    = 199;

@@ -66,7 +66,7 @@ module projector #(
   localparam int Credits   = 16;
 
   // Tag layout. Group g's fractions sit at 32*g: u of lanes 0 and 2, u of lanes 1 and 3,
-  // v of lanes 0 and 1, v of lanes 2 and 3. Bits 159:71 are zero.
+  // v of lanes 0 and 1, v of lanes 2 and 3. Bits above 70 are zero.
   localparam int TagActiveLsb   = 64;
   localparam int TagViewLastLsb = 66;
   localparam int TagFirstBit    = 68;

@@ -11,8 +11,8 @@ module scatter_network #(
   input  logic                   scan_en,
   input  logic                   cfg_mode,
   input  logic                   hold,
-  input  logic [LANES-1:0]       w2_ou,
-  input  logic [LANES-1:0]       w2_ov,
+  input  logic [9*LANES-1:0]     w2_entry_ou,
+  input  logic [9*LANES-1:0]     w2_entry_ov,
   input  logic [LANES*4*32-1:0]  w2_contrib,
   input  logic                   slot_rmw,
   input  logic [LANES/4*9-1:0]   slot_serve,
@@ -46,8 +46,9 @@ module scatter_network #(
           logic       corner_v;
           logic [1:0] corner;
 
-          assign ou = w2_ou[Lane];
-          assign ov = w2_ov[Lane];
+          // own copy of the offsets for each entry
+          assign ou = w2_entry_ou[LANES * (3 * a + b) + Lane];
+          assign ov = w2_entry_ov[LANES * (3 * a + b) + Lane];
           assign covers = ((a == 0) ? ~ou : (a == 2) ? ou : 1'b1) & ((b == 0) ? ~ov : (b == 2) ? ov : 1'b1);
           assign corner_u = (a == 0) ? 1'b0 : (a == 2) ? 1'b1 : ~ou;
           assign corner_v = (b == 0) ? 1'b0 : (b == 2) ? 1'b1 : ~ov;
