@@ -1,0 +1,73 @@
+# Testbench targets: bench, bench-one TEST=resets, bench-four-state TEST=resets, xcheck
+
+# The four-state simulator's command line comes from the tool include (FOUR_STATE_RUN)
+-include tools/tools.mk
+
+TB_BUILD := build/tb
+TB_THREADS := 4
+TB_PERIOD_NS := 0.709
+TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload
+
+TB_SOURCES := tb/groundsel_tb_pkg.sv tb/handshake_checker.sv tb/groundsel_tb.sv
+TB_DUT_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
+	$(wildcard sim/cells/*.v) $(wildcard sim/models/*.v)
+
+# Split functions and -O1 keep the C++ build of the largest file to a few minutes
+TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module groundsel_tb -Wno-fatal \
+	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
+	--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: bench bench-one bench-build bench-four-state xcheck
+
+$(TB_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
+	@mkdir -p $(TB_BUILD)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o groundsel_tb $(TB_SOURCES) $(TB_DUT_SOURCES) \
+		> $(TB_BUILD)/build.log 2>&1 || { grep -A4 '%Error' $(TB_BUILD)/build.log | head -40; exit 1; }
+
+bench-build: $(TB_BUILD)/obj/groundsel_tb
+
+# Each run's last line decides its verdict
+bench: $(TB_BUILD)/obj/groundsel_tb
+	@failed=0; \
+	for test in $(TB_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(TB_BUILD)/obj/groundsel_tb +test=$$test +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$$test.log 2>&1; \
+		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
+		if [ "$$(grep -v '^- ' $(TB_BUILD)/$$test.log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%-14s %s  %5.1f s\n' $$test $$verdict $$seconds; \
+	done; \
+	[ $$failed -eq 0 ]
+
+bench-one: $(TB_BUILD)/obj/groundsel_tb
+	@test -n "$(TEST)" || { echo "TEST is not set"; exit 1; }
+	$(TB_BUILD)/obj/groundsel_tb +test=$(TEST) +period_ns=$(TB_PERIOD_NS) | tee $(TB_BUILD)/$(TEST).log
+	@[ "$$(grep -v '^- ' $(TB_BUILD)/$(TEST).log | tail -1)" = "BENCH PASS" ]
+
+# Four-state runs: FOUR_STATE_RUN takes a file list, a top, a seed and plusargs
+define tb_file_list
+	@mkdir -p $(TB_BUILD)
+	@printf '%s\n' $(2) > $(1)
+endef
+
+define tb_need_four_state
+	@test -n '$(value FOUR_STATE_RUN)' || { echo 'FOUR_STATE_RUN is not defined (tools/tools.mk)'; exit 1; }
+endef
+
+bench-four-state:
+	@test -n "$(TEST)" || { echo "TEST is not set"; exit 1; }
+	$(tb_need_four_state)
+	$(call tb_file_list,$(TB_BUILD)/bench.f,$(TB_SOURCES) $(TB_DUT_SOURCES))
+	$(call FOUR_STATE_RUN,$(TB_BUILD)/bench.f,groundsel_tb,1,+test=$(TEST) +period_ns=$(TB_PERIOD_NS)) \
+		> $(TB_BUILD)/$(TEST).four_state.log 2>&1; \
+	grep -v -i warning $(TB_BUILD)/$(TEST).four_state.log | tail -3; \
+	[ "$$(grep -c '^BENCH PASS' $(TB_BUILD)/$(TEST).four_state.log)" = 1 ]
+
+# The reset check passes from an all-unknown start, and fails when the core reset is left out
+xcheck:
+	$(tb_need_four_state)
+	$(call tb_file_list,$(TB_BUILD)/xcheck.f,$(TB_DUT_SOURCES) tests/xcheck/xcheck_tb.sv)
+	$(call FOUR_STATE_RUN,$(TB_BUILD)/xcheck.f,xcheck_tb,1,) > $(TB_BUILD)/xcheck.log 2>&1; \
+	grep '^XCHECK' $(TB_BUILD)/xcheck.log | tail -1; grep -q '^XCHECK PASS' $(TB_BUILD)/xcheck.log
+	$(call FOUR_STATE_RUN,$(TB_BUILD)/xcheck.f,xcheck_tb,1,+no_core_reset) > $(TB_BUILD)/xcheck_no_reset.log 2>&1; \
+	grep '^XCHECK' $(TB_BUILD)/xcheck_no_reset.log | tail -1; grep -q '^XCHECK FAIL' $(TB_BUILD)/xcheck_no_reset.log
