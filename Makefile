@@ -24,7 +24,11 @@ SETUP := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 
 export NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FLOW_SDC
 export DESIGN_TOP := $(DESIGN)
-export SYNTH_LIBS := $(SLOW_LIBS)
+# Synthesis maps to LVT alone; the layout's repair may swap a cell to SLVT where the slow
+# corner needs it, which keeps SLVT under the specification's 32% of cells.
+SYNTH_FLAVORS ?= LVT
+export SYNTH_LIBS := $(foreach flavor,$(SYNTH_FLAVORS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib*))) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
@@ -44,7 +48,7 @@ define content_key
 endef
 
 $(BUILD_DIR)/1_synth.key: force
-	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS),$(SLOW_LIBS))
+	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS),$(SYNTH_LIBS))
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
 	RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
 
@@ -115,3 +119,31 @@ vt-mix-fails: $(BUILD_DIR)/1_synth.v
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $< > $(BUILD_DIR)/vt_all_slvt.v
 	python3 scripts/vt_mix.py $(BUILD_DIR)/vt_all_slvt.v > $(BUILD_DIR)/vt_all_slvt.log; \
 		test $$? -eq 1 && grep '^FAIL: SLVT' $(BUILD_DIR)/vt_all_slvt.log
+
+# Layout picture of the placed design (the open layout viewer, off screen)
+PICTURE_STAGE ?= 5_place
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
+	mkdir -p runs
+	PICTURE_DEF=$< PICTURE_PNG=runs/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/lib/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	@test -s runs/$(PICTURE_STAGE).png
+
+include model/model.mk
+include tb/tb.mk
+
+# Sign-off groups that need only the sources, each run in a folder of its own
+SIGNOFF_FUNCTION ?= lock,design,bench
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# Continuous integration: the sources' sign-off groups, the flow at full size as
+# far as it goes, the early sign-off of the placed design and the floorplan check
+ci: function place report early check vt-mix
+.PHONY: picture function ci unit-cells
+
+# Cells by unit against the plan's table; LANES=4 or 8 counts another lane count
+unit-cells: $(RTL_FILES)
+	@mkdir -p $(BUILD_DIR)
+	LANES="$(LANES)" RTL_FILES="$(RTL_FILES)" $(UNIT_CELLS_RUN) > $(BUILD_DIR)/unit_cells$(LANES).log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/unit_cells$(LANES).log; exit 1; }
+	python3 scripts/unit_cells.py $(BUILD_DIR)/unit_cells$(LANES).log

@@ -20,6 +20,7 @@ switch $::env(STAGE) {
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
         repair_design
+        repair_timing -setup
         detailed_placement
         improve_placement
         check_placement -verbose
