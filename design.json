@@ -55,13 +55,15 @@
   "bench": {
     "top": "groundsel_tb",
     "files": [
+      "tb/groundsel_tb_pkg.sv",
+      "tb/handshake_checker.sv",
       "tb/groundsel_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=fwd_brick",
