@@ -56,14 +56,14 @@ beats, so the fill's first beat is the first beat after reset or after the previ
 step is in flight and no command is pending or running. A fill may pause between beats
 (``brick_in_valid`` low) for any time; the fill is running until its last beat has been written.
 
-A drain starts on the DRAIN command and sends exactly 1,024 beats in the same order. It holds its data
-while ``brick_out_ready`` is low, for any time.
+A drain starts on the DRAIN command and sends exactly 1,024 beats in the same order, at up to four beats
+in five cycles. It holds its data while ``brick_out_ready`` is low, for any time.
 
 Descriptor port
 ~~~~~~~~~~~~~~~
 
-``desc_ready`` is high when the queue (8 entries) has room, the core is out of reset, and no command is
-pending or running. Descriptors may arrive during a fill; they wait in the queue until the fill ends.
+``desc_ready`` is high when the queue (8 entries) has room, the core is out of reset, and no command
+(kernel writes included) is pending or running in the core. Descriptors may arrive during a fill; they wait in the queue until the fill ends.
 
 Projection port
 ~~~~~~~~~~~~~~~
@@ -147,8 +147,9 @@ idle                                                 fill's last beat
 fill requested while descriptors are queued or in    ``brick_in_ready`` stays low until they have finished,
 flight                                               write-backs included
 descriptors during a fill                            accepted while the queue has room, dispatched after the fill
-CLEAR or DRAIN with descriptors queued               the descriptors finish first; from the command's arrival in
-                                                     the core ``desc_ready`` and ``brick_in_ready`` are low
+CLEAR or DRAIN with descriptors queued               the descriptors finish first; from the cycle after the core
+                                                     takes the command ``desc_ready`` and ``brick_in_ready`` are
+                                                     low
 CLEAR or DRAIN during a fill                         waits for the fill's last beat
 APPLY (mode change) during traffic                   taken by the core, applied when the core is next idle
 KERNEL while the blur fetches a kernel               the fetch goes first, the write in the next free cycle

@@ -65,7 +65,7 @@ bits     field        meaning
 ======== ============ ============================================================================
 
 The secondary axes (u, v) are (y, z) for an x-dominant view, (x, z) for y and (x, y) for z. At step i
-(0 to n-1) the slice is ``d = s0 + i`` and sub-ray k (0 to 3) is at
+(0 to n-1) the slice is ``d = s0 + i`` and sub-ray k (0 to 3) is at::
 
     U_k = u0 + i*du + (k & 1 ? spread_u << 8 : 0)
     V_k = v0 + i*dv + (k & 2 ? spread_v << 8 : 0)
@@ -78,7 +78,7 @@ Brick buffer and bank map
 -------------------------
 
 A forward brick is 32 x 32 x 16 voxels (x, y, z). A word is 64 bits and holds four voxels along z, so
-``w = z >> 2`` and voxel ``z & 3`` sits at bits ``16*(z&3) +: 16``. Bank and address are
+``w = z >> 2`` and voxel ``z & 3`` sits at bits ``16*(z&3) +: 16``. Bank and address are::
 
     bank    = { x[2] ^ y[0] ^ y[1], x[0] ^ x[2] ^ y[0], y[1] ^ w[0], x[1] ^ y[2] ^ w[1] }
     address = { x[4:1], y[4:1] }
@@ -139,7 +139,7 @@ Lane arithmetic, forward
 ------------------------
 
 For active lane k of group g at one step, with ``A = 256 - fu``, ``B = fu``, ``C = 256 - fv``,
-``D = fv`` and the window voxels ``v_ab`` at ``(ou_k + a, ov_k + b)`` (zero when not requested):
+``D = fv`` and the window voxels ``v_ab`` at ``(ou_k + a, ov_k + b)`` (zero when not requested)::
 
     w00 = A*C, w10 = B*C, w01 = A*D, w11 = B*D
     s      = v00*w00 + v10*w10 + v01*w01 + v11*w11        (exact, below 2^32)
@@ -154,7 +154,7 @@ Lane arithmetic, transpose
 --------------------------
 
 Group g's channel value ``t_g`` is a blurred correction (24-bit signed, see Detector blur). For active
-lane k at one step:
+lane k at one step::
 
     g_k  = (t_g * W_k) >>> 12                              (24-bit signed, formed once a pair)
     c_ab = ((g_k * w_ab) >>> 8)   modulo 2^32              (w_ab as above)
@@ -262,7 +262,7 @@ Detector blur
 The blur takes one sample a cycle, in raster order over a detector window ``DET_COLS`` channels wide (1
 to 512). A view ends with the sample that carries the view's last flag. If that sample does not end a
 row, the rest of the row is zero. With R rows, the blur's output for ``r`` from 0 to R-1 and ``c`` from
-0 to ``DET_COLS - 1`` is
+0 to ``DET_COLS - 1`` is::
 
     acc = sum over a, b in {-1, 0, 1} of K(a, b) * x(r + a, c + b)
     y   = sat24((acc + 2^18) >>> 19)
@@ -321,15 +321,19 @@ A fill, a drain or a clear never overlaps a projection, so the arbiter never see
   is in flight, and no command is pending or running. It is 1,024 beats, always in full. Descriptors that
   arrive during the fill are accepted into the queue (while it has room) and wait until the last beat has
   been written.
-- A clear, a drain and a configuration update (APPLY) are commands from APB. From the cycle in which the
-  core takes the command, ``desc_ready`` and ``brick_in_ready`` are low. The command waits until the
-  descriptor queue is empty and no step is in flight (APPLY waits for idle), then runs to its end.
-  Descriptors accepted before the command are therefore finished first, write-backs included.
+- A clear, a drain and a configuration update (APPLY) are commands from APB. From the cycle after the
+  core takes the command, ``desc_ready`` is low, and so is ``brick_in_ready`` unless a fill is running
+  (a running fill completes first). The command waits until the descriptor queue is empty, no step is in
+  flight and no fill is running (APPLY also waits for idle), then runs to its end. Descriptors accepted
+  before the command are therefore finished first, write-backs included. A pending kernel write holds the
+  two ports in the same way, so that a kernel written before a view's first descriptor is the one used.
 - Pair dispatch is held from an operation's start to its last bank access.
 
 A clear writes zero to every word of every bank in 256 cycles. A drain reads the brick in beat order
 and sends 1,024 beats on ``brick_out``, and waits for ``brick_out_ready`` with no loss: it issues a beat's
-reads only when its output buffer has room for every beat already read. The mode and zbase change only by
+reads only when its output buffer has room for every beat already read. The credit that a taken beat
+returns is registered, to keep ``brick_out_ready`` off the path to the bank enables, so with four buffer
+entries a drain runs at four beats in five cycles (about 1,280 cycles a brick). The mode and zbase change only by
 APPLY, so they change only when the core is idle.
 
 Beat b of a fill or drain is the column ``x = b[4:0]``, ``y = b[9:5]``; its word w (0 to 3) is bits
@@ -465,6 +469,6 @@ blur input FIFO          16      credits for eight pairs, the forward pipeline's
 blur output queue        depth   blur pipeline plus two, so a one-cycle-late stop loses nothing
                          + 2
 transpose slot           2       a bank reads on odd and writes on even edges
-drain output buffer      4       the three-cycle bank read latency plus one
+drain output buffer      4       the three-cycle bank read latency plus one registered credit
 window                   3 x 3   a spread below one voxel keeps four footprints in it
 ======================== ======= =========================================================================
