@@ -71,3 +71,27 @@ xcheck:
 	grep '^XCHECK' $(TB_BUILD)/xcheck.log | tail -1; grep -q '^XCHECK PASS' $(TB_BUILD)/xcheck.log
 	$(call FOUR_STATE_RUN,$(TB_BUILD)/xcheck.f,xcheck_tb,1,+no_core_reset) > $(TB_BUILD)/xcheck_no_reset.log 2>&1; \
 	grep '^XCHECK' $(TB_BUILD)/xcheck_no_reset.log | tail -1; grep -q '^XCHECK FAIL' $(TB_BUILD)/xcheck_no_reset.log
+
+# Gather latency: the four-state run keeps the RTL's assertions, which hold the gather from the
+# bank address register (G0) to the lane operand register (G4) at four cycles
+LATE_GATHER := $(TB_BUILD)/late_gather
+.PHONY: gather-latency gather-latency-fails
+
+gather-latency:
+	$(tb_need_four_state)
+	$(call tb_file_list,$(TB_BUILD)/gather.f,$(TB_SOURCES) $(TB_DUT_SOURCES))
+	$(call FOUR_STATE_RUN,$(TB_BUILD)/gather.f,groundsel_tb,1,+test=fwd_brick +period_ns=$(TB_PERIOD_NS)) \
+		> $(TB_BUILD)/gather.log 2>&1; \
+	status=$$?; grep -i 'assert' $(TB_BUILD)/gather.log | head -3; tail -1 $(TB_BUILD)/gather.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(TB_BUILD)/gather.log)" = "BENCH PASS" ]
+
+# The same run on a copy of the RTL whose gather takes five cycles must fail on the assertion
+gather-latency-fails:
+	$(tb_need_four_state)
+	rm -rf $(LATE_GATHER) && mkdir -p $(LATE_GATHER) && cp -r rtl $(LATE_GATHER)/
+	cd $(LATE_GATHER) && patch -s -p1 < $(CURDIR)/tests/faults/late_gather.patch
+	$(call tb_file_list,$(TB_BUILD)/gather_late.f,$(TB_SOURCES) $(subst rtl/,$(LATE_GATHER)/rtl/,$(filter rtl/%,$(TB_DUT_SOURCES))) $(filter-out rtl/%,$(TB_DUT_SOURCES)))
+	$(call FOUR_STATE_RUN,$(TB_BUILD)/gather_late.f,groundsel_tb,1,+test=fwd_brick +period_ns=$(TB_PERIOD_NS)) \
+		> $(TB_BUILD)/gather_late.log 2>&1; \
+	status=$$?; grep -m1 'brick_buffer.sv.*assertion failed' $(TB_BUILD)/gather_late.log; \
+	[ $$status -ne 0 ] && grep -q 'brick_buffer.sv.*assertion failed' $(TB_BUILD)/gather_late.log
