@@ -138,7 +138,7 @@ function:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function place report early check vt-mix
+ci: function gather-latency xcheck place report early check vt-mix
 .PHONY: picture function ci unit-cells
 
 # Cells by unit against the plan's table; LANES=4 or 8 counts another lane count
