@@ -21,6 +21,7 @@ SEQUENCES = [
     ["edges_fwd", "edges_tr"],
     ["faces_fwd", "faces_tr0", "faces_tr1"],
     ["views_fwd", "views_tr"],
+    ["small_views_fwd", "small_views_tr"],
     ["live_fwd", "live_tr"],
     ["workload_fwd", "workload_tr"],
 ]
@@ -455,6 +456,44 @@ def case_views_tr():
         desc=descs, corr=corrections_for(descs, rng, 1 << 24), apb_post=DRAIN)
 
 
+# Four views of 2 x 2 channels with short rays, so that later views are dispatched while the blur
+# still owes the first view's outputs (a view must never be blurred with another view's kernel).
+# The view numbers differ from the first in the two top kernel address bits alone.
+SMALL_VIEW_KERNELS = [
+    (10, gm.kernel_word([[0, 0, 0], [0, 2047, 0], [0, 0, 0]])),
+    (74, gm.kernel_word([[100, -200, 300], [-400, 1800, 500], [60, -70, 80]])),
+    (138, gm.kernel_word([[-900, 40, 900], [200, 1000, -200], [35, 700, -35]])),
+    (202, gm.kernel_word([[2047, -2048, 0], [5, 6, 7], [-8, 9, -10]])),
+]
+
+
+def small_views(rng):
+    views = []
+    for view, _ in SMALL_VIEW_KERNELS:
+        rays = [ray(int(rng.integers(0, 2)), rng.uniform(2, 28), rng.uniform(2, 12), rng.uniform(-0.4, 0.4),
+                    rng.uniform(-0.2, 0.2), int(rng.integers(0, 256)), int(rng.integers(0, 256)),
+                    s0=int(rng.integers(0, 24)), n=int(rng.integers(1, 5))) for _ in range(4)]
+        views.append((view, rays))
+    return mark_views(views)
+
+
+def case_small_views_fwd():
+    rng = np.random.default_rng(711)
+    return dict(
+        relies="nothing: fills the brick and loads its kernels",
+        apb_pre=apb_config(0, 0, 2, DEFAULT_WEIGHTS, SMALL_VIEW_KERNELS),
+        fill=gm.volume_beats(random_brick(rng)), desc=small_views(rng))
+
+
+def case_small_views_tr():
+    rng = np.random.default_rng(712)
+    descs = small_views(rng)
+    return dict(
+        relies="nothing: loads its kernels and clears the brick",
+        apb_pre=apb_config(1, 0, 2, DEFAULT_WEIGHTS, SMALL_VIEW_KERNELS),
+        desc=descs, corr=corrections_for(descs, rng, 1 << 24), apb_post=DRAIN)
+
+
 def live_views(rng, counts, axes):
     views = []
     for count, axis in zip(counts, axes):
@@ -546,6 +585,8 @@ BUILDERS = {
     "faces_tr1": lambda: case_faces_tr(8, 608),
     "views_fwd": case_views_fwd,
     "views_tr": case_views_tr,
+    "small_views_fwd": case_small_views_fwd,
+    "small_views_tr": case_small_views_tr,
     "live_fwd": case_live_fwd,
     "live_tr": case_live_tr,
     "workload_fwd": case_workload_fwd,
