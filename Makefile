@@ -16,13 +16,18 @@ CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach flavor,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib*))) \
 	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 
+# Fast corner for hold, from the clock tree on; the fakeram views are typical
+# only and serve both corners
+FAST_LIBS := $(foreach flavor,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_FF_nldm_2*.lib*))) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 MODES := func shift
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SYNTH_CONSTRAINTS := $(filter-out constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_shift.sdc constraints/clocks_shift.sdc,$(CONSTRAINTS))
 SETUP := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 
-export NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FLOW_SDC
+export NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS FLOW_SDC
 export DESIGN_TOP := $(DESIGN)
 # Synthesis maps to LVT alone; the layout's repair may swap a cell to SLVT where the slow
 # corner needs it, which keeps SLVT under the specification's 32% of cells.
@@ -32,12 +37,14 @@ export SYNTH_LIBS := $(foreach flavor,$(SYNTH_FLAVORS),$(foreach group,$(CELL_GR
 export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: synth floorplan place report clock early check check-fails vt-mix vt-mix-fails force
+.PHONY: synth floorplan place report clock route eco finish signoff early check check-fails vt-mix vt-mix-fails force
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/5_place.odb
 report: $(BUILD_DIR)/5_place_timing.rpt
 clock: $(BUILD_DIR)/6_clock.odb
+route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
 
 # A stage is redone when the content of its inputs changes. Each key file
 # holds a hash of the inputs and is rewritten only when that hash differs.
@@ -73,9 +80,19 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.key
 	STAGE=detail $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/5_place.log 2>&1 || { tail -20 $(BUILD_DIR)/5_place.log; exit 1; }
 
 $(BUILD_DIR)/6_clock.key: $(BUILD_DIR)/5_place.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl)
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl,$(FAST_LIBS))
 $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
 	$(PNR_RUN) flow/$(DESIGN)/clock.tcl > $(BUILD_DIR)/6_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/6_clock.log; exit 1; }
+
+$(BUILD_DIR)/7_route.key: $(BUILD_DIR)/6_clock.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/route.tcl,$(FAST_LIBS))
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.key
+	$(PNR_RUN) flow/$(DESIGN)/route.tcl > $(BUILD_DIR)/7_route.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route.log; exit 1; }
+
+$(BUILD_DIR)/8_eco.key: $(BUILD_DIR)/7_route.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/eco.tcl,$(FAST_LIBS))
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.key
+	$(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco.log; exit 1; }
 
 # The DEF of each stage is written with its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
@@ -132,7 +149,7 @@ include model/model.mk
 include tb/tb.mk
 
 # Sign-off groups that need only the sources, each run in a folder of its own
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 

@@ -117,7 +117,8 @@ shows it. Run names are the testbench's runs (``+test=NAME``) and the flow's sta
        kernel.
      - The next-kernel register has a valid bit. A fetch waits for it to be empty and holds that view's first
        pair; the blur starts a view only with a valid next kernel.
-     - ``views``, ``backpressure``
+     - ``views`` (four views of 2 x 2 channels, forward and transpose, with a long output stop at the end
+       of each view)
    * - R15
      - serious
      - Nothing ordered a brick fill, drain or clear against accepted descriptors, so fill writes met gather
@@ -126,11 +127,13 @@ shows it. Run names are the testbench's runs (``+test=NAME``) and the flow's sta
      - A fill starts only with the queue empty and nothing in flight; a clear or drain waits for the
        descriptors accepted before it, write-backs included, and holds the descriptor and fill ports from
        its arrival; dispatch is held while any of them runs. Stated at the ports in the interface document.
-     - checks in every run that offer a fill and descriptors without waiting for idle
+     - ``fwd_brick`` (first descriptor with the first fill beat), ``backpressure`` (DRAIN while descriptors
+       are queued, a fill offered right behind queued descriptors), and a port check in every run
    * - R16
      - serious
      - Transpose, z-dominant view: the four footprints of a group cover all nine words of the 3 x 3 window,
        in nine banks, read in one slot, but the scatter network was sized for six word updates a group, so
        three words had no path for their sums.
      - The scatter network carries nine entries a group in every view.
-     - ``faces`` and ``conflicts`` (z-dominant transpose steps)
+     - ``tr_pass``, ``edges`` and ``faces``, whose transpose cases hold 30 z-dominant steps on which a
+       group touches nine words

@@ -126,7 +126,9 @@ MODE         the mode that the core is using
 OP           a fill, drain or clear is running or a command is pending in the core
 ============ ============================================================================================
 
-STEPS and CONFLICTS come from the latest status snapshot, so they trail the core by a few pclk cycles.
+IDLE, MODE, OP, STEPS and CONFLICTS come from the latest status snapshot, which trails the core by at
+most 12 pclk cycles. So IDLE reflects a descriptor or fill beat only when it is read 12 pclk cycles or
+more after that transfer; it reflects a command as soon as BUSY has fallen.
 
 Responses
 ~~~~~~~~~
