@@ -21,7 +21,10 @@ link_design $::env(DESIGN_TOP)
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is
+set stages [file rootname $::env(SYNTH_NETLIST)]_stages
+file delete -force $stages
+synthesize -effort medium -stages $stages
 
 report_design_area
 report_cell_usage
