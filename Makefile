@@ -155,7 +155,7 @@ function:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function gather-latency xcheck place report early check vt-mix scan-shift
+ci: function gather-latency xcheck place report early check vt-mix scan-shift equiv
 .PHONY: picture function ci unit-cells
 
 # Cells by unit against the plan's table; LANES=4 or 8 counts another lane count
@@ -166,3 +166,4 @@ unit-cells: $(RTL_FILES)
 	python3 scripts/unit_cells.py $(BUILD_DIR)/unit_cells$(LANES).log
 
 include tests/scan/scan.mk
+include tools/equiv.mk
