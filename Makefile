@@ -45,6 +45,7 @@ report: $(BUILD_DIR)/5_place_timing.rpt
 clock: $(BUILD_DIR)/6_clock.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/8_eco.odb
+finish: $(BUILD_DIR)/9_final.gds
 
 # A stage is redone when the content of its inputs changes. Each key file
 # holds a hash of the inputs and is rewritten only when that hash differs.
@@ -94,6 +95,24 @@ $(BUILD_DIR)/8_eco.key: $(BUILD_DIR)/7_route.def force
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.key
 	$(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco.log; exit 1; }
 
+# Final DEF, netlist and GDS. The GDS is streamed by KLayout from the final
+# DEF with the cell layouts of both flavors. The platform has no layout for
+# the fakeram macros, so they stay empty cells.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+STREAM_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD_DIR)/9_final.key: $(BUILD_DIR)/8_eco.def force
+	$(call content_key,$< $(SETUP) flow/lib/final.tcl flow/lib/stream.py,$(STREAM_LEFS) $(CELL_GDS))
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.key
+	$(PNR_RUN) flow/lib/final.tcl > $(BUILD_DIR)/9_final.log 2>&1 || { tail -20 $(BUILD_DIR)/9_final.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/stream.py -rd def_file=$(BUILD_DIR)/9_final.def -rd gds_file=$@ \
+		-rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd tech=$(STREAM_TECH) -rd black_boxes='fakeram_.*' \
+		> $(BUILD_DIR)/9_stream.log 2>&1 || { rm -f $@; tail -20 $(BUILD_DIR)/9_stream.log; exit 1; }
+$(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.v: $(BUILD_DIR)/9_final.gds ;
+
 # The DEF of each stage is written with its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 
@@ -113,6 +132,11 @@ force: ;
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Whole sign-off of the final layout. The configuration's [files] name this
+# build's 1_synth.v, 9_final.def and 9_final.gds.
+signoff: $(BUILD_DIR)/9_final.gds
+	signoff run $(SIGNOFF_CONFIG)
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD_DIR)/5_place.def
@@ -164,6 +188,5 @@ unit-cells: $(RTL_FILES)
 	LANES="$(LANES)" RTL_FILES="$(RTL_FILES)" $(UNIT_CELLS_RUN) > $(BUILD_DIR)/unit_cells$(LANES).log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/unit_cells$(LANES).log; exit 1; }
 	python3 scripts/unit_cells.py $(BUILD_DIR)/unit_cells$(LANES).log
-
 include tests/scan/scan.mk
 include tools/equiv.mk

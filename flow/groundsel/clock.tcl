@@ -1,7 +1,12 @@
 # Clock trees for groundsel
 
+set with_fast_corner 1
 source flow/groundsel/setup.tcl
 load_stage 5_place
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M4 to M7, so it is estimated from M5 (19 ohm/um) to avoid an oversized tree.
+set_wire_rc -clock -layer M5
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
@@ -27,10 +32,19 @@ proc ungated_clock_net {net} {
     return 0
 }
 
-# The tree builder gives the SRAM clock pins a tree of their own. Each is
-# moved to the nearest ungated leaf of the register tree, so the macros and
-# their address and read registers share a branch, and the buffers left
-# without loads are removed.
+# A tree builder that gives the SRAM clock pins a tree of their own can
+# clock them well apart from the registers. Each macro whose arrival is
+# further than the skew limit from the registers' mean is moved to the
+# nearest ungated leaf of the register tree, so the macros and their address
+# and read registers share a branch, and the buffers left without loads are
+# removed. A macro that the builder already balanced stays where it is.
+estimate_parasitics -placement
+set register_arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    get_property $pin arrival_max
+}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set macro_skew_limit 25
+
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -45,8 +59,12 @@ foreach net [$block getNets] {
         lappend leaves [list [lindex [[$driver getInst] getLocation] 0] [lindex [[$driver getInst] getLocation] 1] $net]
     }
 }
+set moved 0
 foreach master {fakeram_256x64 fakeram_256x128} {
     foreach macro [find_macros $master {.}] {
+        set arrival [get_property [get_pins [$macro getName]/clk] arrival_max]
+        puts [format "Clock: %s at %+.1f ps from the register mean" [$macro getName] [expr {$arrival - $mean_arrival}]]
+        if {abs($arrival - $mean_arrival) <= $macro_skew_limit} continue
         set pin [$macro findITerm clk]
         lassign [$pin getAvgXY] found x y
         set best ""
@@ -57,8 +75,10 @@ foreach master {fakeram_256x64 fakeram_256x128} {
         }
         $pin disconnect
         $pin connect [lindex $best 1]
+        incr moved
     }
 }
+puts "Clock: $moved macros moved to register leaves"
 set removed 1
 while {$removed} {
     set removed 0
@@ -80,9 +100,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold
+
+# Setup at the slow corner, then hold at both with a small margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+estimate_parasitics -placement
 report_clock_skew
+report_clock_latency
+report_stage_timing 6_clock
 save_stage 6_clock

@@ -57,6 +57,8 @@ if {$row_width > $core_urx - $core_llx} {
     error [format "bank row of %.2f um does not fit the core width of %.2f um" $row_width [expr {$core_urx - $core_llx}]]
 }
 set row_y [list [expr {$core_ury - $bank_height}] [expr {$core_lly + $south_strip_height}]]
+# place_macro nudges each macro so that its pins lie on the routing tracks.
+# Without that the router finds no access point on the fakeram pins.
 for {set index 0} {$index < 16} {incr index} {
     set bank [lindex $banks $index]
     set row [expr {$index / 8}]
@@ -69,7 +71,7 @@ for {set index 0} {$index < 16} {incr index} {
     } else {
         set orient MY
     }
-    place_macro -macro_name [$bank getName] -location [list $x [lindex $row_y $row]] -orientation $orient -exact
+    place_macro -macro_name [$bank getName] -location [list $x [lindex $row_y $row]] -orientation $orient
 }
 
 # Blur memories at the east end of the band, pin edges facing the blur
@@ -82,9 +84,12 @@ set kernel_x [expr {$rows_x - $blur_channel - $bank_width}]
 set kernel [lindex [find_macros fakeram_256x128 {u_blur[./]u_kernel[./]u_macro}] 0]
 set row0 [lindex [find_macros fakeram_256x64 {u_blur[./]u_row0[./]u_macro}] 0]
 set row1 [lindex [find_macros fakeram_256x64 {u_blur[./]u_row1[./]u_macro}] 0]
-place_macro -macro_name [$kernel getName] -location [list $kernel_x [expr {$band_middle - $bank_height}]] -orientation MY -exact
-place_macro -macro_name [$row0 getName] -location [list $rows_x $band_middle] -orientation R0 -exact
-place_macro -macro_name [$row1 getName] -location [list $rows_x [expr {$band_middle - $bank_height}]] -orientation R0 -exact
+place_macro -macro_name [$kernel getName] -location [list $kernel_x [expr {$band_middle - $bank_height}]] -orientation MY
+# The two row buffers stand apart by a gap, because a pin on the bottom edge
+# of the upper one is too close to the lower one's obstruction when they abut.
+set rows_gap 1.0
+place_macro -macro_name [$row0 getName] -location [list $rows_x [expr {$band_middle + $rows_gap / 2}]] -orientation R0
+place_macro -macro_name [$row1 getName] -location [list $rows_x [expr {$band_middle - $bank_height - $rows_gap / 2}]] -orientation R0
 
 foreach inst [concat $banks [list $kernel $row0 $row1]] {
     $inst setPlacementStatus FIRM

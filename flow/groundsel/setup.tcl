@@ -14,9 +14,20 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
     read_lef $platform_dir/lef/$macro.lef
 }
 
-# Slow corner, LVT and SLVT, macros last
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# Slow corner, LVT and SLVT, macros last. Stages that repair hold set
+# with_fast_corner and get the fast corner in the same session.
+if {[info exists with_fast_corner] && $with_fast_corner} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # Floorplan targets
@@ -43,6 +54,12 @@ set signal_layers M1-M7
 set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+
+# Repair after the clock tree and at global route
+set hold_margin 5
+
+# Row fill
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Cells the layout may not add
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}

@@ -50,3 +50,41 @@ proc placement_blockage {llx lly urx ury {soft 0}} {
     if {$soft} { $blockage setSoft }
     return $blockage
 }
+
+# Worst and total slack of each loaded corner, printed and kept beside the
+# stage's database
+proc report_stage_timing {name} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach {check min_max} {setup max hold min} {
+            lappend figures [format "%s WNS %.1f ps TNS %.1f ps" $check \
+                [expr {1e12 * [sta::worst_slack_scene $scene $min_max]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $min_max]}]]
+        }
+        lappend lines [format "%s %s: %s" $name [$scene name] [join $figures ", "]]
+    }
+    set channel [open [stage_path ${name}_timing rpt] w]
+    foreach line $lines {
+        puts $line
+        puts $channel "== $line"
+    }
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > [stage_path ${name}_paths rpt]
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> [stage_path ${name}_paths rpt]
+    close $channel
+}
+
+# Detailed route, called again while violations remain: a later call often
+# clears the few that an incremental route leaves. Returns the count left.
+proc detailed_route_rounds {name rounds} {
+    set report [stage_path ${name}_drc rpt]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        detailed_route -output_drc $report -verbose 1
+        set channel [open $report]
+        set violations [regexp -all {violation type:} [read $channel]]
+        close $channel
+        puts "Detailed route, round $round: $violations violations"
+        if {$violations == 0} break
+    }
+    return $violations
+}

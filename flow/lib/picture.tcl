@@ -15,5 +15,5 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V8" visible false
-save_image -width 900 $::env(PICTURE_PNG)
+save_image -width 560 $::env(PICTURE_PNG)
 exit

@@ -1,0 +1,42 @@
+# Global and detailed routing, fill
+
+# Port budgets count from the built tree
+set with_fast_corner 1
+set ::clock_tree_built 1
+source flow/groundsel/setup.tcl
+load_stage 6_clock
+set_propagated_clock [all_clocks]
+
+# Global route, which stops on any overflow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file [stage_path 7_route_congestion rpt]
+puts "Global route: no overflow"
+estimate_parasitics -global_routing
+report_stage_timing 7_route_global
+
+# Repair on global-route wires, then an incremental global route
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_path 7_route_congestion_repair rpt]
+estimate_parasitics -global_routing
+report_stage_timing 7_route_repair
+
+# Antennas. The kit's LEF has no antenna rules, so a count above zero
+# means the rules were changed and the stage stops.
+set antenna_violations [check_antennas -report_file [stage_path 7_route_antenna rpt]]
+if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after global route"
+}
+
+detailed_route_rounds 7_route 3
+check_antennas -report_file [stage_path 7_route_antenna_final rpt]
+
+# Fill every row gap and connect the new cells to the rails
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+save_stage 7_route
