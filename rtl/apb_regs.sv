@@ -324,6 +324,7 @@ module apb_regs
 
   assign apb_prdata  = read_data;
   assign apb_pready  = 1'b1;
-  assign apb_pslverr = read_error | write_refused;
+  // The response registers have no reset, so the error is held low while the APB domain is in reset
+  assign apb_pslverr = (read_error | write_refused) & rst_n;
 
 endmodule
