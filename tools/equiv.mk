@@ -10,7 +10,7 @@ EQUIV_BUDGET ?= 540
 # layout, so they are left out of both sides.
 EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: equiv equiv-synth equiv-place equiv-fails equiv-synth-fails equiv-place-fails
+.PHONY: equiv equiv-synth equiv-place equiv-final equiv-fails equiv-synth-fails equiv-place-fails
 
 # Reference
 $(EQUIV_REFERENCE): $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS)
@@ -69,6 +69,11 @@ equiv-synth: $(BUILD_DIR)/1_synth.v $(EQUIV_REFERENCE)
 equiv-place: $(EQUIV_PLACED) $(EQUIV_REFERENCE) $(BUILD_DIR)/1_synth.v
 	$(call equiv_job,place,$<)
 	$(call equiv_check,place)
+
+# Final netlist of the routed design, written by the finish stage
+equiv-final: $(BUILD_DIR)/9_final.gds $(EQUIV_REFERENCE) $(BUILD_DIR)/1_synth.v
+	$(call equiv_job,final,$(BUILD_DIR)/9_final.v)
+	$(call equiv_check,final)
 
 # Each check must find the broken gate and answer exit 1
 equiv-fails: equiv-synth-fails equiv-place-fails
