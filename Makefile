@@ -151,6 +151,10 @@ check-fails: $(BUILD_DIR)/5_place.def
 	CHECK_DEF=$(BUILD_DIR)/check_moved_pin.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_moved_pin.log 2>&1; \
 		test $$? -eq 1 && grep 'MISS: brick_in_valid on the east edge' $(BUILD_DIR)/check_moved_pin.log
 
+# Vt mix of the final netlist, which the specification judges (a miss stands in signoff/pending)
+vt-mix-final: $(BUILD_DIR)/9_final.def
+	python3 scripts/vt_mix.py $<
+
 # Vt mix of the placed design against the SLVT limit
 vt-mix: $(BUILD_DIR)/5_place.def
 	python3 scripts/vt_mix.py $<
@@ -179,8 +183,18 @@ function:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function gather-latency xcheck place report early check vt-mix scan-shift equiv
-.PHONY: picture function ci unit-cells
+ci: function gather-latency xcheck place report early check vt-mix scan-shift route-gate equiv-synth equiv-final
+.PHONY: picture function ci unit-cells route-gate route-gate-fails
+
+# Routed design: negative slack or a router violation fails unless signoff/pending lists it
+route-gate: $(BUILD_DIR)/8_eco.odb
+	python3 scripts/route_gate.py $(DESIGN) $(BUILD_DIR)/8_eco_timing.rpt $(BUILD_DIR)/8_eco_drc.rpt signoff/pending
+
+# The gate must fail on a summary with a setup miss that no pending row lists
+route-gate-fails: $(BUILD_DIR)/8_eco.odb
+	sed '1s/setup WNS [^ ]* ps/setup WNS -3.0 ps/' $(BUILD_DIR)/8_eco_timing.rpt > $(BUILD_DIR)/route_gate_miss.rpt
+	python3 scripts/route_gate.py $(DESIGN) $(BUILD_DIR)/route_gate_miss.rpt $(BUILD_DIR)/8_eco_drc.rpt /dev/null \
+		> $(BUILD_DIR)/route_gate_miss.log; test $$? -eq 1 && grep '^FAIL: setup slack' $(BUILD_DIR)/route_gate_miss.log
 
 # Cells by unit against the plan's table; LANES=4 or 8 counts another lane count
 unit-cells: $(RTL_FILES)
