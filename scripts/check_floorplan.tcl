@@ -66,10 +66,14 @@ if {$utilization < $target_utilization - 0.01 || $utilization > $placed_utilizat
         [expr {100 * $target_utilization - 1}] [expr {100 * $placed_utilization_max}]]
 }
 
-# Macros: inside the core, placed fixed, no overlap
+# Macros: inside the core, placed fixed, no overlap. The placer nudges a macro
+# so that its pins lie on the routing tracks, which can move it a few nm; a
+# nudge of up to 0.05 um into the core margin is allowed, inside the die.
+set nudge [expr {round(0.05 * $::scale)}]
 foreach macro $macros {
     set box [$macro getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    if {[$box xMin] < [$core xMin] - $nudge || [$box yMin] < [$core yMin] - $nudge
+        || [$box xMax] > [$core xMax] + $nudge || [$box yMax] > [$core yMax] + $nudge} {
         miss "[$macro getName] leaves the core"
     }
     if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -93,7 +97,7 @@ set north [tcl::mathfunc::max {*}[dict keys $rows]]
 dict for {y members} $rows {
     set members [lsort -integer -index 1 $members]
     if {[llength $members] != 8} { miss "bank row at [um $y] um holds [llength $members] banks" ; continue }
-    if {$y == $north && [[[lindex $members 0 2] getBBox] yMax] != [$core yMax]} {
+    if {$y == $north && abs([[[lindex $members 0 2] getBBox] yMax] - [$core yMax]) > $nudge} {
         miss "north bank row is not flush with the core top"
     }
     for {set slot 0} {$slot < 8} {incr slot} {
