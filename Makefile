@@ -151,7 +151,7 @@ check-fails: $(BUILD_DIR)/5_place.def
 	CHECK_DEF=$(BUILD_DIR)/check_moved_pin.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_moved_pin.log 2>&1; \
 		test $$? -eq 1 && grep 'MISS: brick_in_valid on the east edge' $(BUILD_DIR)/check_moved_pin.log
 
-# Vt mix of the final netlist, which the specification judges (a miss stands in signoff/pending)
+# Vt mix of the final netlist, which the specification judges
 vt-mix-final: $(BUILD_DIR)/9_final.def
 	python3 scripts/vt_mix.py $<
 
@@ -183,7 +183,7 @@ function:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function gather-latency xcheck place report early check vt-mix scan-shift route-gate equiv-synth equiv-final
+ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final equiv-synth equiv-final
 .PHONY: picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it
