@@ -31,7 +31,7 @@ f2, the bench run of commit c23e714, or the CI run of that commit. The open item
 | static IR drop | 3% per rail | 4.35% VDD, 4.11% VSS (f1) | **open** |
 | DRC, LVS | no marker beyond a stock block's; LVS clean | LVS passes; 1 marker (f1), 2 (f2) of V0.M1.AUX.3 | **open** |
 | electrical rules | buffer at every switching port | passes in f1; presetn unbuffered in f2 | **open** |
-| Vt mix | SLVT at most 32% of cells | 29.7% of the final netlist (f2 layout) | met |
+| Vt mix | SLVT at most 32% of cells | 29.7% of the final netlist's 108,677 cells (f2 layout); 36.4% before the tree and hold buffers | met |
 | lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 93,449 cells placed (p4), 110,193 routed without fill and taps (f1); 125,263 synthesized at 8 lanes | set |
 | gather latency | at most 4 cycles | 4 cycles, held by an RTL assertion (`make gather-latency`) | met |
 | forward throughput | 1.2 channel-steps per cycle at 8 lanes | 0.987 at 4 lanes, 1.97 scaled to 8 | met |
@@ -58,7 +58,7 @@ f2, the bench run of commit c23e714, or the CI run of that commit. The open item
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design,
 bench, coverage and mutant groups, the gather-latency and four-state reset checks, the flow at full size
 from synthesis through clock tree, routing, ECO and GDS, the early sign-off of the placed DEF, the
-floorplan and scan check, the Vt mix of the placed design, the scan shift simulation, a gate on the
+floorplan and scan check, the scan shift simulation, the Vt mix of the final netlist, a gate on the
 routed design's slack and router violations against `signoff/pending`, and the equivalence of the
 synthesized and final netlists with the RTL. Without routing it took 8.5 minutes on 8 threads from a
 clean checkout; routing adds about 4. `make signoff` rebuilds to GDS and runs the whole sign-off
