@@ -49,8 +49,9 @@ set blur_channel 20.0
 # Keep-out from rows around every macro
 set macro_halo 1.0
 
-# Routing
-set signal_layers M1-M7
+# Routing. Signals start on M2: the router's M1 stubs on cell pins got
+# min-area patches wider than the V0 below them (V0.M1.AUX.3, runs f1, f2).
+set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
