@@ -19,6 +19,22 @@ switch $::env(STAGE) {
         load_stage 4_scan
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
+        # Every port keeps a buffer of its own (sign-off's electrical check).
+        # Setup repair removed the presetn input buffer in run f2 and left
+        # the port on a synchronizer's pin, so the nets between the ports
+        # and their buffers are held from here to the end. Clock ports have
+        # no port buffer and stay free for the tree.
+        set held 0
+        foreach term [[ord::get_db_block] getBTerms] {
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            set pins [$net getITerms]
+            if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+                $net setDoNotTouch 1
+                incr held
+            }
+        }
+        puts "Port nets held between port and buffer: $held"
         repair_design
         repair_timing -setup
         detailed_placement
