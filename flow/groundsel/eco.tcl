@@ -5,7 +5,18 @@ set ::clock_tree_built 1
 source flow/groundsel/setup.tcl
 load_stage 7_route
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Extracted parasitics reach timing only through a SPEF that is read back,
+# at both corners. Without that, the first ECO rounds (runs f1, f2) repaired
+# against wires that timing did not see.
+proc extracted_timing {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef [stage_path $name spef]
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] [stage_path $name spef]
+    }
+}
+extracted_timing 8_eco_before
 report_stage_timing 8_eco_before
 
 # Nothing to mend: the routed database goes through unchanged. It is copied,
@@ -34,5 +45,5 @@ global_connect
 check_placement -verbose
 
 save_stage 8_eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extracted_timing 8_eco
 report_stage_timing 8_eco
