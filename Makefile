@@ -141,15 +141,18 @@ signoff: $(BUILD_DIR)/9_final.gds
 # Floorplan and scan targets on the placed design
 check: $(BUILD_DIR)/5_place.def
 	CHECK_DEF=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E '^(MISS|Utilization|Chain|check_floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
+		status=$$?; grep -E '^(MISS|Utilization|Die area|Chain|check_floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
 
 # The check must fail on a copy of the placed DEF with brick_in_valid moved
-# to the east edge.
+# to the east edge, and on one whose die is 0.54 um wider than the frozen.
 check-fails: $(BUILD_DIR)/5_place.def
 	awk '/^DIEAREA/ { east = $$7 - 42 } /^ *- brick_in_valid / { moved = 1 } \
 		moved && /PLACED/ { sub(/\( [0-9]+ /, "( " east " "); moved = 0 } { print }' $< > $(BUILD_DIR)/check_moved_pin.def
 	CHECK_DEF=$(BUILD_DIR)/check_moved_pin.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_moved_pin.log 2>&1; \
 		test $$? -eq 1 && grep 'MISS: brick_in_valid on the east edge' $(BUILD_DIR)/check_moved_pin.log
+	awk '/^DIEAREA/ { $$7 = $$7 + 540 } { print }' $< > $(BUILD_DIR)/check_wide_die.def
+	CHECK_DEF=$(BUILD_DIR)/check_wide_die.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_wide_die.log 2>&1; \
+		test $$? -eq 1 && grep 'MISS: die .* not the frozen' $(BUILD_DIR)/check_wide_die.log
 
 # Vt mix of the final netlist, which the specification judges
 vt-mix-final: $(BUILD_DIR)/9_final.def

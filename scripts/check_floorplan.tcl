@@ -33,7 +33,7 @@ if {$core_aspect != $target_aspect} { miss "flow aspect $core_aspect, not $targe
 if {$bank_channel < [lindex $channel_range 0] || $bank_channel > [lindex $channel_range 1]} {
     miss "bank channel $bank_channel um outside $channel_range"
 }
-if {$signal_layers ne "M1-$top_signal_layer"} { miss "signal layers $signal_layers, not M1-$top_signal_layer" }
+if {[lindex [split $signal_layers -] end] ne $top_signal_layer} { miss "signal layers $signal_layers, not up to $top_signal_layer" }
 
 # Outline
 set core [$block getCoreArea]
@@ -43,8 +43,9 @@ if {![near [expr {$core_height / $core_width}] $target_aspect 0.01]} {
     miss [format "core is %.1f x %.1f um, not 3:2" $core_width $core_height]
 }
 
-# Utilization of cells and macros over the core; taps and fill aside
+# Utilization over the core: cells, taps and macros; fill aside
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
@@ -54,13 +55,31 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {![string match FILLER* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
     }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "Utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "Utilization %.1f%% of the core (cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.3f x %.3f um = %.0f um2)" \
+    [expr {100 * $utilization}] $cell_area $tap_area $macro_area $core_width $core_height $core_area]
+puts [format "Die area %.3f x %.3f um = %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+# The outline is frozen with the RTL: the die must be the frozen one.
+if {[info exists frozen_core]} {
+    set frozen_die_width [expr {[lindex $frozen_core 0] + 2 * $core_margin}]
+    set frozen_die_height [expr {[lindex $frozen_core 1] + 2 * $core_margin}]
+    if {![near $die_width $frozen_die_width 0.001] || ![near $die_height $frozen_die_height 0.001]} {
+        miss [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" $die_width $die_height $frozen_die_width $frozen_die_height]
+    }
+} else {
+    miss "no frozen outline in the flow settings"
+}
 if {$utilization < $target_utilization - 0.01 || $utilization > $placed_utilization_max} {
     miss [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
         [expr {100 * $target_utilization - 1}] [expr {100 * $placed_utilization_max}]]
@@ -142,7 +161,6 @@ foreach macro $macros {
 }
 
 # Pin sides by interface
-set die [$block getDieArea]
 foreach term [$block getBTerms] {
     set name [$term getName]
     if {[$term getSigType] in {POWER GROUND}} continue

@@ -27,8 +27,15 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Outline at %.0f%%: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+    [expr {100 * $core_utilization}] $cell_area $macro_area $core_width $core_height]
+# Since the RTL freeze the core is the frozen one; the netlist's own outline
+# above is printed for comparison only.
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts [format "Frozen core %.3f x %.3f um: %.1f%% of it for this netlist's cells and macros" \
+        $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

@@ -33,6 +33,9 @@ if {[info exists with_fast_corner] && $with_fast_corner} {
 # Floorplan targets
 set core_utilization 0.56
 set core_aspect 1.5
+# The outline that 56% gave at the RTL freeze (cells counted at their scan
+# size), frozen with the RTL: core width and height in um
+set frozen_core {180.576 270.81}
 set core_margin 2.16
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
