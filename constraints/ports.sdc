@@ -1,8 +1,11 @@
 # Port delays, drivers and loads. The mode's top file sets the outside
 # share of each interface in the array budget (ps).
 
-# Electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Electrical environment. The block's timing views are written with ideal
+# input drivers (constraints/groundsel_views.sdc).
+if {![info exists ::ideal_input_drivers] || !$::ideal_input_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

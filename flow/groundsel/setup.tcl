@@ -24,6 +24,11 @@ if {[info exists with_fast_corner] && $with_fast_corner} {
     foreach lib $::env(FAST_LIBS) {
         read_liberty -corner fast $lib
     }
+} elseif {[info exists ::env(VIEW_LIBS)]} {
+    # One corner of the hand-off views
+    foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+    }
 } else {
     foreach lib $::env(SLOW_LIBS) {
         read_liberty $lib
