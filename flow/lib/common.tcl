@@ -17,6 +17,14 @@ proc save_stage {name} {
     write_def [stage_path $name def]
 }
 
+# Timing on a stage's extracted parasitics (flow/lib/extract.tcl), at every
+# loaded corner
+proc read_stage_spef {name} {
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] [stage_path $name spef]
+    }
+}
+
 # Macros by master, then by an instance name pattern; the result is sorted
 # by the first number in the name.
 proc find_macros {master pattern} {
