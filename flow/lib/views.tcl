@@ -10,7 +10,7 @@ set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 set design $::env(DESIGN_TOP)
 
-read_db [stage_path 8_eco odb]
+read_db [stage_path 8_vt odb]
 set ideal_input_drivers 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
