@@ -412,7 +412,8 @@ Floorplan
 The outline is a 3:2 rectangle with the long edges west and east, sized from 56% utilization of cells
 and macros. The plan's estimate of 12,400 um2 of cells and 14,045 um2 of macros (18 x 702.2 and 1 x
 1,404.5) gives a core of about 177 by 266 um; the first synthesis fixes the figure, and the outline is
-frozen at RTL freeze.
+frozen at RTL freeze. Frozen outline: core 180.576 x 270.81 um, die 184.896 x 275.13 um (50,870 um2),
+from 13,344 um2 of cells at their scan size and 14,045 um2 of macros.
 
 The brick banks stand in two rows of eight: one flush with the north core edge, one above a south strip.
 Each row is four mirrored pairs whose pin edges face a shared channel of 8 to 10 um, with the two banks'
@@ -424,9 +425,11 @@ three SRAMs occupy the east end of the band, SRAM pin edges facing the blur logi
 east edge is kept for the projection port registers. The south strip holds the descriptor queue, the APB
 registers and the crossings, under the descriptor and APB pins.
 
-Signals route on M1 to M7. The power grid has straps on M8 and M9 and reaches the rails and the macros'
-M4 pins through via stacks and macro grids. The IR budget is 3% per rail with 1.5 mW per 256x64 macro and
-2.5 mW for the 256x128.
+Signals route on M2 to M7; M1 stays inside the cells, since the router's M1 stubs on cell pins got
+patches wider than the V0 cut below them. The power grid has rails on M1 and M2, straps on M5 to M7, and
+straps on M8 every 10.8 um and on M9 every 21.6 um, which carry no signals; it reaches the macros' M4
+pins from M5. The block's supply pins are the M9 straps. The IR budget is 3% per rail with 1.5 mW per
+256x64 macro and 2.5 mW for the 256x128.
 
 Clock tree, scan and Vt
 -----------------------
@@ -440,6 +443,8 @@ Every register but the reset synchronizers is a muxed-D scan flop (SDFH, whose o
 chains invert). There are 16 chains: 0 to 14 on clk and 15 on pclk, balanced within each domain and
 stitched by location after global placement. No chain crosses a domain or ends on a synchronizer's first
 stage. LVT is the base flavour; SLVT is used only where the slow corner needs it, at most 32% of cells.
+Repair picks SLVT wherever it buys slack, so after routing a Vt recovery step swaps SLVT cells with
+setup slack to spare back to their LVT twins, which share footprint and pins.
 
 Timing budget at the slow corner
 --------------------------------
