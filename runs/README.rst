@@ -5,7 +5,8 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's; f2's timing is the ECO stage's own. Area is the die's.
+command's, as are f3's and f5's; f2's timing is the ECO stage's own, f4's the routed stage's on
+extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 run   commit   stage reached    WNS (ps)   TNS (ps)    hold (ps) overflow DRC   area (um2)     cells
@@ -17,6 +18,9 @@ p3    406e299  placement        +12.5      0           +22.3     -        -     
 p4    5cee621  placement        +17.2      0           +22.0     -        -     51,045         93,449
 f1    16981cc  sign-off (fail)  +12.3      0           +5.6 FF   0        0 / 1 51,045         110,193
 f2    c23e714  sign-off (stop)  +2.6 eco   0           +6.0 FF   0        0 / 2 51,045         108,677
+f3    0df1d01  sign-off (fail)  +5.0       0           +4.9 FF   0        0 / 0 50,870         110,696
+f4    601fffa  sign-off (stop)  +3.9 stage 0           +3.8 FF   0        0 / -  50,870         110,707
+f5    d1462d4  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -26,3 +30,15 @@ Records:
 - s1, the first synthesis by unit and the choice of 4 lanes: ``s1-first-synthesis.rst``
 - p1 to p4, placed timing from -239 ps to +17 ps: ``p1-placed-timing.rst``
 - f1 and f2, the first full pass and sign-off: ``f1-first-full-pass.rst``
+- f3 to f5, the grid, routing-layer, port-buffer, ECO and Vt fixes, and the first SIGNOFF PASS:
+  ``f3-closing-the-layout.rst``; f5's figures are in ``signoff.csv`` (written by ``--record``)
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit dee7ffc (``rtl/`` and ``design.json`` unchanged after it);
+the freeze is declared with run f5. The first full pass called for no further RTL change: timing closed
+in the layout, routing had no overflow, and every test passed. The outline is frozen with it: core
+180.576 x 270.81 um, die 184.896 x 275.13 um (50,870 um2), held by the floorplan check and by a goal
+in ``signoff/groundsel.toml``. A later RTL change needs a reason from a report, a review finding or a
+failing test.

@@ -13,51 +13,54 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The block is **not signed off**. The routed block went through the whole sign-off command once (run f1,
-commit 16981cc: SIGNOFF FAIL), and three of its failing groups were mended since; a second whole run on
-commit c23e714 (run f2) was stopped after 21 of its groups. Figures below come from f1 unless they name
-f2, the bench run of commit c23e714, or the CI run of that commit. The open items stand in
-`signoff/pending`.
+The block is **signed off**: the whole sign-off command passed on the layout of commit d1462d4 (run
+f5, `SIGNOFF PASS groundsel: 29 passed`, both modes at SS, TT and FF, nothing pending), and its figures
+are recorded in `runs/signoff.csv`. Figures below come from f5 unless they name another run; the bench
+figures are the same run's. The RTL is frozen as it stands since commit dee7ffc, and the outline with it
+(`runs/README.rst`, section RTL freeze).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 709 ps | +12.3 ps (f1, extracted, 5% OCV); +2.6 ps at the ECO stage of f2 | met |
-| hold at FF | 8 ps uncertainty | +5.6 ps (f1); +6.0 ps at the ECO stage of f2 | met |
-| APB clock, modes | 10 ns asynchronous; func and shift | slack met in both modes at SS, TT and FF (f1) | met |
-| port budgets | brick 284, descriptor 320, projection 461 ps, APB 5 ns | from the mean clock arrival; port-register skew 10.0 ps (limit 35) (f1) | met |
-| clock tree | clock-pin slew within 60 ps at TT | 23.9 ps; skew 18.2 ps, latency 285 ps (f1) | met |
-| outline | 3:2, long west and east edges, 56% start | 185.2 x 275.7 um die (51,045 um2); 57.3% placed, 61.0% routed | met |
-| pin edges, layers | brick west, projection east, descriptor and APB south; M1-M7 signal, M8-M9 power | floorplan check passes; routing and grid pass (f1) | met |
-| static IR drop | 3% per rail | 4.35% VDD, 4.11% VSS (f1) | **open** |
-| DRC, LVS | no marker beyond a stock block's; LVS clean | LVS passes; 1 marker (f1), 2 (f2) of V0.M1.AUX.3 | **open** |
-| electrical rules | buffer at every switching port | passes in f1; presetn unbuffered in f2 | **open** |
-| Vt mix | SLVT at most 32% of cells | 29.7% of the final netlist's 108,677 cells (f2 layout); 36.4% before the tree and hold buffers | met |
-| lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 93,449 cells placed (p4), 110,193 routed without fill and taps (f1); 125,263 synthesized at 8 lanes | set |
+| core clock, setup at SS | 709 ps | +7.8 ps (extracted, 5% OCV, 21 ps uncertainty); TT +67.4, FF +98.5 ps | met |
+| hold | 8 ps uncertainty | +4.9 ps at FF, +9.5 ps at TT, +16.0 ps at SS | met |
+| APB clock, modes | 10 ns asynchronous; func and shift | slack met in both modes at SS, TT and FF; shift setup +4.22 ns | met |
+| port budgets | brick 284, descriptor 320, projection 461 ps, APB 5 ns | from the mean clock arrival; port-register skew 10.8 ps (limit 35) | met |
+| clock tree | clock-pin slew within 60 ps at TT | 23.7 ps; latency 274 ps at SS | met |
+| outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), core 180.576 x 270.81 um; 57.8% placed, 61.2% routed | met, frozen |
+| pin edges, layers | brick west, projection east, descriptor and APB south; signals up to M7, M8-M9 power | floorplan check passes; signals on M2 to M7; routing and grid pass | met |
+| static IR drop | 3% per rail | 2.57% VDD (18.0 mV), 1.87% VSS | met |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | 0 markers beyond the 15 stock rules; LVS passes; 0 router violations | met |
+| electrical rules | buffer at every switching port | every port buffered; no slew or capacitance miss | met |
+| Vt mix | SLVT at most 32% of cells | 27.00% of the final netlist's 110,707 cells (own script, `make vt-mix-final`) | met |
+| lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 93,449 placed after placement (p4), 110,707 routed without fill and taps; 125,263 synthesized at 8 lanes (s1) | set |
 | gather latency | at most 4 cycles | 4 cycles, held by an RTL assertion (`make gather-latency`) | met |
-| forward throughput | 1.2 channel-steps per cycle at 8 lanes | 0.987 at 4 lanes, 1.97 scaled to 8 | met |
-| transpose throughput | 0.5 at 8 lanes | 0.496 at 4 lanes, 0.99 scaled to 8 | met |
-| bit-exact against the model | both modes | 11 bench runs pass on RTL; gate simulation of both netlists passes (f2) | met |
-| equivalence | netlists equal to the RTL | synthesized, placed and final netlists proved (eqcheck); sign-off equiv and rtl pass | met |
+| forward throughput | 1.2 channel-steps per cycle at 8 lanes | 0.987 at 4 lanes, 1.974 scaled to 8 | met |
+| transpose throughput | 0.5 at 8 lanes | 0.496 at 4 lanes, 0.992 scaled to 8 | met |
+| bit-exact against the model | both modes | 11 bench runs pass on RTL; gate simulation of both netlists passes | met |
+| equivalence | netlists equal to the RTL | synthesized and final netlists proved (eqcheck, in CI); sign-off equiv and rtl pass | met |
 | scan | full scan | 16 chains (15 of 964 or 965 flops on clk, 518 on pclk), shift simulation passes | met |
-| power | estimate | 128.5 mW at TT on the workload, 104.5 mW of it the macros' assumed figures (an estimate) | reported |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (f1); f2 stopped | **open** |
+| coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 100%, control mutants 85% | met |
+| power | estimate | 128.3 mW at TT on the workload, 104.5 mW of it the macros' assumed figures (an estimate) | reported |
+| hand-off views | for integration | Liberty at SS, TT and FF (one session each), LEF, SDC in `views/`, rebuilt equal; SPEF per corner built | met |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS (f5) | met |
 
 ## What is open
 
-- Static IR drop over the north bank row (the M8 and M9 straps need redesign), the V0.M1.AUX.3 DRC
-  markers, the unbuffered presetn port, and a whole sign-off run with `--record` on the final layout
-  (runs/signoff.csv). Each stands in `signoff/pending` with its figure.
 - The cell count at 8 lanes is 1.5 to 2 times the plan's per-unit estimates; only the lane payload was
   cut, and the other units were not redesigned (run s1). The block is built with 4 lanes.
-- RTL freeze, the frozen outline in the limits, and the hand-off views (LEF, Liberty at SS and FF, SPEF)
-  are not done.
+- The die area is held by the floorplan check and by a goal in `signoff/groundsel.toml`; it is not yet a
+  limit (`die_area_um2`) of the specification's locked limits file.
 - Three surviving mutants remain, with the reason no output depends on them (`tb/README.rst`).
+- What sign-off could not judge: macro power and timing are the fakeram views' and the specification's
+  assumed figures; the IR drop is static with the M9 straps as ideal sources (no bump map); the DRC deck
+  ran on 107 of 532 windows as the command draws them; the timing models leave out the reset ports'
+  maximum-delay exceptions, which makes them tighter, not looser (`views/README.rst`).
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design,
 bench, coverage and mutant groups, the gather-latency and four-state reset checks, the flow at full size
-from synthesis through clock tree, routing, ECO and GDS, the early sign-off of the placed DEF, the
+from synthesis through clock tree, routing, ECO, Vt recovery and GDS, the early sign-off of the placed DEF, the
 floorplan and scan check, the scan shift simulation, the Vt mix of the final netlist, a gate on the
 routed design's slack and router violations against `signoff/pending`, and the equivalence of the
 synthesized and final netlists with the RTL. Without routing it took 8.5 minutes on 8 threads from a
@@ -66,8 +69,9 @@ clean checkout; routing adds about 4. `make signoff` rebuilds to GDS and runs th
 
 | target | what it does |
 |---|---|
-| `make synth floorplan place report clock route eco finish` | the flow, stage by stage, into `build/groundsel/`; a stage reruns when the content of its inputs changes |
-| `make signoff` | rebuild to GDS and run the whole sign-off |
+| `make synth floorplan place report clock route eco vt finish` | the flow, stage by stage, into `build/groundsel/`; a stage reruns when the content of its inputs changes |
+| `make views` | hand-off views of the routed block: Liberty and SPEF at each corner, LEF, SDC (`views/README.rst`) |
+| `make signoff` | rebuild to GDS, build the views, run the whole sign-off, then the own checks (floorplan, Vt mix, gather latency, scan shift) |
 | `make route-gate`, `make equiv`, `make equiv-final`, `make scan-shift` | routed slack and router gate, equivalence, scan shift (each with a `-fails` demonstration) |
 | `make vt-mix-final` | Vt mix of the final netlist |
 | `make check`, `make vt-mix` | floorplan and scan targets, Vt mix (`check-fails` and `vt-mix-fails` show each failing on a bad input) |
@@ -92,7 +96,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` may be a link to a folder els
 | `model/` | the bit-exact reference model, the case generator and the model's checks |
 | `constraints/` | SDC by mode (func, shift), by clock and interface |
 | `flow/` | the layout scripts, a small Tcl library driven by the Makefile |
-| `scripts/` | own checks: floorplan and scan targets, Vt mix, cells by unit |
+| `scripts/` | own checks: floorplan, outline and scan targets, Vt mix, cells by unit, routed-slack gate |
+| `views/` | the committed hand-off views (generated by `make views`) |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `runs/` | the table of runs, their records and the layout picture |
 | `doc/` | specification, interface, design review |
