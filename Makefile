@@ -41,7 +41,7 @@ export SYNTH_LIBS := $(foreach flavor,$(SYNTH_FLAVORS),$(foreach group,$(CELL_GR
 export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: synth floorplan place report clock route eco vt finish views signoff early check check-fails vt-mix vt-mix-fails force
+.PHONY: synth floorplan place report clock route eco vt vt-fails finish views signoff early check check-fails vt-mix vt-mix-fails force
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/5_place.odb
@@ -199,6 +199,14 @@ check-fails: $(BUILD_DIR)/5_place.def
 	awk '/^DIEAREA/ { $$7 = $$7 + 540 } { print }' $< > $(BUILD_DIR)/check_wide_die.def
 	CHECK_DEF=$(BUILD_DIR)/check_wide_die.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_wide_die.log 2>&1; \
 		test $$? -eq 1 && grep 'MISS: die .* not the frozen' $(BUILD_DIR)/check_wide_die.log
+
+# The Vt recovery stage must stop, writing nothing, when its swaps cost
+# slack: here every SLVT cell is swapped, whatever its slack.
+vt-fails: $(BUILD_DIR)/8_vt.odb
+	echo 'set swap_slack -1e30; set keep_slack -1e30; set target_share 0.0; source flow/$(DESIGN)/vt.tcl' > $(BUILD_DIR)/vt_fails.tcl
+	cp $(BUILD_DIR)/8_vt.odb $(BUILD_DIR)/vt_fails_before.odb
+	$(PNR_RUN) $(BUILD_DIR)/vt_fails.tcl > $(BUILD_DIR)/vt_fails.log 2>&1; \
+		test $$? -ne 0 && grep 'Vt recovery worsened timing' $(BUILD_DIR)/vt_fails.log && cmp -s $(BUILD_DIR)/8_vt.odb $(BUILD_DIR)/vt_fails_before.odb
 
 # Vt mix of the final netlist, which the specification judges
 vt-mix-final: $(BUILD_DIR)/9_final.def

@@ -18,9 +18,11 @@ set hold_before [sta::worst_slack_cmd min]
 # the swap stays when the slack through it is still keep_slack after it
 # (ps, at the slow corner). Cells with the most slack go first; the step
 # stops at the target share of SLVT cells.
-set swap_slack 30.0
-set keep_slack 20.0
-set target_share 0.27
+# A caller may set them first (make vt-fails does, to see the guard below
+# stop the stage).
+if {![info exists swap_slack]} { set swap_slack 30.0 }
+if {![info exists keep_slack]} { set keep_slack 20.0 }
+if {![info exists target_share]} { set target_share 0.27 }
 
 set block [ord::get_db_block]
 
