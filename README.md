@@ -63,9 +63,10 @@ bench, coverage and mutant groups, the gather-latency and four-state reset check
 from synthesis through clock tree, routing, ECO, Vt recovery and GDS, the early sign-off of the placed DEF, the
 floorplan and scan check, the scan shift simulation, the Vt mix of the final netlist, a gate on the
 routed design's slack and router violations against `signoff/pending`, and the equivalence of the
-synthesized and final netlists with the RTL. Without routing it took 8.5 minutes on 8 threads from a
-clean checkout; routing adds about 4. `make signoff` rebuilds to GDS and runs the whole sign-off
-(about 35 minutes); it is not part of CI.
+synthesized and final netlists with the RTL. It took 13.5 minutes on 8 threads from a clean checkout
+of e72e524, and its final DEF was byte for byte the one that run f5 signed off. `make signoff` rebuilds
+to GDS, builds the views, runs the whole sign-off (about 35 minutes) and then the own checks; it is not
+part of CI.
 
 | target | what it does |
 |---|---|
