@@ -21,6 +21,7 @@ f2    c23e714  sign-off (stop)  +2.6 eco   0           +6.0 FF   0        0 / 2 
 f3    0df1d01  sign-off (fail)  +5.0       0           +4.9 FF   0        0 / 0 50,870         110,696
 f4    601fffa  sign-off (stop)  +3.9 stage 0           +3.8 FF   0        0 / -  50,870         110,707
 f5    d1462d4  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
+f6    3fceaf1  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -32,6 +33,9 @@ Records:
 - f1 and f2, the first full pass and sign-off: ``f1-first-full-pass.rst``
 - f3 to f5, the grid, routing-layer, port-buffer, ECO and Vt fixes, and the first SIGNOFF PASS:
   ``f3-closing-the-layout.rst``; f5's figures are in ``signoff.csv`` (written by ``--record``)
+- f6, ``make signoff`` on 3fceaf1: rebuilt to GDS (the same final DEF as f5), views, the whole sign-off
+  (SIGNOFF PASS, 30 groups, the record within 2% of ``signoff.csv``: 21 of 21 figures), then the own
+  checks (floorplan and outline, Vt mix 27.00%, gather latency, scan shift), all passing
 
 RTL freeze
 ----------

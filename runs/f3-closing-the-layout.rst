@@ -96,6 +96,10 @@ Excerpt of the f5 report
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS groundsel: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+f6 repeated the whole sign-off through ``make signoff`` on 3fceaf1, whose final DEF is byte for byte
+f5's: SIGNOFF PASS, 30 groups, the record group now comparing 21 figures with ``signoff.csv``, all
+within 2%; the own checks that the target runs after it passed.
+
 What these runs did not cover: the IR drop is static and fed over the M9 straps as ideal sources (no
 bump map was given); macro power and timing are the fakeram views' and the specification's assumed
 figures; the deck ran on 107 of the die's 532 windows, as the command draws them.

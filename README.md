@@ -15,8 +15,9 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 The block is **signed off**: the whole sign-off command passed on the layout of commit d1462d4 (run
 f5, `SIGNOFF PASS groundsel: 29 passed`, both modes at SS, TT and FF, nothing pending), and its figures
-are recorded in `runs/signoff.csv`. Figures below come from f5 unless they name another run; the bench
-figures are the same run's. The RTL is frozen as it stands since commit dee7ffc, and the outline with it
+are recorded in `runs/signoff.csv`. `make signoff` on commit 3fceaf1 rebuilt the same layout and passed
+again with the record compared (run f6). Figures below come from f5 unless they name another run; the
+bench figures are the same run's. The RTL is frozen as it stands since commit dee7ffc, and the outline with it
 (`runs/README.rst`, section RTL freeze).
 
 | target | specification | measured | status |
