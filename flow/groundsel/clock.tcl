@@ -79,26 +79,47 @@ foreach master {fakeram_256x64 fakeram_256x128} {
     }
 }
 puts "Clock: $moved macros moved to register leaves"
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        set net [$output getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            incr removed
+
+proc remove_unloaded_clock_buffers {} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
         }
     }
 }
+remove_unloaded_clock_buffers
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins ahead of the registers. The fakeram views ask for 50 ps
+# of hold at every input and corner, which a balanced tree pays for with
+# hold buffers on every address and data input. Each macro moves to an
+# ungated tree net that reaches it earlier, by as much as the setup slack
+# into it allows (doc/plan.rst, Clocking). The read paths gain the same.
+# Times are at the slow corner, in ps.
+set sram_advance_max 65
+set sram_setup_reserve 25
+set sram_slew_max 40
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+source flow/groundsel/sram_clock.tcl
+advance_sram_clocks
+
+# Scan chains in tree order, so that most shift paths stay on one leaf
+source flow/groundsel/scan.tcl
+order_chains_by_leaf
 estimate_parasitics -placement
 
 # Setup at the slow corner, then hold at both with a small margin

@@ -143,3 +143,107 @@ proc connect_chain {chain order} {
     $port connect $previous
     odb::dbNet_destroy $tied
 }
+
+# Next flop of a chain: the SI pin behind a net, through buffers and
+# inverters that repair put there
+proc next_scan_flop {net} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set further {}
+        foreach current $frontier {
+            foreach pin [$current getITerms] {
+                if {[$pin isOutputSignal]} continue
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {[[$pin getMTerm] getName] eq "SI"} { return $inst }
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend further $output }
+                }
+            }
+        }
+        set frontier $further
+    }
+    return ""
+}
+
+proc trace_chain {chain} {
+    set block [ord::get_db_block]
+    set order {}
+    set flop [next_scan_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {$flop ne ""} {
+        lappend order $flop
+        if {[llength $order] > 100000} { error "scan chain $chain does not end" }
+        set flop [next_scan_flop [[$flop findITerm QN] getNet]]
+    }
+    return $order
+}
+
+# Buffers and inverters that drove only the given nets' old shift loads,
+# back along their inputs
+proc remove_unloaded_cells {nets} {
+    set removed 0
+    set gone [dict create]
+    foreach net $nets {
+        while {![dict exists $gone $net] && [llength [$net getBTerms]] == 0} {
+            set pins [$net getITerms]
+            if {[llength $pins] != 1 || ![[lindex $pins 0] isOutputSignal]} break
+            set inst [[lindex $pins 0] getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            dict set gone $net 1
+            incr removed
+            if {$input eq "NULL"} break
+            set net $input
+        }
+    }
+    return $removed
+}
+
+# Chains ordered again on the built tree. Flops stitched by location sit
+# on different leaves, often behind different clock gates, and every such
+# shift path took hold buffers (5,626 in run f5). Within a chain, the flops
+# of each leaf net now follow each other, leaves in the order the chain
+# first reached them. Members, first and last flop of each chain stay.
+proc order_chains_by_leaf {} {
+    global scan_chains_per_clock
+    set chains [tcl::mathop::+ {*}[dict values $scan_chains_per_clock]]
+    set total 0
+    set old_nets {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set order [trace_chain $chain]
+        incr total [llength $order]
+        if {[llength $order] < 3} continue
+        set groups [dict create]
+        foreach flop [lrange $order 1 end-1] {
+            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set new_order [concat [lindex $order 0] {*}[dict values $groups] [lindex $order end]]
+        set previous [lindex $new_order 0]
+        set changed 0
+        foreach flop [lrange $new_order 1 end] {
+            set source [[$previous findITerm QN] getNet]
+            set si [$flop findITerm SI]
+            if {[$si getNet] ne $source} {
+                lappend old_nets [$si getNet]
+                $si disconnect
+                $si connect $source
+                incr changed
+            }
+            set previous $flop
+        }
+        puts [format "Scan: chain %d, %d flops on %d leaf nets, %d shift connections changed" \
+            $chain [llength $order] [dict size $groups] $changed]
+    }
+    set flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    }
+    if {$total != $flops} {
+        error "scan chains hold $total of $flops scan flops"
+    }
+    puts "Scan: [remove_unloaded_cells [lsort -unique $old_nets]] buffers and inverters left without loads removed"
+}
