@@ -86,7 +86,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.key
 	STAGE=detail $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/5_place.log 2>&1 || { tail -20 $(BUILD_DIR)/5_place.log; exit 1; }
 
 $(BUILD_DIR)/6_clock.key: $(BUILD_DIR)/5_place.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl,$(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/sram_clock.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS))
 $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
 	$(PNR_RUN) flow/$(DESIGN)/clock.tcl > $(BUILD_DIR)/6_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/6_clock.log; exit 1; }
 
@@ -261,3 +261,16 @@ unit-cells: $(RTL_FILES)
 	python3 scripts/unit_cells.py $(BUILD_DIR)/unit_cells$(LANES).log
 include tests/scan/scan.mk
 include tools/equiv.mk
+
+# Cells added after placement, counted by cause, on the final database
+CENSUS_LEFS := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+census: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
+	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/8_vt.def $(CENSUS_LEFS)
+
+# The census must stop on a final DEF with a cell that no flow step names
+census-fails: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
+	sed '0,/^ *- hold[0-9]* /s/^\( *- \)hold\([0-9]*\) /\1stray\2 /' $(BUILD_DIR)/8_vt.def > $(BUILD_DIR)/census_stray.def
+	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/census_stray.def $(CENSUS_LEFS) \
+		> $(BUILD_DIR)/census_stray.log 2>&1; test $$? -eq 1 && grep 'added cells of no known cause' $(BUILD_DIR)/census_stray.log
+.PHONY: census census-fails
