@@ -1,7 +1,7 @@
 # Hand-off views of the routed block at one corner (VIEW_CORNER, libraries in
 # VIEW_LIBS): timing model and parasitics; at the slow corner also the
-# abstract and the functional SDC written out in full. One corner a session:
-# with several corners loaded, a fast view takes slow clock-to-output delays.
+# abstract. One corner a session: with several corners loaded, a fast view
+# takes slow clock-to-output delays.
 
 set ::clock_tree_built 1
 source flow/$::env(DESIGN_TOP)/setup.tcl
@@ -21,13 +21,7 @@ write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 puts [format "Views at %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# The abstract, and the functional SDC with the drivers of the sign-off modes.
-# Port budgets stand against a register's clock pin near the mean arrival of
-# the tree.
+# The abstract
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    set ideal_input_drivers 0
-    read_sdc $::env(FUNC_SDC)
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $out/${design}_func.sdc
 }
