@@ -41,7 +41,7 @@ export SYNTH_LIBS := $(foreach flavor,$(SYNTH_FLAVORS),$(foreach group,$(CELL_GR
 export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: synth floorplan place report clock route eco vt vt-fails finish views signoff early check check-fails vt-mix vt-mix-fails force
+.PHONY: synth floorplan place report clock route eco vt vt-fails finish views handoff signoff early check check-fails vt-mix vt-mix-fails force
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/5_place.odb
@@ -161,6 +161,25 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.key
 	$(call view_mode,shift)
 	sed -i -e '1i # $(call view_header,flow/lib/views.tcl)' -e '/generated-by: /d' $@
 views: $(VIEW_DIR)/$(DESIGN).lef
+
+# Everything that goes to chip integration, from the routed database of this
+# checkout, with a manifest of hashes, the commit and the sign-off run. The
+# integration netlist is the flow's final one (no fill, taps or supply pins);
+# the one for physical verification keeps them.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+SIGNOFF_RUN ?= unnamed
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pv.v \
+	$(foreach corner,slow typical fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+handoff: $(BUILD_DIR)/9_final.gds views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/9_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/9_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	NETLIST_DB=$(BUILD_DIR)/8_vt.odb NETLIST_FILE=$(HANDOFF_DIR)/$(DESIGN)_pv.v NETLIST_SUPPLIES=1 \
+		$(PNR_RUN) flow/lib/write_netlist.tcl > $(BUILD_DIR)/handoff_netlist.log 2>&1 || { tail -20 $(BUILD_DIR)/handoff_netlist.log; exit 1; }
+	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.spef $(VIEW_DIR)/*.sdc $(HANDOFF_DIR)/
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(SIGNOFF_RUN) $(HANDOFF_FILES)
 
 # The DEF of each stage is written with its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
