@@ -181,6 +181,53 @@ handoff: $(BUILD_DIR)/9_final.gds views
 	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.spef $(VIEW_DIR)/*.sdc $(HANDOFF_DIR)/
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(SIGNOFF_RUN) $(HANDOFF_FILES)
 
+# Liberty models against the routed block, one session a side and corner
+# (scripts/liberty_check.tcl): the worst slack of each port group on the
+# block and on its model in a wrapper must agree within 5 ps.
+LIBERTY_CHECK_DIR := $(BUILD_DIR)/liberty_check
+LIBERTY_CORNERS := slow typical fast
+.PHONY: liberty-check liberty-check-fails liberty-check-slower-arcs $(addprefix liberty-check-,$(LIBERTY_CORNERS))
+# $(1) corner, $(2) model, $(3) run name
+define liberty_check_run
+@mkdir -p $(LIBERTY_CHECK_DIR)
+LIBERTY_SIDE=layout LIBERTY_CORNER=$(1) LIBERTY_SDC=constraints/$(DESIGN)_views.sdc VIEW_LIBS="$(VIEW_LIBS_$(1))" \
+	LIBERTY_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef LIBERTY_RESULT=$(LIBERTY_CHECK_DIR)/$(3)_layout.txt \
+	$(PNR_RUN) scripts/liberty_check.tcl > $(LIBERTY_CHECK_DIR)/$(3)_layout.log 2>&1 || { tail -20 $(LIBERTY_CHECK_DIR)/$(3)_layout.log; exit 1; }
+python3 scripts/liberty_check.py wrapper $(2) $(LIBERTY_CHECK_DIR)/$(3)_wrapper.v $(LIBERTY_CHECK_DIR)/$(3)_trees.txt
+LIBERTY_SIDE=model LIBERTY_CORNER=$(1) LIBERTY_SDC=constraints/$(DESIGN)_views.sdc LIBERTY_MODEL=$(2) \
+	LIBERTY_MACROS="$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib" LIBERTY_WRAPPER=$(LIBERTY_CHECK_DIR)/$(3)_wrapper.v \
+	LIBERTY_TREES=$(LIBERTY_CHECK_DIR)/$(3)_trees.txt LIBERTY_REFERENCE=$(LIBERTY_CHECK_DIR)/$(3)_layout.txt \
+	LIBERTY_RESULT=$(LIBERTY_CHECK_DIR)/$(3)_model.txt \
+	$(PNR_RUN) scripts/liberty_check.tcl > $(LIBERTY_CHECK_DIR)/$(3)_model.log 2>&1 || { tail -20 $(LIBERTY_CHECK_DIR)/$(3)_model.log; exit 1; }
+python3 scripts/liberty_check.py compare $(LIBERTY_CHECK_DIR)/$(3)_model.txt $(LIBERTY_CHECK_DIR)/$(3)_layout.txt \
+	> $(LIBERTY_CHECK_DIR)/$(3).log; status=$$?; cat $(LIBERTY_CHECK_DIR)/$(3).log; exit $$status
+endef
+
+liberty-check: views
+	status=0; for corner in $(LIBERTY_CORNERS); do \
+		$(MAKE) --no-print-directory liberty-check-$$corner || status=1; \
+	done; exit $$status
+
+$(addprefix liberty-check-,$(LIBERTY_CORNERS)): liberty-check-%: views
+	$(call liberty_check_run,$*,$(VIEW_DIR)/$(DESIGN)_$*.lib,$*)
+
+# The check must fail on a copy of the slow model whose arcs to proj_in_ready,
+# the output with the least setup slack, are 10% slower.
+liberty-check-fails: views
+	@mkdir -p $(LIBERTY_CHECK_DIR)
+	awk '/pin\("proj_in_ready"\)/ { inside = 1 } inside && /^ *(pin|bus)\(/ && !/proj_in_ready/ { inside = 0 } \
+		inside && /"[-0-9.,]+"/ { line = $$0; $$0 = ""; \
+			while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+				$$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", 1.1 * substr(line, RSTART, RLENGTH)); \
+				line = substr(line, RSTART + RLENGTH) } \
+			$$0 = $$0 line } { print }' $(VIEW_DIR)/$(DESIGN)_slow.lib > $(LIBERTY_CHECK_DIR)/slow_slower_arcs.lib
+	! cmp -s $(VIEW_DIR)/$(DESIGN)_slow.lib $(LIBERTY_CHECK_DIR)/slow_slower_arcs.lib
+	$(MAKE) --no-print-directory liberty-check-slower-arcs; test $$? -ne 0 \
+		&& grep '^FAIL: slow reg_out proj setup' $(LIBERTY_CHECK_DIR)/slower_arcs.log
+
+liberty-check-slower-arcs:
+	$(call liberty_check_run,slow,$(LIBERTY_CHECK_DIR)/slow_slower_arcs.lib,slower_arcs)
+
 # The DEF of each stage is written with its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 
@@ -205,7 +252,7 @@ early: $(BUILD_DIR)/5_place.def
 # build's 1_synth.v, 9_final.def and 9_final.gds.
 # The whole sign-off on the final layout, then the project's own checks on
 # it. Every part runs; the target fails if any part failed.
-OWN_CHECKS := check vt-mix-final gather-latency scan-shift
+OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
 signoff: $(BUILD_DIR)/9_final.gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do \
