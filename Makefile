@@ -349,3 +349,14 @@ census-fails: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
 	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/census_stray.def $(CENSUS_LEFS) \
 		> $(BUILD_DIR)/census_stray.log 2>&1; test $$? -eq 1 && grep 'added cells of no known cause' $(BUILD_DIR)/census_stray.log
 .PHONY: census census-fails
+
+# Clock arrival at the SRAM clock pins against the registers' mean, at SS and FF
+define sram_arrivals
+ARRIVAL_CORNER=$(1) ARRIVAL_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef VIEW_LIBS="$(VIEW_LIBS_$(1))" \
+	$(PNR_RUN) scripts/sram_arrivals.tcl > $(BUILD_DIR)/sram_arrivals_$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/sram_arrivals_$(1).log; exit 1; }
+grep '^SRAM' $(BUILD_DIR)/sram_arrivals_$(1).log
+endef
+sram-arrivals: views
+	$(call sram_arrivals,slow)
+	$(call sram_arrivals,fast)
+.PHONY: sram-arrivals
