@@ -429,22 +429,73 @@ Signals route on M2 to M7; M1 stays inside the cells, since the router's M1 stub
 patches wider than the V0 cut below them. The power grid has rails on M1 and M2, straps on M5 to M7, and
 straps on M8 every 10.8 um and on M9 every 21.6 um, which carry no signals; it reaches the macros' M4
 pins from M5. The block's supply pins are the M9 straps. The IR budget is 3% per rail with 1.5 mW per
-256x64 macro and 2.5 mW for the 256x128.
+256x64 macro and 2.5 mW for the 256x128. Those macro figures are assumed, not taken from a
+characterized view, so every static drop reported for the block is an estimate that rests on them.
 
 Clock tree, scan and Vt
 -----------------------
 
 The clk tree is built from the south edge toward the centre of the band and balanced at the registers.
-Port registers lie within 35 ps of the mean arrival at every corner. The SRAM clock pins are taken off
-the macro tree and hung on the register tree at an arrival chosen from the first tree, so that the SRAMs'
-50 ps hold is met with few buffers.
+Port registers lie within 35 ps of the mean arrival at every corner. The SRAMs are clocked ahead of
+the registers, as derived below.
 
 Every register but the reset synchronizers is a muxed-D scan flop (SDFH, whose only output is QN, so
 chains invert). There are 16 chains: 0 to 14 on clk and 15 on pclk, balanced within each domain and
-stitched by location after global placement. No chain crosses a domain or ends on a synchronizer's first
-stage. LVT is the base flavour; SLVT is used only where the slow corner needs it, at most 32% of cells.
+stitched by location after global placement. Once the tree is built, each chain is put in a new order
+in which the flops of one leaf net follow each other, with the same members and the same first and last
+flop. A shift path between two flops of one leaf has no skew and no derated clock path, so it meets
+hold without a buffer, and only the changes from leaf to leaf (about 1,850 over the 16 chains) still
+need one. No chain crosses a domain or ends on a synchronizer's first stage.
+
+LVT is the base flavour; SLVT is used only where the slow corner needs it, at most 32% of cells.
 Repair picks SLVT wherever it buys slack, so after routing a Vt recovery step swaps SLVT cells with
 setup slack to spare back to their LVT twins, which share footprint and pins.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The fakeram views ask for 50 ps of setup and 50 ps of hold at every input, at every corner, since they
+have one typical view. With the SRAM clock pins at the registers' mean arrival, a register that drives
+an SRAM input directly gives about 20 ps of clock to output at FF, so the path misses hold by the rest
+of 50 ps, the 8 ps hold uncertainty and the 5 ps margin that repair keeps. On the first tree of the
+re-closed layout 16 of the 19 macros missed hold before repair, by up to 38 ps, and in run f5 the tree
+at the mean cost 2,732 hold buffers on SRAM inputs, up to six in series at one pin.
+
+Clocking a macro earlier by a at FF removes a of that miss. The same move takes about 2a from the
+setup slack of every path into the macro at SS, because the tree's delay at FF is about half its delay
+at SS (a leaf at 303 ps late at SS is at 165 ps early at FF), and it gives the read paths out of the
+macro the same 2a. The read paths start with 218 ps of clock to output, so their hold is never at risk.
+Each macro therefore gets the advance::
+
+    a_FF = 5 ps - (worst hold slack into the macro at FF), and
+    a_SS <= min(65 ps, S - 25 ps),
+
+where S is the worst setup slack into the macro at SS, both taken on the built tree before repair.
+The 65 ps bound is the FF advance that covers the largest miss, taken to SS, and 25 ps of setup slack
+is kept for routing and extraction. A macro whose hold already passes, or whose S leaves less than
+5 ps, stays on the register tree.
+
+The advance is built with one BUFx12f beside each macro's clock pin, fed from the ungated tree net that
+comes nearest a_FF within the a_SS bound, chosen by timing each nearby net. The buffer keeps the tree's
+trunks at their load, and the macro's clock slew stays under 40 ps at SS. The kernel store is the one
+macro that stays on its leaf with a miss, since its S of 57 ps allows no useful advance.
+
+Arrivals that the tree reached, on the routed layout of run f7 (``make sram-arrivals``), against the
+registers' mean of 295.7 ps at SS (late) and 155.3 ps at FF (early):
+
+============================== ================ ================
+macro                          SS               FF
+============================== ================ ================
+row buffers 0, 1               -43.7, -42.2 ps  -22.4, -20.1 ps
+banks 0 to 7                   -43.2 to -51.4   -16.2 to -21.3
+banks 8, 9                     -1.4, -0.9       +0.7, +0.9
+banks 10 to 14                 -48.6 to -49.9   -22.0 to -26.2
+bank 15                        -22.5            -8.1
+kernel store                   -5.9             +1.5
+============================== ================ ================
+
+Banks 8 and 9 met hold on the first tree and stay at the mean. Hold buffers on SRAM inputs fell from
+2,732 to 405, and 1,136 of the 1,470 connected SRAM inputs have none.
 
 Timing budget at the slow corner
 --------------------------------

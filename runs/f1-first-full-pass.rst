@@ -17,7 +17,7 @@ clock-pin slew at TT              23.9 ps (limit 60)
 router violations                 0
 placed cells, utilization         110,193, 61.0% of a 51,045 um2 die
 power at TT (workload)            128.5 mW, of which 104.5 mW is the macros' estimate
-static IR drop                    4.35% VDD, 4.11% VSS (limit 3%)
+static IR drop (estimate)         4.35% VDD, 4.11% VSS (limit 3%)
 DRC                               1 marker of V0.M1.AUX.3
 ================================= =============================================================
 

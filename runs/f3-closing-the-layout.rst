@@ -67,7 +67,7 @@ shift mode                     setup +4.22 ns at SS; hold as func
 clock tree                     latency 274 ps at SS; port-register skew 10.8 ps (limit 35.45);
                                clock-pin slew 23.7 ps at TT (limit 60)
 electrical                     0 slew or capacitance misses at any corner; every port buffered
-static IR drop                 2.57% VDD (18.0 mV), 1.87% VSS (13.1 mV); limit 3%
+static IR drop (estimate)      2.57% VDD (18.0 mV), 1.87% VSS (13.1 mV); limit 3%
 DRC                            0 markers beyond the 15 rules that stock blocks break (69,809 there),
                                on 107 of 532 windows
 routing                        0 router violations, 0 opens, 0 shorts; 917,764 um of wire, none on M1
@@ -101,5 +101,6 @@ f5's: SIGNOFF PASS, 30 groups, the record group now comparing 21 figures with ``
 within 2%; the own checks that the target runs after it passed.
 
 What these runs did not cover: the IR drop is static and fed over the M9 straps as ideal sources (no
-bump map was given); macro power and timing are the fakeram views' and the specification's assumed
+bump map was given), and it is an estimate, since the macros' share of the current is their assumed
+power; macro power and timing are the fakeram views' and the specification's assumed
 figures; the deck ran on 107 of the die's 532 windows, as the command draws them.
