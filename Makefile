@@ -248,16 +248,20 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Whole sign-off of the final layout. The configuration's [files] name this
-# build's 1_synth.v, 9_final.def and 9_final.gds.
-# The whole sign-off on the final layout, then the project's own checks on
-# it. Every part runs; the target fails if any part failed.
+# The whole sign-off of the final layout in release mode, where nothing may
+# be open, then the project's own checks and the hand-off views named after
+# the run (SIGNOFF_RUN). The configuration's [files] name this build's
+# 1_synth.v, 9_final.def and 9_final.gds. Every part runs; the target fails
+# if any part failed.
 OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
+SIGNOFF_FLAGS ?= --release
 signoff: $(BUILD_DIR)/9_final.gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED: make $$check"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory handoff SIGNOFF_RUN=$(SIGNOFF_RUN) || { echo "FAILED: make handoff"; status=1; }; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD_DIR)/5_place.def
