@@ -1,0 +1,366 @@
+Groundsel integration
+=====================
+
+Groundsel is hardened as one flat ASAP7 block, and the accelerator places 16 copies of it, one for each
+volume region. Every copy is the same abstract, a 184.896 x 275.13 um rectangle (50,870 um2) with its long
+edges west and east, frozen with the RTL. Cells and macros sit in a core that starts 2.16 um inside every
+edge. The hand-off views are described in ``views/README.rst``: the abstract (``groundsel.lef``), timing
+models at SS, TT and FF, and the functional constraints written out in full. What the block does at its
+ports is specified in Groundsel interface, and the design in Groundsel projector slice.
+
+Figures that depend on the layout (clock insertion, slack, power and drop) come from the last whole
+sign-off, run f6, whose final DEF is byte for byte the one that run f5 signed off (``runs/README.rst``).
+Each such figure is given once, in a table that names its run. The pin map, outline, supply shapes and
+scan chain structure do not depend on closing the layout further.
+
+Outline and orientation
+-----------------------
+
+The block was placed, routed and signed off in R0, with the brick port on the west edge, the projection
+port on the east edge, and the descriptor, APB, clock, reset and scan pins on the south edge. The north
+edge carries supply straps only.
+
+Any orientation that keeps M9 vertical can be used: R0, MY (brick port east), MX (south pins north) and
+R180. The signal pins then stay on their layers' preferred directions, M4 horizontal on the long edges
+and M5 vertical on the short one, and the timing views hold as they are. Rotations by 90 degrees would
+turn the M9 straps and every pin across its layer's direction, so they can't be used. Note that
+mirroring moves the supply straps (see Supplies).
+
+Pin map
+-------
+
+Every signal pin is a 0.024 um wide shape that reaches 0.084 um into the block from the edge. Centres
+are measured from the block's lower-left corner along the edge, as y on the west and east edges and as x
+on the south edge. The exact place of each pin is in the LEF. The two ignored address bits
+(``apb_paddr[0]`` and ``apb_paddr[1]``) sit alone at the west end of the south edge, which is why the APB
+inputs span nearly the whole edge.
+
+The tables between the two comment lines below are generated from ``views/groundsel.lef`` by
+``scripts/pin_map.py`` (``python3 scripts/pin_map.py views/groundsel.lef --update doc/integration.rst``),
+so they are rebuilt, not edited.
+
+.. pin-map begin
+
+============== ========= ==== ===== ===== ===========================
+interface      direction pins edge  layer centres along the edge (um)
+============== ========= ==== ===== ===== ===========================
+brick fill     input     257  west  M4    150.540 to 212.940
+brick fill     output    1    west  M4    104.556
+brick drain    input     1    west  M4    176.076
+brick drain    output    257  west  M4    104.748 to 200.268
+descriptors    input     129  south M5    0.972 to 112.236
+descriptors    output    1    south M5    108.204
+projection out input     1    east  M4    104.556
+projection out output    65   east  M4    68.268 to 104.652
+projection in  input     65   east  M4    70.188 to 230.892
+projection in  output    1    east  M4    91.884
+APB            input     47   south M5    0.780 to 138.156
+APB            output    34   south M5    110.988 to 141.228
+core clock     input     1    south M5    94.380
+core reset     input     1    south M5    96.396
+APB clock      input     1    south M5    134.508
+APB reset      input     1    south M5    132.876
+scan enable    input     1    south M5    141.324
+scan in        input     16   south M5    1.548 to 184.044
+scan out       output    16   south M5    148.620 to 150.636
+============== ========= ==== ===== ===== ===========================
+
+====== ===== ================================================ ========== ===============================
+supply layer shapes                                           width (um) centres (um)
+====== ===== ================================================ ========== ===============================
+VDD    M9    9 straps, full height                            1.600      x = 9.360 + 21.6 k, k = 0 to 8
+VDD    M8    25 strap ends on each of the west and east edges 1.600      y = 7.360 + 10.8 k, k = 0 to 24
+VSS    M9    9 straps, full height                            1.600      x = 6.160 + 21.6 k, k = 0 to 8
+VSS    M8    25 strap ends on each of the west and east edges 1.600      y = 4.160 + 10.8 k, k = 0 to 24
+====== ===== ================================================ ========== ===============================
+
+.. pin-map end
+
+Blockage and channels
+---------------------
+
+The abstract obstructs M1 to M9 over the whole outline, so the top can cross the block only on the Pad
+layer. Inside, signals route on M2 to M7, and M8 and M9 carry the grid alone.
+
+The block needs no halo for its own sake. Its rows start 2.16 um inside the edge and end in tap cells,
+and every port has a buffer of its own inside, so top cells may be placed against the outline. What the
+top must leave is routing room in front of the pins. The table gives the width that each edge's pins
+take when they turn along the edge on the three layers of the other direction (M3, M5 and M7 at 0.036,
+0.048 and 0.064 um pitch in front of the west and east edges, M2, M4 and M6 in front of the south edge).
+At half use the top keeps room for its own grid and vias.
+
+====== ==== ============================ ============================
+edge   pins width at full track use (um) width at half track use (um)
+====== ==== ============================ ============================
+west   516  8.0                          16.1
+east   132  2.1                          4.1
+south  248  3.9                          7.7
+north  0    none                         none
+====== ==== ============================ ============================
+
+For example, copies placed side by side, the brick port of one facing the projection port of the next,
+share a channel of 648 pins, which takes 10.1 um at full use and 20.2 um at half use. A horizontal pitch
+of 216.0 um leaves a channel of 31.1 um, and a vertical pitch of 291.6 um leaves 16.5 um for the south
+pins. Both pitches are whole multiples of the M9 and M8 strap pitches (21.6 and 10.8 um), so the straps
+of every copy stand on one grid.
+
+Supplies
+--------
+
+Each rail's pins are its nine M9 straps, which run the full height of the block, and the ends of its 25
+M8 straps on the west and east edges (second table of the pin map). Inside, the grid has rails on M1 and
+M2, straps on M5 to M7, M8 straps every 10.8 um and M9 straps every 21.6 um, and it reaches the macros'
+M4 pins from M5. With MY the VDD straps move to x = 2.736 + 21.6 k and the VSS straps to
+x = 5.936 + 21.6 k.
+
+The top must feed every M9 strap along its length from above, through V9 from bumps or from Pad straps
+that cross the block. Sign-off fed each rail as ideal sources over the whole length of its M9 straps,
+and the drop below rests on that. Feeding the straps only at their ends does not work. At the 0.401 ohm
+per square that sign-off takes for M9, one strap is 69 ohm from end to end, and with the block's current
+shared over nine straps the middle of a strap fed at both ends would sit some 0.18 V low, a quarter of
+the supply. The M9 strap ends on the north and south edges and the M8 strap ends on the west and east
+edges let a top grid in the channels join the block's straps, but they don't replace the feed from
+above.
+
+The specification allows a static drop of 3% per rail, and in a hierarchy the drops of the levels add. So
+the top's own grid, bumps included, gets only what the block leaves.
+
+============================================== ==========================================================
+figure (runs f5 and f6, TT, 0.70 V, workload)  value
+============================================== ==========================================================
+block power                                    128.3 mW
+of it in the 19 macros                         104.5 mW, that is 75.0 mW from the fakeram views' power
+                                               tables on the workload and 29.5 mW that sign-off adds as
+                                               the specification's assumed figures (1.5 mW a 256x64
+                                               macro, 2.5 mW the 256x128)
+of it leakage                                  2.85 mW
+average current                                183 mA
+16 copies                                      2.05 W, 2.93 A
+static drop inside the block, VDD              2.57% (18.0 mV), worst at a clock buffer at (62.96, 272.43)
+static drop inside the block, VSS              1.87% (13.1 mV), worst at bank 1 of the north row
+left for the top's grid, VDD                   0.43% (3.0 mV)
+left for the top's grid, VSS                   1.13% (7.9 mV)
+============================================== ==========================================================
+
+Clocks
+------
+
+``clk`` is the core clock (709 ps in the functional mode, 10 ns in scan shift) and ``pclk`` the APB clock
+(10 ns, asynchronous to clk). Each drives its own tree from its pin on the south edge. The clk tree is
+built from the south edge toward the middle of the block and balanced at the registers, and the SRAM
+clock pins hang on the register tree at an arrival chosen so that the SRAMs' hold is met with few
+buffers. Every gated stage is clocked through a clock gate whose test enable is ``scan_en``.
+
+The block was closed with every input, clocks included, driven by a ``BUFx4_ASAP7_75t_L`` (the
+constraints' driving cell), which gives the pin transitions in the table. A top tree that delivers the
+same or a sharper edge keeps the block's figures. A slower edge adds insertion delay, which the timing
+models carry as a function of pin transition (``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+clock pin). Insertion counts from the ideal edge at the driving cell, so it includes that cell's delay,
+which a flat analysis replaces with the top's own last buffer. Spread is between the earliest and the
+latest register, and port-register skew is the largest distance of a register on a port path from the
+mean (sign-off's limit is 35.45 ps, 5% of the period). Pin capacitance is the timing models'.
+
+========== ====== ========== ======== ========= ============= ====== ============= ===========
+clock (f6) corner pin        driving  mean      earliest and  spread port-register pin
+                  transition cell     insertion latest        (ps)   skew (ps)     capacitance
+                  (ps)       (ps)     (ps)      (ps)                               (fF)
+========== ====== ========== ======== ========= ============= ====== ============= ===========
+clk        SS     21.4       7.9      274.3     263.5, 284.9  21.4   10.8          4.18
+clk        TT     15.1       5.9      207.1     197.1, 219.0  21.8   9.9           4.36
+clk        FF     11.8       4.6      169.4     159.9, 181.7  21.8   9.5           4.63
+pclk       SS     57.7       30.9     176.7     173.1, 180.6  7.5    4.0           14.10
+pclk       TT     38.9       22.6     129.7     126.5, 132.5  6.0    3.2           14.28
+pclk       FF     28.5       18.4     103.7     100.5, 106.6  6.1    3.2           14.55
+========== ====== ========== ======== ========= ============= ====== ============= ===========
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of the clock at the block's registers, not from the clock
+pin. The constraints put each input and output delay against the clock pin of a register near the mean
+arrival (``-reference_pin``), and ``views/groundsel_func.sdc`` is written the same way. The budgets are
+the outside share of each path, so the block took its own 21 ps of setup uncertainty out of the inside
+share.
+
+============ ============================== ======= ======================== =====================
+interface    pins                           clock   outside, each way        inside, each way
+============ ============================== ======= ======================== =====================
+brick        ``brick_*``                    clk     284 ps                   404 ps
+descriptors  ``desc_*``                     clk     320 ps                   368 ps
+projection   ``proj_*``                     clk     461 ps                   227 ps
+APB          ``apb_*``                      pclk    5 ns                     4.98 ns
+scan         ``scan_in``, ``scan_out``      clk     half the period          half the period
+             (chain 15 on pclk)                                              less 21 ps
+============ ============================== ======= ======================== =====================
+
+For the top this means the following:
+
+- Input data must be at the block's pin no later than the budget after the edge reaches the block's
+  registers, that is after the clock pin's arrival plus the mean insertion of the clock table, and must
+  not change before that moment (minimum input delay 0).
+- Outputs are at the pin no later than the period less the budget after that moment, and don't change
+  before the next edge reaches the block's registers (minimum output delay 0).
+- The top gets the whole budget for clock to output, wire, setup and its own uncertainty (21 ps setup
+  and 8 ps hold) when its port registers are clocked at the block's mean arrival. A skew between the two
+  comes off the setup side of one direction and the hold side of the other.
+
+For example, a top register that captures ``proj_out_data`` and is clocked at the block's mean arrival
+gets 461 ps for the wire from the pin and its own setup and uncertainty. Clocked 20 ps later, it gets
+481 ps for setup, and its hold margin against the block shrinks by 20 ps. In scan shift every port has
+5 ns each way against the 10 ns clocks.
+
+Resets
+------
+
+Each domain has an active-low reset that is asserted asynchronously and released through a two-flop
+synchronizer, so the top may release it at any time. Both are bounded in the constraints by one core
+period from the pin to the synchronizers, with no hold check, and ``rst_n`` is timed as if it changed at
+the mean clock arrival. A top that releases ``rst_n`` from a register on clk near that arrival, with its
+own path to the pin inside the recovery slack of the margins table, releases all 16 copies on the same
+edge. A release that is asynchronous to clk may let copies leave reset one cycle apart.
+
+============================= ============================================ ==============================
+reset                         ``rst_n``                                    ``presetn``
+============================= ============================================ ==============================
+domain                        clk                                          pclk
+assertion                     asynchronous, at any time                    asynchronous, at any time
+end of reset inside           second clk edge after release                second pclk edge after release
+minimum length                3 clk cycles (2.2 ns), with clk running      3 pclk cycles (30 ns), with
+                                                                           pclk running
+============================= ============================================ ==============================
+
+The minimum length lets every valid bit, pointer and open clock gate be cleared, and it is derived in
+Groundsel projector slice, section Resets. The next table gives what a reset of one domain alone does at
+the ports.
+
+================ =========================================================================================
+reset alone      at the ports
+================ =========================================================================================
+``rst_n``        ``brick_in_ready``, ``brick_out_valid``, ``desc_ready``, ``proj_in_ready`` and
+                 ``proj_out_valid`` fall as soon as the pin falls, without waiting for an edge, and stay
+                 low until the end of reset. Data outputs are not forced. Traffic in flight is dropped,
+                 and the SRAM contents (brick and kernels) are kept. APB goes on working. ``STATUS``
+                 shows ``CORE_RESET``, a command still crossing is dropped and sets ``STATUS.DROPPED``,
+                 and a ``CMD`` write or a ``STEPS`` or ``CONFLICTS`` read ends with ``apb_pslverr``.
+                 A transfer may come in the first cycle after the end of reset.
+``presetn``      The APB registers return to their reset values, an APB access has no effect and
+                 ``apb_pslverr`` stays low. Traffic on the other ports goes on with the configuration
+                 last applied, and a command not yet taken by the core is dropped.
+================ =========================================================================================
+
+Because the handshake outputs fall between edges, a top that keeps running while a copy's ``rst_n`` is
+asserted should assert it from a register on clk, or hold its own side of the ports in reset as well, to
+avoid sampling them mid-transition. The bench runs ``resets`` and ``reset_min`` apply each reset alone
+in mid-traffic and both at the minimum length, and pass in f6.
+
+Scan
+----
+
+Every register but the ten reset synchronizer flops is a muxed-D scan flop (SDFH), whose only output is
+QN. There are 16 chains, stitched by location after global placement. The flops of each clock are cut
+into vertical slices of equal count, and each chain runs north on the west half of its slice and back
+south on the east half, so both ends lie near the south edge. No chain crosses a clock domain.
+
+=========================== ======= ============== ===========================================
+chains                      clock   flops a chain  scan_out against the bit at scan_in
+=========================== ======= ============== ===========================================
+0 to 3, 5 to 8, 10 to 13    clk     964            true
+4, 9, 14                    clk     965            inverted
+15                          pclk    518            true
+=========================== ======= ============== ===========================================
+
+The lengths and polarities were traced on f6's final netlist with ``scripts/scan_chains.py``, and every
+chain there has an even number of inverters between its flops, so the polarity follows from the length
+alone. ``make scan-shift`` shifts a pattern through every chain of the placed netlist.
+
+Shift runs both clocks at 10 ns (100 MHz) from the tester with ``scan_en`` high, which also opens every
+clock gate, so the longest chain loads in 9.65 us. The shift simulation held both resets inactive after
+an initial reset, and test patterns should do the same, because the synchronizer flops are on no chain.
+
+Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
+
+- When loading, the bit driven onto ``scan_in`` before the first shift edge ends in flop L, and the bit
+  that ends in flop j arrives complemented when j is even.
+- When unloading, ``scan_out`` shows the complement of flop L's captured value before the first shift
+  edge, and after k shift edges it shows flop L - k's captured value, complemented when k is even.
+
+For example, on chain 15 (L = 518) the first bit out is the complement of flop 518, the second is flop
+517 as captured, and a bit shifted straight through comes out true after 518 edges.
+
+``scan_en`` reaches the scan enable of every flop and clock gate (15,159 pins) through a buffer tree.
+Neither sign-off mode times it, because both hold it by case analysis. The layout closed it against a
+maximum delay of 5 ns from the pin, and the table gives the delay to the farthest pin. So ``scan_en``
+must change at least half a shift period before the next edge of clk and pclk, and capture runs at the
+shift frequency. An at-speed capture would need a faster ``scan_en`` tree.
+
+============================================================== =======
+figure (f6 final netlist and parasitics, SS, flow constraints) value
+============================================================== =======
+``scan_en`` pin to the farthest scan enable                    1.57 ns
+============================================================== =======
+
+Timing margins
+--------------
+
+The table gives the worst slack through each interface at the corners that bind, from f6's sign-off
+timing reports (extracted parasitics, 5% derates, the specification's uncertainty, functional mode).
+Inputs are paths from the interface's pins to the block's registers and outputs paths from registers to
+the pins. The last rows count register endpoints by their slack. A positive input slack is time that the
+top could have beyond its budget (setup) or earlier than the mean arrival (hold).
+
+=============================== ================ ===============
+paths (f6)                      setup at SS (ps) hold at FF (ps)
+=============================== ================ ===============
+brick inputs                    42.6             24.3
+brick outputs                   73.1             53.3
+descriptor inputs               31.7             21.3
+descriptor output               71.9             53.3
+projection inputs               7.8              15.7
+projection outputs              50.9             53.7
+APB inputs                      4,221            7.9
+APB outputs                     4,730            47.1
+scan inputs, functional mode    115.5            12.1
+scan outputs, functional mode   83.8             43.6
+between registers               9.8              4.9
+``rst_n`` recovery              320.5
+endpoints under 6 ps            0                12
+endpoints under 10 ps           3                1,116
+endpoints under 20 ps           85               11,595
+=============================== ================ ===============
+
+The projection input is the block's worst setup path (``proj_out_ready`` into the blur's output queue),
+so a late ``proj_out_ready`` is the first thing to check at the top. On another design, timed flat, hold
+inside a block was 4 to 6 ps worse than in the block alone. The block's hold slack between registers at
+FF lies inside that range, so flat timing may show small misses on the endpoints under 6 ps, and the many
+endpoints under 20 ps may move closer to zero. Time each copy with the block's own parasitics
+(``read_spef -path``), the same derates and the top's real drivers on clk, and leave repairs inside a
+copy to the block's own flow, since every copy is the same abstract.
+
+What sign-off did not judge
+---------------------------
+
+==================== ============ ==============================================================
+item                 kind         what it means for the top
+==================== ============ ==============================================================
+SRAM timing          estimate     The fakeram views have typical timing only, used at every
+                                  corner with a 10% derate both ways. In f6 the SRAM inputs
+                                  keep 16.5 ps of setup at SS and 10.4 ps of hold at FF, and
+                                  the read data 294.7 ps of setup at SS. These move once real
+                                  memories are characterized.
+macro power          estimate     Power, current and drop count the fakeram views' power tables
+                                  plus the specification's assumed figures. Both stand in for
+                                  real memories, so the supply figures can move either way.
+static IR drop       open risk    Drop is static, with ideal sources over the whole M9 straps.
+                                  No bump map, dynamic drop or current density was judged, and
+                                  the top's share is small (see Supplies).
+DRC                  open risk    The deck ran on 107 of the die's 532 windows as sign-off draws
+                                  them, and markers in the 15 rules that stock blocks break were
+                                  not judged. The SRAMs have no layout and were taken as their
+                                  LEF pins in DRC and LVS.
+LVS                  open risk    The kit has no LVS deck, so metal and vias were traced to the
+                                  cells' pins and no device was extracted.
+``scan_en`` timing   open risk    Closed by the layout's constraints only (see Scan). Scan
+                                  capture and test patterns were not run.
+timing models        estimate     The models leave out the one-period bounds on ``rst_n`` and
+                                  ``presetn``, which makes them tighter than the block.
+==================== ============ ==============================================================
