@@ -319,7 +319,7 @@ function:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final equiv-synth equiv-final
+ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
 .PHONY: picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it

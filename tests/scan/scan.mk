@@ -1,7 +1,6 @@
-# Scan shift simulation of the placed design: scan-shift, scan-shift-fails
+# Scan shift simulation of the final netlist: scan-shift, scan-shift-fails
 
 SCAN_BUILD := build/scan
-SCAN_DB ?= $(BUILD_DIR)/5_place.odb
 SCAN_NETLIST := $(SCAN_BUILD)/$(DESIGN).v
 SCAN_TB := tests/scan/scan_shift_tb.sv
 
@@ -12,7 +11,7 @@ SCAN_TB := tests/scan/scan_shift_tb.sv
 SCAN_KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
 SCAN_MODELS := tests/scan/scan_cells.v $(SCAN_BUILD)/kit_cells.v \
 	sim/cells/DFFASRHQNx1_ASAP7_75t_L.v $(SCAN_BUILD)/DFFASRHQNx1_ASAP7_75t_SL.v \
-	sim/cells/ICGx1_ASAP7_75t_L.v sim/models/fakeram_256x64.v sim/models/fakeram_256x128.v
+	sim/cells/ICGx1_ASAP7_75t_L.v $(SCAN_BUILD)/ICGx1_ASAP7_75t_SL.v sim/models/fakeram_256x64.v sim/models/fakeram_256x128.v
 
 .PHONY: scan-shift scan-shift-fails
 
@@ -22,15 +21,15 @@ $(SCAN_BUILD)/kit_cells.v: $(SCAN_KIT_MODELS)
 		sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(SCAN_KIT_MODELS); \
 	done > $@
 
-$(SCAN_BUILD)/DFFASRHQNx1_ASAP7_75t_SL.v: sim/cells/DFFASRHQNx1_ASAP7_75t_L.v
+$(SCAN_BUILD)/%_ASAP7_75t_SL.v: sim/cells/%_ASAP7_75t_L.v
 	@mkdir -p $(SCAN_BUILD)
 	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $< > $@
 
-# Netlist and chains
-$(SCAN_NETLIST): $(SCAN_DB) flow/lib/write_netlist.tcl
+# Netlist and chains. The chains are put in leaf order after the clock tree,
+# so only the final netlist (no fill or taps) holds the order that ships.
+$(SCAN_NETLIST): $(BUILD_DIR)/9_final.v
 	@mkdir -p $(SCAN_BUILD)
-	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_RUN) flow/lib/write_netlist.tcl > $(SCAN_BUILD)/write_netlist.log 2>&1 \
-		|| { rm -f $@; tail -20 $(SCAN_BUILD)/write_netlist.log; exit 1; }
+	cp $< $@
 
 $(SCAN_BUILD)/scan_chains.svh: $(SCAN_NETLIST) scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $@ > $(SCAN_BUILD)/scan_chains.log \
