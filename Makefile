@@ -309,6 +309,15 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 		openroad -exit flow/lib/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	@test -s runs/$(PICTURE_STAGE).png
 
+# Layout picture by unit for the README: macros, each unit's registers in a
+# colour of its own, the pins; no wires or power straps (KLayout, off screen)
+unit-picture: $(BUILD_DIR)/9_final.def
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/unit_picture.py -rd def_file=$< \
+		-rd lefs="$(CENSUS_LEFS)" -rd png=runs/groundsel_units.png -rd pixels=560 > $(BUILD_DIR)/unit_picture.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/unit_picture.log; exit 1; }
+	@grep '^unit_picture' $(BUILD_DIR)/unit_picture.log
+
 include model/model.mk
 include tb/tb.mk
 
@@ -320,7 +329,7 @@ function:
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
 ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
-.PHONY: picture function ci unit-cells route-gate route-gate-fails
+.PHONY: unit-picture picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it
 route-gate: $(BUILD_DIR)/8_vt.odb
