@@ -444,7 +444,7 @@ chains invert). There are 16 chains: 0 to 14 on clk and 15 on pclk, balanced wit
 stitched by location after global placement. Once the tree is built, each chain is put in a new order
 in which the flops of one leaf net follow each other, with the same members and the same first and last
 flop. A shift path between two flops of one leaf has no skew and no derated clock path, so it meets
-hold without a buffer, and only the changes from leaf to leaf (about 1,850 over the 16 chains) still
+hold without a buffer, and only the changes from leaf to leaf (about 1,840 over the 16 chains) still
 need one. No chain crosses a domain or ends on a synchronizer's first stage.
 
 LVT is the base flavour; SLVT is used only where the slow corner needs it, at most 32% of cells.

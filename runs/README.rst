@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's and f5's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's and f7's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -22,6 +22,7 @@ f3    0df1d01  sign-off (fail)  +5.0       0           +4.9 FF   0        0 / 0 
 f4    601fffa  sign-off (stop)  +3.9 stage 0           +3.8 FF   0        0 / -  50,870         110,707
 f5    d1462d4  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
 f6    3fceaf1  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
+f7    857858c  sign-off PASS    +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -36,6 +37,10 @@ Records:
 - f6, ``make signoff`` on 3fceaf1: rebuilt to GDS (the same final DEF as f5), views, the whole sign-off
   (SIGNOFF PASS, 30 groups, the record within 2% of ``signoff.csv``: 21 of 21 figures), then the own
   checks (floorplan and outline, Vt mix 27.00%, gather latency, scan shift), all passing
+- f7, the cells added after placement counted by cause, the scan chains put in leaf order and the
+  SRAMs clocked ahead of the registers (8,033 fewer cells), and ``signoff run --record`` on 857858c
+  (SIGNOFF PASS, 29 groups): ``f7-cells-after-placement.rst``; its figures replace f5's in
+  ``signoff.csv``
 
 RTL freeze
 ----------
@@ -43,6 +48,6 @@ RTL freeze
 The RTL is frozen as it stands since commit dee7ffc (``rtl/`` and ``design.json`` unchanged after it);
 the freeze is declared with run f5. The first full pass called for no further RTL change: timing closed
 in the layout, routing had no overflow, and every test passed. The outline is frozen with it: core
-180.576 x 270.81 um, die 184.896 x 275.13 um (50,870 um2), held by the floorplan check and by a goal
-in ``signoff/groundsel.toml``. A later RTL change needs a reason from a report, a review finding or a
+180.576 x 270.81 um, die 184.896 x 275.13 um (50,870 um2), held by the floorplan check and by the
+die-area goal of the specification's locked limits. A later RTL change needs a reason from a report, a review finding or a
 failing test.
