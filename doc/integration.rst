@@ -9,7 +9,7 @@ models at SS, TT and FF, and the functional constraints written out in full. Wha
 ports is specified in Groundsel interface, and the design in Groundsel projector slice.
 
 Figures that depend on the layout (clock insertion, slack, power and drop) come from the last whole
-sign-off, run f6, whose final DEF is byte for byte the one that run f5 signed off (``runs/README.rst``).
+sign-off, run f7 on the layout of commit 857858c (``runs/README.rst``).
 Each such figure is given once, in a table that names its run. The pin map, outline, supply shapes and
 scan chain structure do not depend on closing the layout further.
 
@@ -126,19 +126,19 @@ The specification allows a static drop of 3% per rail, and in a hierarchy the dr
 the top's own grid, bumps included, gets only what the block leaves.
 
 ============================================== ==========================================================
-figure (runs f5 and f6, TT, 0.70 V, workload)  value
+figure (run f7, TT, 0.70 V, workload)          value
 ============================================== ==========================================================
-block power                                    128.3 mW
+block power (estimate)                         127.9 mW
 of it in the 19 macros                         104.5 mW, that is 75.0 mW from the fakeram views' power
                                                tables on the workload and 29.5 mW that sign-off adds as
                                                the specification's assumed figures (1.5 mW a 256x64
                                                macro, 2.5 mW the 256x128)
-of it leakage                                  2.85 mW
+of it leakage                                  2.83 mW
 average current                                183 mA
-16 copies                                      2.05 W, 2.93 A
-static drop inside the block, VDD              2.57% (18.0 mV), worst at a clock buffer at (62.96, 272.43)
-static drop inside the block, VSS              1.87% (13.1 mV), worst at bank 1 of the north row
-left for the top's grid, VDD                   0.43% (3.0 mV)
+16 copies                                      2.05 W, 2.92 A
+static drop inside the block, VDD (estimate)   2.39% (16.8 mV), worst at bank 1 of the north row
+static drop inside the block, VSS (estimate)   1.87% (13.1 mV), worst at bank 1 of the north row
+left for the top's grid, VDD                   0.61% (4.2 mV)
 left for the top's grid, VSS                   1.13% (7.9 mV)
 ============================================== ==========================================================
 
@@ -147,9 +147,10 @@ Clocks
 
 ``clk`` is the core clock (709 ps in the functional mode, 10 ns in scan shift) and ``pclk`` the APB clock
 (10 ns, asynchronous to clk). Each drives its own tree from its pin on the south edge. The clk tree is
-built from the south edge toward the middle of the block and balanced at the registers, and the SRAM
-clock pins hang on the register tree at an arrival chosen so that the SRAMs' hold is met with few
-buffers. Every gated stage is clocked through a clock gate whose test enable is ``scan_en``.
+built from the south edge toward the middle of the block and balanced at the registers. Sixteen of
+the 19 SRAMs are clocked ahead of the registers, through a buffer of their own, by up to 51 ps at SS
+and 26 ps at FF, so that their 50 ps hold is met with few buffers (Groundsel projector slice, section
+SRAM clock arrival). The timing models carry this inside the block. Every gated stage is clocked through a clock gate whose test enable is ``scan_en``.
 
 The block was closed with every input, clocks included, driven by a ``BUFx4_ASAP7_75t_L`` (the
 constraints' driving cell), which gives the pin transitions in the table. A top tree that delivers the
@@ -161,16 +162,16 @@ latest register, and port-register skew is the largest distance of a register on
 mean (sign-off's limit is 35.45 ps, 5% of the period). Pin capacitance is the timing models'.
 
 ========== ====== ========== ======== ========= ============= ====== ============= ===========
-clock (f6) corner pin        driving  mean      earliest and  spread port-register pin
+clock (f7) corner pin        driving  mean      earliest and  spread port-register pin
                   transition cell     insertion latest        (ps)   skew (ps)     capacitance
                   (ps)       (ps)     (ps)      (ps)                               (fF)
 ========== ====== ========== ======== ========= ============= ====== ============= ===========
-clk        SS     21.4       7.9      274.3     263.5, 284.9  21.4   10.8          4.18
-clk        TT     15.1       5.9      207.1     197.1, 219.0  21.8   9.9           4.36
-clk        FF     11.8       4.6      169.4     159.9, 181.7  21.8   9.5           4.63
-pclk       SS     57.7       30.9     176.7     173.1, 180.6  7.5    4.0           14.10
-pclk       TT     38.9       22.6     129.7     126.5, 132.5  6.0    3.2           14.28
-pclk       FF     28.5       18.4     103.7     100.5, 106.6  6.1    3.2           14.55
+clk        SS     21.4       7.9      275.8     265.6, 287.5  21.9   8.8           4.17
+clk        TT     15.0       5.9      208.5     198.6, 220.3  21.7   8.5           4.35
+clk        FF     11.7       4.6      170.7     160.5, 183.0  22.5   8.2           4.63
+pclk       SS     60.3       33.2     180.4     176.9, 182.9  6.0    3.5           15.15
+pclk       TT     40.4       24.6     132.6     128.9, 135.1  6.2    3.8           15.33
+pclk       FF     29.1       20.0     106.1     102.3, 109.1  6.8    3.8           15.61
 ========== ====== ========== ======== ========= ============= ====== ============= ===========
 
 Port timing
@@ -251,7 +252,7 @@ reset alone      at the ports
 Because the handshake outputs fall between edges, a top that keeps running while a copy's ``rst_n`` is
 asserted should assert it from a register on clk, or hold its own side of the ports in reset as well, to
 avoid sampling them mid-transition. The bench runs ``resets`` and ``reset_min`` apply each reset alone
-in mid-traffic and both at the minimum length, and pass in f6.
+in mid-traffic and both at the minimum length, and pass in f7.
 
 Scan
 ----
@@ -259,7 +260,9 @@ Scan
 Every register but the ten reset synchronizer flops is a muxed-D scan flop (SDFH), whose only output is
 QN. There are 16 chains, stitched by location after global placement. The flops of each clock are cut
 into vertical slices of equal count, and each chain runs north on the west half of its slice and back
-south on the east half, so both ends lie near the south edge. No chain crosses a clock domain.
+south on the east half, so both ends lie near the south edge. Once the clock tree is built, each chain
+is put in an order in which the flops of one clock leaf follow each other, with the same members and
+ends. No chain crosses a clock domain.
 
 =========================== ======= ============== ===========================================
 chains                      clock   flops a chain  scan_out against the bit at scan_in
@@ -269,9 +272,9 @@ chains                      clock   flops a chain  scan_out against the bit at s
 15                          pclk    518            true
 =========================== ======= ============== ===========================================
 
-The lengths and polarities were traced on f6's final netlist with ``scripts/scan_chains.py``, and every
-chain there has an even number of inverters between its flops, so the polarity follows from the length
-alone. ``make scan-shift`` shifts a pattern through every chain of the placed netlist.
+The lengths and polarities were traced on f7's final netlist with ``scripts/scan_chains.py``, and no
+step from one flop to the next there passes an odd number of inverters, so the polarity of every bit
+follows from its position alone. ``make scan-shift`` shifts a pattern through every chain of the final netlist.
 
 Shift runs both clocks at 10 ns (100 MHz) from the tester with ``scan_en`` high, which also opens every
 clock gate, so the longest chain loads in 9.65 us. The shift simulation held both resets inactive after
@@ -302,36 +305,37 @@ figure (f6 final netlist and parasitics, SS, flow constraints) value
 Timing margins
 --------------
 
-The table gives the worst slack through each interface at the corners that bind, from f6's sign-off
+The table gives the worst slack through each interface at the corners that bind, from f7's sign-off
 timing reports (extracted parasitics, 5% derates, the specification's uncertainty, functional mode).
 Inputs are paths from the interface's pins to the block's registers and outputs paths from registers to
-the pins. The last rows count register endpoints by their slack. A positive input slack is time that the
-top could have beyond its budget (setup) or earlier than the mean arrival (hold).
+the pins. The last rows count register and SRAM endpoints by their slack. A positive input slack is
+time that the top could have beyond its budget (setup) or earlier than the mean arrival (hold).
 
 =============================== ================ ===============
-paths (f6)                      setup at SS (ps) hold at FF (ps)
+paths (f7)                      setup at SS (ps) hold at FF (ps)
 =============================== ================ ===============
-brick inputs                    42.6             24.3
-brick outputs                   73.1             53.3
-descriptor inputs               31.7             21.3
-descriptor output               71.9             53.3
-projection inputs               7.8              15.7
-projection outputs              50.9             53.7
-APB inputs                      4,221            7.9
-APB outputs                     4,730            47.1
-scan inputs, functional mode    115.5            12.1
-scan outputs, functional mode   83.8             43.6
-between registers               9.8              4.9
-``rst_n`` recovery              320.5
-endpoints under 6 ps            0                12
-endpoints under 10 ps           3                1,116
-endpoints under 20 ps           85               11,595
+brick inputs                    44.2             13.9
+brick outputs                   78.9             53.4
+descriptor inputs               36.3             19.1
+descriptor output               77.8             54.4
+projection inputs               5.1              14.2
+projection outputs              60.3             52.0
+APB inputs                      4,203            13.7
+APB outputs                     4,728            47.2
+scan inputs, functional mode    128.0            4.0
+scan outputs, functional mode   90.9             45.8
+between registers and SRAMs     7.6              7.4
+``rst_n`` recovery              315.2
+endpoints under 6 ps            0                0
+endpoints under 10 ps           3                21
+endpoints under 20 ps           134              10,669
 =============================== ================ ===============
 
 The projection input is the block's worst setup path (``proj_out_ready`` into the blur's output queue),
 so a late ``proj_out_ready`` is the first thing to check at the top. On another design, timed flat, hold
-inside a block was 4 to 6 ps worse than in the block alone. The block's hold slack between registers at
-FF lies inside that range, so flat timing may show small misses on the endpoints under 6 ps, and the many
+inside a block was 4 to 6 ps worse than in the block alone. The block's worst hold slack between
+registers at FF is 7.4 ps, just above that range, and its worst port hold slack (``scan_in``, 4.0 ps)
+lies inside it, so flat timing may show small misses on the 21 endpoints under 10 ps, and the many
 endpoints under 20 ps may move closer to zero. Time each copy with the block's own parasitics
 (``read_spef -path``), the same derates and the top's real drivers on clk, and leave repairs inside a
 copy to the block's own flow, since every copy is the same abstract.
@@ -343,9 +347,9 @@ What sign-off did not judge
 item                 kind         what it means for the top
 ==================== ============ ==============================================================
 SRAM timing          estimate     The fakeram views have typical timing only, used at every
-                                  corner with a 10% derate both ways. In f6 the SRAM inputs
-                                  keep 16.5 ps of setup at SS and 10.4 ps of hold at FF, and
-                                  the read data 294.7 ps of setup at SS. These move once real
+                                  corner with a 10% derate both ways. In f7 the SRAM inputs
+                                  keep 19.1 ps of setup at SS and 8.0 ps of hold at FF, and
+                                  the read data 329.6 ps of setup at SS. These move once real
                                   memories are characterized.
 macro power          estimate     Power, current and drop count the fakeram views' power tables
                                   plus the specification's assumed figures. Both stand in for

@@ -9,54 +9,70 @@ It is hardened as one flat ASAP7 block at 709 ps with 19 SRAM macros. The specif
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout](runs/9_final.png)
+![Layout by unit](runs/groundsel_units.png)
+
+The picture (`make unit-picture`, generated from the final DEF of run f7) shows the macros as outlines,
+the registers of each unit in its own colour, all other cells in dark grey and the signal pins in red;
+wires and power straps are left out.
+
+| colour | unit |
+|---|---|
+| blue | brick banks (the two rows of eight SRAMs, north and south) |
+| teal | gather and scatter network |
+| yellow | projection lanes |
+| orange | projection queue, steppers and bundle sum (south, under the descriptor pins) |
+| magenta | detector blur, with its kernel store and two row buffers (east) |
+| green | brick fill and drain (west, at the brick pins) |
+| white | APB registers, control and crossings |
 
 ## Targets and results
 
-The block is **signed off**: the whole sign-off command passed on the layout of commit d1462d4 (run
-f5, `SIGNOFF PASS groundsel: 29 passed`, both modes at SS, TT and FF, nothing pending), and its figures
-are recorded in `runs/signoff.csv`. `make signoff` on commit 3fceaf1 rebuilt the same layout and passed
-again with the record compared (run f6). Figures below come from f5 unless they name another run; the
-bench figures are the same run's. The RTL is frozen as it stands since commit dee7ffc, and the outline with it
-(`runs/README.rst`, section RTL freeze).
+The block is **signed off** on the layout of commit 857858c: run f7, `signoff run --record`,
+`SIGNOFF PASS groundsel: 29 passed`, both modes at SS, TT and FF, nothing pending, with its figures in
+`runs/signoff.csv`. Figures below are f7's unless they name another run. The RTL is frozen as it
+stands since commit dee7ffc, and the outline with it (`runs/README.rst`, section RTL freeze). Power
+and static IR drop rest on the SRAMs' assumed power and are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 709 ps | +7.8 ps (extracted, 5% OCV, 21 ps uncertainty); TT +67.4, FF +98.5 ps | met |
-| hold | 8 ps uncertainty | +4.9 ps at FF, +9.5 ps at TT, +16.0 ps at SS | met |
-| APB clock, modes | 10 ns asynchronous; func and shift | slack met in both modes at SS, TT and FF; shift setup +4.22 ns | met |
-| port budgets | brick 284, descriptor 320, projection 461 ps, APB 5 ns | from the mean clock arrival; port-register skew 10.8 ps (limit 35) | met |
-| clock tree | clock-pin slew within 60 ps at TT | 23.7 ps; latency 274 ps at SS | met |
-| outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), core 180.576 x 270.81 um; 57.8% placed, 61.2% routed | met, frozen |
+| core clock, setup at SS | 709 ps | +5.1 ps (extracted, 5% OCV, 21 ps uncertainty), a projection port path; worst internal path +7.6 ps; TT +65.0, FF +96.2 ps | met |
+| hold | 8 ps uncertainty | +4.0 ps at FF, +6.6 ps at TT, +7.9 ps at SS | met |
+| APB clock, modes | 10 ns asynchronous; func and shift | slack met in both modes at SS, TT and FF; shift setup +4.20 ns | met |
+| port budgets | brick 284, descriptor 320, projection 461 ps, APB 5 ns | from the mean clock arrival; port-register skew 8.8 ps (limit 35.45) | met |
+| clock tree | clock-pin slew within 60 ps at TT | 23.4 ps; mean latency 275.8 ps at SS; SRAMs clocked up to 51 ps ahead at SS (`doc/plan.rst`, SRAM clock arrival) | met |
+| outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576 x 270.81 um; 59.9% routed | met, frozen |
 | pin edges, layers | brick west, projection east, descriptor and APB south; signals up to M7, M8-M9 power | floorplan check passes; signals on M2 to M7; routing and grid pass | met |
-| static IR drop | 3% per rail | 2.57% VDD (18.0 mV), 1.87% VSS | met |
+| static IR drop (estimate) | 3% per rail | 2.39% VDD (16.8 mV), 1.87% VSS (13.1 mV), with the M9 straps as ideal sources | met |
 | DRC, LVS | no marker beyond a stock block's; LVS clean | 0 markers beyond the 15 stock rules; LVS passes; 0 router violations | met |
 | electrical rules | buffer at every switching port | every port buffered; no slew or capacitance miss | met |
-| Vt mix | SLVT at most 32% of cells | 27.00% of the final netlist's 110,707 cells (own script, `make vt-mix-final`) | met |
-| lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 93,449 placed after placement (p4), 110,707 routed without fill and taps; 125,263 synthesized at 8 lanes (s1) | set |
+| Vt mix | SLVT at most 32% of cells | 27.00% of the final netlist's 102,674 cells (own script, `make vt-mix-final`) | met |
+| lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 92,312 cells after placement, 102,674 routed without fill and taps (`make census`); 125,263 synthesized at 8 lanes (s1) | set |
 | gather latency | at most 4 cycles | 4 cycles, held by an RTL assertion (`make gather-latency`) | met |
 | forward throughput | 1.2 channel-steps per cycle at 8 lanes | 0.987 at 4 lanes, 1.974 scaled to 8 | met |
 | transpose throughput | 0.5 at 8 lanes | 0.496 at 4 lanes, 0.992 scaled to 8 | met |
 | bit-exact against the model | both modes | 11 bench runs pass on RTL; gate simulation of both netlists passes | met |
-| equivalence | netlists equal to the RTL | synthesized and final netlists proved (eqcheck, in CI); sign-off equiv and rtl pass | met |
-| scan | full scan | 16 chains (15 of 964 or 965 flops on clk, 518 on pclk), shift simulation passes | met |
+| equivalence | netlists equal to the RTL | synthesized and final netlists proved by the equivalence checker (in CI, `tools/README.rst`); sign-off equiv and rtl pass | met |
+| scan | full scan | 16 chains (15 of 964 or 965 flops on clk, 518 on pclk) in clock-leaf order; shift simulation of the final netlist passes | met |
 | coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 100%, control mutants 85% | met |
-| power | estimate | 128.3 mW at TT on the workload, 104.5 mW of it the macros' assumed figures (an estimate) | reported |
-| hand-off views | for integration | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS, netlists and SPEF per corner built by `make handoff`; models within 0.7 ps of the layout in every port group (`make liberty-check` on the layout of 8bfb3fb) | met |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS (f5) | met |
+| power (estimate) | reported | 127.9 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram views' power tables plus the specification's assumed 1.5 and 2.5 mW a macro | reported |
+| hand-off views | GDS, LEF, netlist, timing models at SS and FF | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS, both netlists and SPEF per corner built by `make handoff` with a manifest; models within 0.7 ps of the layout in every port group (`make liberty-check`) | met |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS (f7) | met |
 
 ## What is open
 
 - The cell count at 8 lanes is 1.5 to 2 times the plan's per-unit estimates; only the lane payload was
   cut, and the other units were not redesigned (run s1). The block is built with 4 lanes.
-- The die area is held by the floorplan check and by a goal in `signoff/groundsel.toml`; it is not yet a
-  limit (`die_area_um2`) of the specification's locked limits file.
+- Hold buffers are 6,503 of the 14,135 cells added after placement; those left sit on short paths
+  between registers behind different clock gates, at port registers and at leaf changes of the scan
+  chains (`runs/f7-cells-after-placement.rst`).
 - The block's own port timing credits a register-to-output path with the clock tree that its
-  register shares with the reference pin of the budgets (up to 12.1 ps at SS), which no register
-  outside the block shares. Without that credit the worst output setup slack at SS is 7.3 ps, still met
-  (`make liberty-check`, `views/README.rst`).
+  register shares with the reference pin of the budgets (up to 12.1 ps at SS in the layout of 8bfb3fb),
+  which no register outside the block shares. The Liberty check compares without that credit and
+  passes (`make liberty-check`, `views/README.rst`).
 - Three surviving mutants remain, with the reason no output depends on them (`tb/README.rst`).
-- What sign-off could not judge: macro power and timing are the fakeram views' and the specification's
+- Scan: no capture or test pattern was run, and `scan_en` is timed only by the layout's 5 ns bound,
+  so capture runs at the shift frequency (`doc/integration.rst`, Scan).
+- What sign-off could not judge: SRAM power and timing are the fakeram views' and the specification's
   assumed figures; the IR drop is static with the M9 straps as ideal sources (no bump map); the DRC deck
   ran on 107 of 532 windows as the command draws them; the timing models leave out the reset ports'
   maximum-delay exceptions, which makes them tighter, not looser (`views/README.rst`).
@@ -79,7 +95,7 @@ part of CI.
 | `make views` | hand-off views of the routed block: Liberty and SPEF at each corner, LEF, SDC of both modes (`views/README.rst`) |
 | `make handoff` | every hand-off view (GDS, LEF, both netlists, Liberty, SPEF, SDC) and a manifest into `build/groundsel/handoff/`; `SIGNOFF_RUN=name` names the sign-off run |
 | `make liberty-check` | each corner's Liberty model against the routed block, port group by port group (`liberty-check-fails` shows it failing) |
-| `make signoff` | rebuild to GDS, build the views, run the whole sign-off, then the own checks (floorplan, Vt mix, gather latency, scan shift, Liberty against layout) |
+| `make signoff` | rebuild to GDS, build the views, run the whole sign-off in release mode, then the own checks (floorplan, Vt mix, gather latency, scan shift, Liberty against layout) and `make handoff` |
 | `make route-gate`, `make equiv`, `make equiv-final`, `make scan-shift` | routed slack and router gate, equivalence, scan shift (each with a `-fails` demonstration) |
 | `make vt-mix-final` | Vt mix of the final netlist |
 | `make check`, `make vt-mix` | floorplan and scan targets, Vt mix (`check-fails` and `vt-mix-fails` show each failing on a bad input) |
@@ -88,11 +104,12 @@ part of CI.
 | `make xcheck`, `make gather-latency` | four-state reset check, gather latency (each with a failing demonstration) |
 | `make cases`, `make model-check` | regenerate the test cases, check the bank map, the model and the throughput statistics |
 | `make unit-cells LANES=n` | cells by unit |
-| `make picture` | the layout picture in `runs/` |
+| `make unit-picture`, `make picture` | the layout picture by unit, and a stage's picture, in `runs/` |
+| `make census`, `make sram-arrivals` | cells added after placement by cause (`census-fails` shows it stopping), SRAM clock arrivals at SS and FF |
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
 synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst),
-Verilator, OpenROAD (pictures), Python 3 with NumPy (the model), GNU make and the ASAP7 platform of
+Verilator, OpenROAD and KLayout (pictures), Python 3 with NumPy (the model), GNU make and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` may be a link to a folder elsewhere.
 
 ## Repository
