@@ -81,13 +81,15 @@ and static IR drop rest on the SRAMs' assumed power and are estimates.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design,
 bench, coverage and mutant groups, the gather-latency and four-state reset checks, the flow at full size
-from synthesis through clock tree, routing, ECO, Vt recovery and GDS, the early sign-off of the placed DEF, the
-floorplan and scan check, the scan shift simulation, the Vt mix of the final netlist, a gate on the
-routed design's slack and router violations against `signoff/pending`, and the equivalence of the
-synthesized and final netlists with the RTL. It took 13.5 minutes on 8 threads from a clean checkout
-of e72e524, and its final DEF was byte for byte the one that run f5 signed off. `make signoff` rebuilds
-to GDS, builds the views, runs the whole sign-off (about 35 minutes) and then the own checks; it is not
-part of CI.
+from synthesis through clock tree, routing, ECO, Vt recovery and GDS, the early sign-off of the placed
+DEF, the floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the
+final netlist, a gate on the routed design's slack and router violations against `signoff/pending`,
+the census of cells added after placement, the Liberty check of the views at SS, TT and FF, the
+hand-off views with their manifest, and the equivalence of the synthesized and final netlists with the
+RTL. It took 13.4 minutes on 8 threads from a clean checkout of e11a0e4 with an empty HOME, and its
+final DEF was byte for byte the one that run f7 signed off. `make signoff` rebuilds to GDS, builds the
+views, runs the whole sign-off in release mode (about 35 minutes), then the own checks and the
+hand-off; it is not part of CI.
 
 | target | what it does |
 |---|---|
