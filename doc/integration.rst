@@ -9,7 +9,8 @@ models at SS, TT and FF, and the functional constraints written out in full. Wha
 ports is specified in Groundsel interface, and the design in Groundsel projector slice.
 
 Figures that depend on the layout (clock insertion, slack, power and drop) come from the last whole
-sign-off, run f7 on the layout of commit 857858c (``runs/README.rst``).
+sign-off, run f7 on the layout of commit 857858c, whose final DEF the release run r1 of release 1.0
+(commit 30b165c) rebuilt byte for byte (``runs/README.rst``).
 Each such figure is given once, in a table that names its run. The pin map, outline, supply shapes and
 scan chain structure do not depend on closing the layout further.
 

@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's and f7's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's and r1's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -23,6 +23,7 @@ f4    601fffa  sign-off (stop)  +3.9 stage 0           +3.8 FF   0        0 / - 
 f5    d1462d4  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
 f6    3fceaf1  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
 f7    857858c  sign-off PASS    +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
+r1    30b165c  release PASS     +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -41,6 +42,9 @@ Records:
   SRAMs clocked ahead of the registers (8,033 fewer cells), and ``signoff run --record`` on 857858c
   (SIGNOFF PASS, 29 groups): ``f7-cells-after-placement.rst``; its figures replace f5's in
   ``signoff.csv``
+- r1, release 1.0: ``make signoff`` (release mode, own checks, hand-off) from a clean clone of 30b165c
+  with an empty build folder; SIGNOFF PASS, 30 groups, the same final DEF as f7:
+  ``r1-release-1.0.rst``
 
 RTL freeze
 ----------

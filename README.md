@@ -11,7 +11,7 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ![Layout by unit](runs/groundsel_units.png)
 
-The picture (`make unit-picture`, generated from the final DEF of run f7) shows the macros as outlines,
+The picture (`make unit-picture`, generated from the final DEF of runs f7 and r1) shows the macros as outlines,
 the registers of each unit in its own colour, all other cells in dark grey and the signal pins in red;
 wires and power straps are left out.
 
@@ -27,11 +27,13 @@ wires and power straps are left out.
 
 ## Targets and results
 
-The block is **signed off** on the layout of commit 857858c: run f7, `signoff run --record`,
-`SIGNOFF PASS groundsel: 29 passed`, both modes at SS, TT and FF, nothing pending, with its figures in
-`runs/signoff.csv`. Figures below are f7's unless they name another run. The RTL is frozen as it
-stands since commit dee7ffc, and the outline with it (`runs/README.rst`, section RTL freeze). Power
-and static IR drop rest on the SRAMs' assumed power and are estimates.
+**Release 1.0** is commit 30b165c. Its release sign-off, run r1, is `make signoff` from a clean clone
+of that commit with an empty build folder: `signoff run --release` gave `SIGNOFF PASS groundsel: 30
+passed` (both modes at SS, TT and FF, nothing open, the record compared), the project's own checks
+passed and `make handoff` wrote the views with a manifest (`runs/r1-release-1.0.rst`). Its final DEF
+is byte for byte the one that run f7 signed off, so the figures below are r1's and f7's alike. The RTL
+is frozen as it stands since commit dee7ffc, and the outline with it (`runs/README.rst`, section RTL
+freeze). Power and static IR drop rest on the SRAMs' assumed power and are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -56,7 +58,7 @@ and static IR drop rest on the SRAMs' assumed power and are estimates.
 | coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 100%, control mutants 85% | met |
 | power (estimate) | reported | 127.9 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram views' power tables plus the specification's assumed 1.5 and 2.5 mW a macro | reported |
 | hand-off views | GDS, LEF, netlist, timing models at SS and FF | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS, both netlists and SPEF per corner built by `make handoff` with a manifest; models within 0.7 ps of the layout in every port group (`make liberty-check`) | met |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS (f7) | met |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode (r1, release 1.0), and with `--record` (f7) | met |
 
 ## What is open
 
