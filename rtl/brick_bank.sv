@@ -165,8 +165,27 @@ module brick_bank (
     .rdata (sram_rdata)
   );
 
-  // G2, loaded every cycle
+  // G2 loads only on the edge after a read and keeps a stale word in between. The gather window,
+  // the sum and the drain buffer take G2 only in the cycle after it captured their own read.
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= sram_ce & ~sram_we;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= sram_rdata;
   end
 
