@@ -161,7 +161,17 @@ module detector_blur (
     .rdata (kernel_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  // kernel word, loaded on the edge after a fetch read
+  logic kernel_read_clk;
+
+  clock_gate u_kernel_read_gate (
+    .clk         (clk),
+    .enable      (fetch_read | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (kernel_read_clk)
+  );
+
+  always_ff @(posedge kernel_read_clk) begin
     kernel_read <= kernel_rdata[107:0];
   end
 
@@ -399,7 +409,18 @@ module detector_blur (
     .rdata (row1_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  // Row buffer words load after every even step, which covers every read. The column stage
+  // takes them only with column_valid and column_even, the cycle after the load.
+  logic row_read_clk;
+
+  clock_gate u_row_read_gate (
+    .clk         (clk),
+    .enable      ((pending_valid & pending_even) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (row_read_clk)
+  );
+
+  always_ff @(posedge row_read_clk) begin
     row0_read <= row0_rdata;
     row1_read <= row1_rdata;
   end
