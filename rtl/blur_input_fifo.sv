@@ -58,7 +58,17 @@ module blur_input_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The FIFO takes the correction only in the cycle after its take
+  logic correction_clk;
+
+  clock_gate u_correction_gate (
+    .clk         (clk),
+    .enable      (correction_take | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
     correction <= proj_in_data[32:0];
   end
 
