@@ -5,6 +5,7 @@
 module cdc_handshake #(
   parameter int WIDTH = 8
 ) (
+  input  logic             scan_en,
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic             src_valid,
@@ -52,11 +53,19 @@ module cdc_handshake #(
     end
   end
 
-  // Held word. The unit has no scan enable, so this bank keeps a plain load enable.
-  always_ff @(posedge src_clk) begin
-    if (src_valid && src_ready) begin
-      src_word <= src_data;
-    end
+  // Held word. Its gate leaves out the source reset, because the far end can still take the word
+  // in the two cycles before it sees req fall.
+  logic src_word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (src_clk),
+    .enable      (src_valid & src_ready),
+    .test_enable (scan_en),
+    .gclk        (src_word_clk)
+  );
+
+  always_ff @(posedge src_word_clk) begin
+    src_word <= src_data;
   end
 
   // Destination end

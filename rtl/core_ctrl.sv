@@ -205,19 +205,43 @@ module core_ctrl
   // Counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmd_count      <= 4'd0;
-      step_count     <= 32'd0;
+      cmd_count <= 4'd0;
+    end else if (take) begin
+      cmd_count <= cmd_count + 4'd1;
+    end
+  end
+
+  logic gclk_steps;
+
+  clock_gate u_cg_steps (
+    .clk         (clk),
+    .enable      (step_pulse | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (gclk_steps)
+  );
+
+  always_ff @(posedge gclk_steps) begin
+    if (!rst_n) begin
+      step_count <= 32'd0;
+    end else begin
+      step_count <= step_count + 32'd1;
+    end
+  end
+
+  logic gclk_conflicts;
+
+  clock_gate u_cg_conflicts (
+    .clk         (clk),
+    .enable      (extra_slot | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (gclk_conflicts)
+  );
+
+  always_ff @(posedge gclk_conflicts) begin
+    if (!rst_n) begin
       conflict_count <= 32'd0;
     end else begin
-      if (take) begin
-        cmd_count <= cmd_count + 4'd1;
-      end
-      if (step_pulse) begin
-        step_count <= step_count + 32'd1;
-      end
-      if (extra_slot) begin
-        conflict_count <= conflict_count + 32'd1;
-      end
+      conflict_count <= conflict_count + 32'd1;
     end
   end
 

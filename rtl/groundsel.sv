@@ -139,6 +139,7 @@ module groundsel
   cdc_handshake #(
     .WIDTH (CmdWidth)
   ) u_cmd_cdc (
+    .scan_en   (scan_en),
     .src_clk   (pclk),
     .src_rst_n (pclk_end_rst_n),
     .src_valid (apb_cmd_valid),
@@ -154,6 +155,7 @@ module groundsel
   cdc_handshake #(
     .WIDTH (StatusWidth)
   ) u_status_cdc (
+    .scan_en   (scan_en),
     .src_clk   (clk),
     .src_rst_n (clk_end_rst_n),
     .src_valid (core_st_valid),
