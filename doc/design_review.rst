@@ -51,8 +51,9 @@ shows it. Run names are the testbench's runs (``+test=NAME``) and the flow's sta
      - serious
      - ``proj_out_ready`` low reached the blur a cycle late, and a gated stage missed the fakeram read of
        that cycle. The fakeram output is unknown after a cycle with ce low, so the blur resumed on X.
-     - Every SRAM read is captured by a register that loads every cycle, and stages stall only before
-       issuing a read. Output stops act on whole blur steps through credits (see R13).
+     - Every SRAM read is captured at the next edge by a register whose clock follows the reads, never a
+       stall, and stages stall only before issuing a read. Output stops act on whole blur steps through
+       credits (see R13).
      - ``backpressure``; gate simulation from random starts
    * - R6
      - serious

@@ -198,7 +198,7 @@ H            the held step, whose slots are issued one a cycle
 A            grant register at the arbiter: per bank address and enable, per entry load control
 G0           bank address register in the bank channel, after up to 150 um of wire
 G1           SRAM read (218 ps clock to output, 240 ps with the 10% typical-view derate)
-G2           bank read register at the channel mouth, loaded every cycle
+G2           bank read register at the channel mouth, loaded on the edge after each read
 G3           window register: each group's nine voxels, each loaded in its slot from its bank's word
 G4           lane operand register: each lane's four voxels from its group's window
 L1 to L5     corner weights, products, sample, sub-ray weight, line-integral accumulation
@@ -213,8 +213,13 @@ must not take a new step. The stall stops S0, S1, W1, W2 and H through their clo
 stage after H runs every cycle and carries a valid bit, so each slot travels with its controls: the G3
 entries that it serves load in its cycle, entries that are not requested load zero in the step's first
 slot, and the step's last slot carries the lane information (fractions, active lanes, pair flags) to G4.
-A fakeram read is valid for one cycle only (its output is unknown after a cycle with ``ce`` low), so G2
-is never stalled, and a stage stalls only before it issues a read.
+A fakeram read is valid for one cycle only (its output is unknown after a cycle with ``ce`` low), so a
+stage stalls only before it issues a read, and G2 follows the reads rather than any stall. Each bank
+has one flop that is set after an edge at which its SRAM read (``ce`` high, ``we`` low), and that flop
+opens the G2 clock gate for the next edge. Between reads G2 keeps the last word read. No reader sees
+it, because G3, the sum register S and the drain buffer load from G2 only in the cycle after it captured
+their own read. In the workload activity of run r1 (release 1.0, commit 30b165c) a bank reads on about
+8% of edges, so G2 is now clocked on about 8% of edges instead of all of them.
 
 Transpose pipeline
 ------------------
@@ -281,7 +286,10 @@ zero column, and at the end of the view one extra row of zeros (the flush). A vi
 The two row buffers (256 x 64 SRAMs) hold the two previous rows, two 32-bit samples a word. For each
 pair of columns the buffer that holds row r - 2 is read and then written with row r, and the other buffer
 (row r - 1) is read once, so each buffer sees at most two accesses in two cycles. The roles swap at each
-row. Every row-buffer read is captured by a register that is never stalled.
+row. Reads fall only on even steps, so the two row read registers are clocked on the edge after each
+even step's access (``pending_valid`` and ``pending_even``). That captures every read, whatever the
+output queue does. The column stage uses them only in the next cycle, with ``column_valid`` and
+``column_even``, and takes an odd column from its own held copy.
 
 Every blur step that can produce an output, flush steps included, issues only when the output queue has
 room for every output already in the blur pipeline plus this one. So a long ``proj_out_ready`` low stops
@@ -359,7 +367,25 @@ mode             case analysis   clocks
 
 Every pipeline stage with an enable is clocked through a clock gate (an ICG behind the ``clock_gate``
 wrapper, test enable tied to ``scan_en``). The synchronized reset of the domain is ORed into every gate
-enable, so gated stages are clocked during reset.
+enable, so gated stages are clocked during reset. The held word of each crossing is the exception.
+Its gate opens only on the source's take, because the destination can still take the word in the two
+cycles before it sees ``req`` fall after a source reset.
+
+Registers that are read only after a known event are clocked only for that event:
+
+================================ ==================================================================
+register                         its gate opens for
+================================ ==================================================================
+bank read word G2                the edge after a read of its bank's SRAM
+row read words                   the edge after an even blur step's access, which covers every read
+kernel read word                 the edge after a kernel fetch read
+correction port register         the edge of a correction take
+STEPS and CONFLICTS counters     the edge at which each counts
+crossing held words              the edge of the source's take
+================================ ==================================================================
+
+The readers of the first four take them only in the cycle after the load, so the word that such a
+register keeps between loads never reaches an output.
 
 Crossings
 ---------
@@ -401,10 +427,10 @@ APB access to a core register (CMD, STEPS, CONFLICTS) while the core is in reset
 The minimum assertion is three cycles of the domain's clock (2.2 ns for ``rst_n``, 30 ns for
 ``presetn``). It is derived as follows. The asynchronous assertion clears both synchronizers of the
 reset at once, so the other domain needs no cycle inside the pulse. After release each synchronizer holds
-its domain in reset for two more edges. Every valid bit and FIFO pointer is reset, and every clock gate is
-open during reset, so one edge clears the pipelines; a gate's latch may hold a random enable at the first
-edge, so two edges are needed, and the third cycle of the pulse is margin for a pulse that starts just
-before an edge.
+its domain in reset for two more edges. Every valid bit and FIFO pointer is reset, and every clock gate
+but those of the crossings' held words is open during reset, so one edge clears the pipelines; a gate's
+latch may hold a random enable at the first edge, so two edges are needed, and the third cycle of the
+pulse is margin for a pulse that starts just before an edge.
 
 Floorplan
 ---------
