@@ -353,8 +353,11 @@ include tools/equiv.mk
 # Cells added after placement, counted by cause, on the final database
 CENSUS_LEFS := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-census: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
-	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/8_vt.def $(CENSUS_LEFS)
+CENSUS_PLACED_DEF ?= $(BUILD_DIR)/5_place.def
+CENSUS_FINAL_DEF ?= $(BUILD_DIR)/8_vt.def
+census: $(CENSUS_FINAL_DEF) $(CENSUS_PLACED_DEF)
+	python3 scripts/cell_census.py $(CENSUS_PLACED_DEF) $(CENSUS_FINAL_DEF) $(CENSUS_LEFS) \
+		$(if $(CENSUS_CLASSES),--classes-out $(CENSUS_CLASSES))
 
 # The census must stop on a final DEF with a cell that no flow step names
 census-fails: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
@@ -362,6 +365,36 @@ census-fails: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
 	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/census_stray.def $(CENSUS_LEFS) \
 		> $(BUILD_DIR)/census_stray.log 2>&1; test $$? -eq 1 && grep 'added cells of no known cause' $(BUILD_DIR)/census_stray.log
 .PHONY: census census-fails
+
+# Power of a sign-off run by class, leakage by Vt, clock gating and cells by
+# kind. The census DEFs must be of the layout that SIGNOFF_DIR signed off.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+POWER_DIR := $(BUILD_DIR)/power
+power-census: $(CENSUS_FINAL_DEF) $(CENSUS_PLACED_DEF)
+	@mkdir -p $(POWER_DIR)
+	$(MAKE) --no-print-directory census CENSUS_CLASSES=$(POWER_DIR)/census_classes.tsv
+
+power-breakdown: power-census
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR) $(POWER_DIR)/census_classes.tsv $(CENSUS_LEFS) \
+		> $(POWER_DIR)/power_breakdown.txt; status=$$?; cat $(POWER_DIR)/power_breakdown.txt; exit $$status
+
+# The breakdown must stop on a copy of the run whose power table has a line
+# cut short, and on one without the activity file.
+DAMAGED_DIR := $(POWER_DIR)/damaged
+power-breakdown-fails: power-census
+	rm -rf $(DAMAGED_DIR)
+	mkdir -p $(DAMAGED_DIR)/power $(DAMAGED_DIR)/activity $(DAMAGED_DIR)/layout
+	for file in report.json layout/final.def power/instances.tsv; do \
+		ln -s $(abspath $(SIGNOFF_DIR))/$$file $(DAMAGED_DIR)/$$file || exit 1; \
+	done
+	python3 scripts/power_breakdown.py $(DAMAGED_DIR) $(POWER_DIR)/census_classes.tsv $(CENSUS_LEFS) \
+		> $(POWER_DIR)/damaged_missing.log 2>&1; test $$? -eq 1 && grep 'missing file .*activity.tcl' $(POWER_DIR)/damaged_missing.log
+	ln -s $(abspath $(SIGNOFF_DIR))/activity/activity.tcl $(DAMAGED_DIR)/activity/activity.tcl
+	rm $(DAMAGED_DIR)/power/instances.tsv
+	sed '1000s/\t[^\t]*$$//' $(SIGNOFF_DIR)/power/instances.tsv > $(DAMAGED_DIR)/power/instances.tsv
+	python3 scripts/power_breakdown.py $(DAMAGED_DIR) $(POWER_DIR)/census_classes.tsv $(CENSUS_LEFS) \
+		> $(POWER_DIR)/damaged_line.log 2>&1; test $$? -eq 1 && grep 'instances.tsv:1000: expected 6 fields' $(POWER_DIR)/damaged_line.log
+.PHONY: power-census power-breakdown power-breakdown-fails
 
 # Clock arrival at the SRAM clock pins against the registers' mean, at SS and FF
 define sram_arrivals

@@ -20,7 +20,11 @@ A hold buffer that feeds endpoints of several classes counts for the class
 of most of them. The script stops on a missing section, a name it cannot
 class or a net line it cannot read; it never reports an empty table.
 
-Usage: cell_census.py PLACED.def FINAL.def LEF... [--pins-out FILE]
+With --classes-out, every cell of the final DEF is written with its master
+and class, one a line; cells that placement already held get 'placed: ' and
+their name's class, or 'synthesized logic'.
+
+Usage: cell_census.py PLACED.def FINAL.def LEF... [--pins-out FILE] [--classes-out FILE]
 """
 
 import collections
@@ -125,11 +129,16 @@ def cell_class(name):
 
 
 def main(argv):
-    pins_out = None
-    if '--pins-out' in argv:
-        index = argv.index('--pins-out')
-        pins_out = argv[index + 1]
-        del argv[index:index + 2]
+    options = {}
+    for option in ('--pins-out', '--classes-out'):
+        if option in argv:
+            index = argv.index(option)
+            if index + 1 >= len(argv):
+                sys.exit(f'cell_census: {option} needs a file name')
+            options[option] = argv[index + 1]
+            del argv[index:index + 2]
+    pins_out = options.get('--pins-out')
+    classes_out = options.get('--classes-out')
     if len(argv) < 4:
         sys.exit(__doc__)
     placed_def, final_def, lefs = argv[1], argv[2], argv[3:]
@@ -229,6 +238,7 @@ def main(argv):
 
     counts = collections.Counter()
     masters = collections.defaultdict(collections.Counter)
+    labels = {}
     unclassed = []
     for name in added:
         label = cell_class(name)
@@ -244,6 +254,7 @@ def main(argv):
             label = 'clock tree'
         counts[label] += 1
         masters[label][final[name]] += 1
+        labels[name] = label
     if unclassed:
         sys.exit(f'cell_census: {len(unclassed)} added cells of no known cause, '
                  f'for example {", ".join(unclassed[:5])}')
@@ -284,6 +295,11 @@ def main(argv):
         with open(pins_out, 'w') as out:
             for length in sorted(per_pin):
                 out.write(f'{length} {per_pin[length]}\n')
+    if classes_out:
+        with open(classes_out, 'w') as out:
+            for name in sorted(final):
+                label = labels.get(name) or 'placed: ' + (cell_class(name) or 'synthesized logic')
+                out.write(f'{name}\t{final[name]}\t{label}\n')
 
 
 if __name__ == '__main__':
