@@ -45,6 +45,9 @@ Records:
 - r1, release 1.0: ``make signoff`` (release mode, own checks, hand-off) from a clean clone of 30b165c
   with an empty build folder; SIGNOFF PASS, 30 groups, the same final DEF as f7:
   ``r1-release-1.0.rst``
+- r1's power and cells broken down by class (``make power-breakdown`` on r1's sign-off folder and DEFs):
+  clock distribution and register clock pins take 12.8 of the 23.4 mW outside the macros, and the
+  ungated bank read registers alone 1.81 mW: ``r1-power-baseline.rst``
 
 RTL freeze
 ----------
