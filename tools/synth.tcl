@@ -8,8 +8,11 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 
 # Registers are swapped for scan flops in the layout, so only QN flops may
-# be mapped: DFFHQx4 has only Q.
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# be mapped: DFFHQx4 has only Q. The fractional drives (xp33, xp5, xp67)
+# are allowed: most inverting gates exist only there, and without them the
+# QN of a register seldom folds into its readers. They took 1,336 um2 off
+# the estimate of the gated RTL, for 487 more cells.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* DHL* DLL* *x1p*_ASAP7*}
 
 # Register names and polarity must match the RTL for equivalence and scan
 set_register_policy keep
