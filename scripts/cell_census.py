@@ -192,7 +192,7 @@ def main(argv):
                 return False
             inst = src[0]
             master = final[inst]
-            if not master.startswith('BUF'):
+            if not master.startswith(('BUF', 'HB')):
                 return False
             net = in_net.get((inst, 'A'))
             depth += 1

@@ -124,7 +124,7 @@ estimate_parasitics -placement
 
 # Setup at the slow corner, then hold at both with a small margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

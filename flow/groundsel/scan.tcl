@@ -157,7 +157,7 @@ proc next_scan_flop {net} {
                 set master [[$inst getMaster] getName]
                 if {[string match SDFH* $master]} {
                     if {[[$pin getMTerm] getName] eq "SI"} { return $inst }
-                } elseif {[regexp {^(BUF|INV)} $master]} {
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} { lappend further $output }
                 }
@@ -190,7 +190,7 @@ proc remove_unloaded_cells {nets} {
             set pins [$net getITerms]
             if {[llength $pins] != 1 || ![[lindex $pins 0] isOutputSignal]} break
             set inst [[lindex $pins 0] getInst]
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
             set input [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net

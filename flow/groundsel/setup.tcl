@@ -72,3 +72,13 @@ set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # Cells the layout may not add
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Hold repair may use the LVT delay cells, which the barred fractional
+# sizes include. One HB cell stands in for a chain of two to five BUFx2;
+# setup repair may not take them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::hold_cells
+}
