@@ -41,13 +41,14 @@ export SYNTH_LIBS := $(foreach flavor,$(SYNTH_FLAVORS),$(foreach group,$(CELL_GR
 export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: synth floorplan place report clock route eco vt vt-fails finish views handoff signoff early check check-fails vt-mix vt-mix-fails force
+.PHONY: synth floorplan place report clock route recover eco vt vt-fails finish views handoff signoff early check check-fails vt-mix vt-mix-fails force
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/5_place.odb
 report: $(BUILD_DIR)/5_place_timing.rpt
 clock: $(BUILD_DIR)/6_clock.odb
 route: $(BUILD_DIR)/7_route.odb
+recover: $(BUILD_DIR)/7_recover.odb
 eco: $(BUILD_DIR)/8_eco.odb
 vt: $(BUILD_DIR)/8_vt.odb
 finish: $(BUILD_DIR)/9_final.gds
@@ -97,10 +98,17 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.key
 
 # Each stage after routing first extracts its input in a session of its own
 # and then times on that SPEF.
-$(BUILD_DIR)/8_eco.key: $(BUILD_DIR)/7_route.def force
+$(BUILD_DIR)/7_recover.key: $(BUILD_DIR)/7_route.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/recover.tcl,$(FAST_LIBS))
+$(BUILD_DIR)/7_recover.odb: $(BUILD_DIR)/7_recover.key
+	EXTRACT_STAGE=7_route $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/7_route_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route_extract.log; exit 1; }
+	$(PNR_RUN) flow/$(DESIGN)/recover.tcl > $(BUILD_DIR)/7_recover.log 2>&1 || { tail -20 $(BUILD_DIR)/7_recover.log; exit 1; }
+	@grep '^Recovery' $(BUILD_DIR)/7_recover.log
+
+$(BUILD_DIR)/8_eco.key: $(BUILD_DIR)/7_recover.def force
 	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl,$(FAST_LIBS))
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.key
-	EXTRACT_STAGE=7_route $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/7_route_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route_extract.log; exit 1; }
+	EXTRACT_STAGE=7_recover $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/7_recover_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/7_recover_extract.log; exit 1; }
 	$(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco.log; exit 1; }
 
 $(BUILD_DIR)/8_vt.key: $(BUILD_DIR)/8_eco.def force

@@ -3,13 +3,13 @@
 set with_fast_corner 1
 set ::clock_tree_built 1
 source flow/groundsel/setup.tcl
-load_stage 7_route
+load_stage 7_recover
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics reach timing only through a SPEF that is read back.
 # Without that, the first ECO rounds (runs f1, f2) repaired against wires
 # that timing did not see.
-read_stage_spef 7_route
+read_stage_spef 7_recover
 report_stage_timing 8_eco_before
 
 # Clock gates that end failing setup paths take their SLVT twin, which
@@ -33,14 +33,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts [format "ECO: nothing to route, setup WNS %.1f ps, hold WNS %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
     if {$swapped} {
         save_stage 8_eco
-        file copy -force [stage_path 7_route_drc rpt] [stage_path 8_eco_drc rpt]
+        file copy -force [stage_path 7_recover_drc rpt] [stage_path 8_eco_drc rpt]
         file mtime [stage_path 8_eco_drc rpt] [clock seconds]
         report_stage_timing 8_eco
         exit
     }
     # Copies get the time of now, or make would take them for stale
-    foreach {from to} [list [stage_path 7_route odb] [stage_path 8_eco odb] [stage_path 7_route def] [stage_path 8_eco def] \
-        [stage_path 7_route_drc rpt] [stage_path 8_eco_drc rpt]] {
+    foreach {from to} [list [stage_path 7_recover odb] [stage_path 8_eco odb] [stage_path 7_recover def] [stage_path 8_eco def] \
+        [stage_path 7_recover_drc rpt] [stage_path 8_eco_drc rpt]] {
         file copy -force $from $to
         file mtime $to [clock seconds]
     }
@@ -52,7 +52,7 @@ remove_fillers
 global_route -start_incremental
 # Hold repair only where hold fails: with a margin it pads paths that pass
 if {$setup_slack < 0} { repair_timing -setup }
-if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+if {[sta::worst_slack_cmd min] < 0} { repair_hold -hold_margin $hold_margin }
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_eco_congestion rpt]
 detailed_route_rounds 8_eco 3
