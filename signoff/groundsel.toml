@@ -72,3 +72,26 @@ reason = "the interface document fixes pready high (no wait states) and the unus
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "proj_in_data[33]", "proj_in_data[34]", "proj_in_data[35]", "proj_in_data[36]", "proj_in_data[37]", "proj_in_data[38]", "proj_in_data[39]", "proj_in_data[40]", "proj_in_data[41]", "proj_in_data[42]", "proj_in_data[43]", "proj_in_data[44]", "proj_in_data[45]", "proj_in_data[46]", "proj_in_data[47]", "proj_in_data[48]", "proj_in_data[49]", "proj_in_data[50]", "proj_in_data[51]", "proj_in_data[52]", "proj_in_data[53]", "proj_in_data[54]", "proj_in_data[55]", "proj_in_data[56]", "proj_in_data[57]", "proj_in_data[58]", "proj_in_data[59]", "proj_in_data[60]", "proj_in_data[61]", "proj_in_data[62]", "proj_in_data[63]"]
 reason = "byte-address bits, reserved descriptor bits and unused correction bits that the interface document says are ignored"
+
+# Release 1.1 recovery targets against release 1.0 (run r1): 5% less power
+# outside the macros, 5% less cell area, 5% fewer placed cells, no more leakage
+[[goal]]
+figure = "power_mw"
+max = 126.7
+
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 22.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14250
+
+[[goal]]
+figure = "placed_cells"
+max = 97500
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.83
