@@ -46,8 +46,11 @@ if missing:
     print("stream: no layout for " + ", ".join(sorted(missing)))
     sys.exit(1)
 
+# Zero times in the library and structure headers, so that the same DEF always
+# gives the same bytes and the hand-off manifest repeats
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_file, save)
 print(f"stream: wrote {gds_file} with top cell {top.name}")
