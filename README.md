@@ -53,7 +53,7 @@ freeze). Power and static IR drop rest on the SRAMs' assumed power and are estim
 | forward throughput | 1.2 channel-steps per cycle at 8 lanes | 0.987 at 4 lanes, 1.974 scaled to 8 | met |
 | transpose throughput | 0.5 at 8 lanes | 0.496 at 4 lanes, 0.992 scaled to 8 | met |
 | bit-exact against the model | both modes | 11 bench runs pass on RTL; gate simulation of both netlists passes | met |
-| equivalence | netlists equal to the RTL | synthesized and final netlists proved by the equivalence checker (in CI, `tools/README.rst`); sign-off equiv and rtl pass | met |
+| equivalence | netlists equal to the RTL | the 359 outputs (scan outputs aside) and 1,489 macro input pins of the synthesized and final netlists proved equal to the RTL's in every cycle with `scan_en` at 0, registers free (`make equiv-synth`, `make equiv-final`, in CI and rerun on r1's netlists, `tools/README.rst`); sign-off equiv passes, and sign-off rtl passes with 1,408 of its 46,821 compare points tried only at random (see What is open) | met |
 | scan | full scan | 16 chains (15 of 964 or 965 flops on clk, 518 on pclk) in clock-leaf order; shift simulation of the final netlist passes | met |
 | coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 100%, control mutants 85% | met |
 | power (estimate) | reported | 127.9 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram views' power tables plus the specification's assumed 1.5 and 2.5 mW a macro | reported |
@@ -74,6 +74,18 @@ freeze). Power and static IR drop rest on the SRAMs' assumed power and are estim
 - Three surviving mutants remain, with the reason no output depends on them (`tb/README.rst`).
 - Scan: no capture or test pattern was run, and `scan_en` is timed only by the layout's 5 ns bound,
   so capture runs at the shift frequency (`doc/integration.rst`, Scan).
+- Sign-off's rtl check of r1 proved 13,583 of the 14,991 registers' next states and left the other
+  1,408 of its 46,821 compare points undecided. It passed them on 64 random runs of 20,000 cycles with
+  no difference, which is not a proof. They are the blur's product and total registers
+  (`u_blur.u_mac.product`, `total`, 398 bits), the scatter's sums (`u_buffer.u_scatter.h_sum`, 90),
+  the lanes' `along_u`, `along_v`, `corner_rest`, `corner_sample`, `cross_delta` and `scaled` (891) and
+  the bundle sums (`u_proj.u_bundle.channel`, 29). No run of the equivalence checker proves them one by
+  one, because its jobs leave registers free. `make equiv-synth` and `make equiv-final` prove the
+  outputs and macro input pins equal to the RTL's in every cycle, and both ended equivalent (exit 0) on
+  the netlists of r1 (commit 30b165c), so these registers are proved only through what they drive.
+  With bits 10 and 11 of `u_blur.u_mac.product[0]` swapped in a copy of the synthesized netlist, the
+  same job found neither a relation nor a difference and stopped at its 540 s budget (exit 2), which
+  fails the target.
 - What sign-off could not judge: SRAM power and timing are the fakeram views' and the specification's
   assumed figures; the IR drop is static with the M9 straps as ideal sources (no bump map); the DRC deck
   ran on 107 of 532 windows as the command draws them; the timing models leave out the reset ports'
