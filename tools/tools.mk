@@ -8,3 +8,6 @@ UNIT_CELLS_RUN = gatesyn tools/unit_cells.tcl
 
 # Four-state simulation of a file list: $(1) files, $(2) top, $(3) seed, $(4) plusargs
 FOUR_STATE_RUN = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Two-state build of the testbench; takes Verilator's options
+TWO_STATE_BUILD = poppy verilate
