@@ -1,7 +1,9 @@
 # Testbench targets: bench, bench-one TEST=resets, bench-four-state TEST=resets, xcheck
 
-# The four-state simulator's command line comes from the tool include (FOUR_STATE_RUN)
+# The simulators' command lines come from the tool include (FOUR_STATE_RUN, TWO_STATE_BUILD).
+# Without it the two-state build falls back to Verilator, which sign-off runs the testbench in.
 -include tools/tools.mk
+TWO_STATE_BUILD ?= verilator
 
 TB_BUILD := build/tb
 TB_THREADS := 4
@@ -21,7 +23,7 @@ TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module groundsel_
 
 $(TB_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
 	@mkdir -p $(TB_BUILD)
-	verilator $(TB_VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o groundsel_tb $(TB_SOURCES) $(TB_DUT_SOURCES) \
+	$(TWO_STATE_BUILD) $(TB_VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o groundsel_tb $(TB_SOURCES) $(TB_DUT_SOURCES) \
 		> $(TB_BUILD)/build.log 2>&1 || { grep -A4 '%Error' $(TB_BUILD)/build.log | head -40; exit 1; }
 
 bench-build: $(TB_BUILD)/obj/groundsel_tb
