@@ -45,6 +45,8 @@ Records:
 - r1, release 1.0: ``make signoff`` (release mode, own checks, hand-off) from a clean clone of 30b165c
   with an empty build folder; SIGNOFF PASS, 30 groups, the same final DEF as f7:
   ``r1-release-1.0.rst``
+- r1's layout through the drc check with seeds 1 to 8: 325 of the 532 windows checked in all, no
+  marker beyond the stock rules: ``r1-drc-windows.rst`` (tables by ``scripts/drc_windows.py``)
 
 RTL freeze
 ----------

@@ -45,7 +45,7 @@ freeze). Power and static IR drop rest on the SRAMs' assumed power and are estim
 | outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576 x 270.81 um; 59.9% routed | met, frozen |
 | pin edges, layers | brick west, projection east, descriptor and APB south; signals up to M7, M8-M9 power | floorplan check passes; signals on M2 to M7; routing and grid pass | met |
 | static IR drop (estimate) | 3% per rail | 2.39% VDD (16.8 mV), 1.87% VSS (13.1 mV), with the M9 straps as ideal sources | met |
-| DRC, LVS | no marker beyond a stock block's; LVS clean | 0 markers beyond the 15 stock rules; LVS passes; 0 router violations | met |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | 0 markers beyond the stock rules in r1 (its markers lie in 15 of them) and in eight further draws of windows, which together checked 325 of the 532 windows (`runs/r1-drc-windows.rst`); LVS passes; 0 router violations | met |
 | electrical rules | buffer at every switching port | every port buffered; no slew or capacitance miss | met |
 | Vt mix | SLVT at most 32% of cells | 27.00% of the final netlist's 102,674 cells (own script, `make vt-mix-final`) | met |
 | lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 92,312 cells after placement, 102,674 routed without fill and taps (`make census`); 125,263 synthesized at 8 lanes (s1) | set |
@@ -88,8 +88,10 @@ freeze). Power and static IR drop rest on the SRAMs' assumed power and are estim
   fails the target.
 - What sign-off could not judge: SRAM power and timing are the fakeram views' and the specification's
   assumed figures; the IR drop is static with the M9 straps as ideal sources (no bump map); the DRC deck
-  ran on 107 of 532 windows as the command draws them; the timing models leave out the reset ports'
-  maximum-delay exceptions, which makes them tighter, not looser (`views/README.rst`).
+  ran on 107 of 532 windows in r1, and with eight more seeds on 325 in all, so 207 windows were never
+  checked, 105 of them mostly over SRAM macros (`runs/r1-drc-windows.rst`); the timing models leave
+  out the reset ports' maximum-delay exceptions, which makes them tighter, not looser
+  (`views/README.rst`).
 
 ## Building and testing
 
