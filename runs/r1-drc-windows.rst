@@ -117,8 +117,8 @@ V7.M8.AUX.2      12439  14994  14604  13708  14839  14420  12993  14625  15638
 No marker beyond the stock rules in any run.
 
 The markers lie in 17 of the stock rules. r1's lay in 15 of them, and LIG.SDT.S.8 (up to 3 markers)
-and V1.S.4 (up to 7) appear only in other draws. The README's "15 stock rules" counts the rules in which
-r1's markers lie, not the stock set.
+and V1.S.4 (up to 7) appear only in other draws, so the 15 rules that r1's record names are those in
+which its markers lie, not the whole stock set.
 
 Not checked
 -----------
