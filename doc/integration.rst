@@ -358,10 +358,12 @@ macro power          estimate     Power, current and drop count the fakeram view
 static IR drop       open risk    Drop is static, with ideal sources over the whole M9 straps.
                                   No bump map, dynamic drop or current density was judged, and
                                   the top's share is small (see Supplies).
-DRC                  open risk    The deck ran on 107 of the die's 532 windows as sign-off draws
-                                  them, and markers in the 15 rules that stock blocks break were
-                                  not judged. The SRAMs have no layout and were taken as their
-                                  LEF pins in DRC and LVS.
+DRC                  open risk    Sign-off's deck checks a fifth of the die's 532 windows in each
+                                  run. Nine draws on the release layout checked 325 of them with
+                                  no marker beyond the rules that stock blocks break, whose
+                                  markers were not judged. 207 windows were never checked, 105
+                                  of them mostly over SRAMs (runs, r1 DRC windows). The SRAMs
+                                  have no layout and were taken as their LEF pins in DRC and LVS.
 LVS                  open risk    The kit has no LVS deck, so metal and vias were traced to the
                                   cells' pins and no device was extracted.
 ``scan_en`` timing   open risk    Closed by the layout's constraints only (see Scan). Scan
