@@ -48,6 +48,8 @@ Records:
 - r1's power and cells broken down by class (``make power-breakdown`` on r1's sign-off folder and DEFs):
   clock distribution and register clock pins take 12.8 of the 23.4 mW outside the macros, and the
   ungated bank read registers alone 1.81 mW: ``r1-power-baseline.rst``
+- r1's layout through the drc check with seeds 1 to 8: 325 of the 532 windows checked in all, no
+  marker beyond the stock rules: ``r1-drc-windows.rst`` (tables by ``scripts/drc_windows.py``)
 
 RTL freeze
 ----------
