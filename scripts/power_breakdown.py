@@ -383,10 +383,21 @@ def main(argv):
         if clock > 0 and out <= QUIET_SHARE * clock and all(d <= QUIET_SHARE * clock for d in data):
             quiet[comps[inst]].append(power[inst][1] / clock)
     energy = {}
-    for master in {comps[inst] for inst in registers}:
-        if not quiet[master]:
-            fail(f'no quiet register of {master} to estimate its clock-pin energy from')
-        energy[master] = statistics.median(quiet[master])
+    borrowed = []
+    for master in sorted({comps[inst] for inst in registers}):
+        if quiet[master]:
+            energy[master] = statistics.median(quiet[master])
+        else:
+            borrowed.append(master)
+    # A size with no quiet register takes the highest energy of its family;
+    # the cap at the register's own internal power below still holds
+    for master in borrowed:
+        family = re.match(r'[A-Z]+', master).group(0)
+        kin = [energy[other] for other in energy if other.startswith(family)]
+        if not kin:
+            fail(f'no quiet register of {master} or its family to estimate its clock-pin energy from')
+        energy[master] = max(kin)
+        print(f'note: no quiet register of {master}; its clock-pin energy is the highest of its family')
     clock_pin = {inst: min(energy[comps[inst]] * rates[inst][0], power[inst][1]) for inst in registers}
 
     # Power classes outside the macros
