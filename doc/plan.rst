@@ -477,6 +477,16 @@ LVT is the base flavour; SLVT is used only where the slow corner needs it, at mo
 Repair picks SLVT wherever it buys slack, so after routing a Vt recovery step swaps SLVT cells with
 setup slack to spare back to their LVT twins, which share footprint and pins.
 
+Synthesis may use the fractional drives (xp33, xp5, xp67), because most inverting gates of the
+library exist only at those sizes, and a reader can then take a register's QN without an inverter.
+Repair after placement still sizes only from x1 up. Hold repair may also use the LVT delay cells
+(HB1xp67 to HB4xp67), and one of them replaces a chain of two to five BUFx2. Hold misses between
+registers come mostly from the 5% derate on clock paths that part near the root, since the gated
+branches arrive within about 16 ps of each other at SS. The 5 ps hold margin stays, because without
+it repair added more cells and the extracted hold at FF fell to +3.7 ps. After routing, a recovery
+stage gives a cell with 50 ps of setup slack the next smaller drive of its family, if 35 ps of slack
+remain and no output slews past 45 ps.
+
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
 

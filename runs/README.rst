@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's and r1's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's and f8's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -24,6 +24,7 @@ f5    d1462d4  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 
 f6    3fceaf1  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 50,870         110,707
 f7    857858c  sign-off PASS    +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
 r1    30b165c  release PASS     +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
+f8    6c7d170  sign-off OPEN    +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -51,12 +52,22 @@ Records:
 - r1's layout through the drc check with seeds 1 to 8: 325 of the 532 windows checked in all, no
   marker beyond the stock rules: ``r1-drc-windows.rst`` (tables by ``scripts/drc_windows.py``)
 
+- f8, power and area recovery for release 1.1 (clock gates on six register groups, fractional-drive
+  gates in synthesis, LVT delay cells in hold repair, the recovery stage) and ``signoff run --record``
+  on 6c7d170: SIGNOFF OPEN, 28 groups pass, only the placed-cell goal open; power outside the macros
+  23.4 to 16.7 mW, cell area 15,001 to 14,127 um2, cells 102,674 to 105,682:
+  ``f8-recovery.rst``; its figures replace f7's in ``signoff.csv``
+
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit dee7ffc (``rtl/`` and ``design.json`` unchanged after it);
+The RTL was frozen as it stood at commit dee7ffc (``rtl/`` and ``design.json`` unchanged after it until release 1.1);
 the freeze is declared with run f5. The first full pass called for no further RTL change: timing closed
 in the layout, routing had no overflow, and every test passed. The outline is frozen with it: core
 180.576 x 270.81 um, die 184.896 x 275.13 um (50,870 um2), held by the floorplan check and by the
 die-area goal of the specification's locked limits. A later RTL change needs a reason from a report, a review finding or a
 failing test.
+
+Release 1.1 changed the RTL for power, with the clock gates on six register groups that the power
+breakdown of r1 showed clocked on every edge and loaded on few (``r1-power-baseline.rst``). The outline
+stayed frozen.

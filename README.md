@@ -27,55 +27,77 @@ wires and power straps are left out.
 
 ## Targets and results
 
-**Release 1.0** is commit 30b165c. Its release sign-off, run r1, is `make signoff` from a clean clone
-of that commit with an empty build folder: `signoff run --release` gave `SIGNOFF PASS groundsel: 30
-passed` (both modes at SS, TT and FF, nothing open, the record compared), the project's own checks
-passed and `make handoff` wrote the views with a manifest (`runs/r1-release-1.0.rst`). Its final DEF
-is byte for byte the one that run f7 signed off, so the figures below are r1's and f7's alike. The RTL
-is frozen as it stands since commit dee7ffc, and the outline with it (`runs/README.rst`, section RTL
-freeze). Power and static IR drop rest on the SRAMs' assumed power and are estimates.
+**Release 1.1** is commit 21cff0f, the layout of run f8 (`signoff run --record` on 6c7d170, the same
+layout and checks). It takes back power and area that release 1.0 (commit 30b165c, run r1, tag `v1.0`)
+spent without need, on the same outline and locked limits (`runs/f8-recovery.rst`). Six register
+groups that were clocked on every edge but loaded on few now have clock gates. Synthesis may use
+the fractional-drive gates, hold repair the LVT delay cells, and a recovery stage after routing
+downsizes cells with slack to spare. Run f8 gave `SIGNOFF OPEN groundsel: 28 passed; open: goals`.
+Every check of the specification passes. Of the project's release 1.1 goals, power, cell area and
+leakage are met, and the placed-cell goal is missed and pending (105,682 against 97,500). Because
+of that pending row, the release run r2 (`make signoff` from a clean clone) cannot reach SIGNOFF
+PASS in release mode (`runs/r2-release-1.1.rst`). Power and static IR drop rest on the SRAMs'
+assumed power and are estimates. The figures below are f8's.
 
-| target | specification | measured | status |
+| target | specification | measured (f8) | status |
 |---|---|---|---|
-| core clock, setup at SS | 709 ps | +5.1 ps (extracted, 5% OCV, 21 ps uncertainty), a projection port path; worst internal path +7.6 ps; TT +65.0, FF +96.2 ps | met |
-| hold | 8 ps uncertainty | +4.0 ps at FF, +6.6 ps at TT, +7.9 ps at SS | met |
-| APB clock, modes | 10 ns asynchronous; func and shift | slack met in both modes at SS, TT and FF; shift setup +4.20 ns | met |
-| port budgets | brick 284, descriptor 320, projection 461 ps, APB 5 ns | from the mean clock arrival; port-register skew 8.8 ps (limit 35.45) | met |
-| clock tree | clock-pin slew within 60 ps at TT | 23.4 ps; mean latency 275.8 ps at SS; SRAMs clocked up to 51 ps ahead at SS (`doc/plan.rst`, SRAM clock arrival) | met |
-| outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576 x 270.81 um; 59.9% routed | met, frozen |
-| pin edges, layers | brick west, projection east, descriptor and APB south; signals up to M7, M8-M9 power | floorplan check passes; signals on M2 to M7; routing and grid pass | met |
-| static IR drop (estimate) | 3% per rail | 2.39% VDD (16.8 mV), 1.87% VSS (13.1 mV), with the M9 straps as ideal sources | met |
-| DRC, LVS | no marker beyond a stock block's; LVS clean | 0 markers beyond the stock rules in r1 (its markers lie in 15 of them) and in eight further draws of windows, which together checked 325 of the 532 windows (`runs/r1-drc-windows.rst`); LVS passes; 0 router violations | met |
+| core clock, setup at SS | 709 ps | +4.4 ps (extracted, 5% OCV, 21 ps uncertainty), `proj_out_ready` into the blur queue's head clock gate; TT +66.7, FF +99.8 ps | met |
+| hold | 8 ps uncertainty | +3.6 ps at FF, +10.7 ps at TT, +17.1 ps at SS | met |
+| APB clock, modes | 10 ns asynchronous; func and shift | slack met in both modes at SS, TT and FF; shift setup +4.18 ns | met |
+| port budgets | brick 284, descriptor 320, projection 461 ps, APB 5 ns | from the mean clock arrival; port-register skew 15.2 ps (limit 35.45) | met |
+| clock tree | clock-pin slew within 60 ps at TT | 27.9 ps; mean latency 308.6 ps at SS; skew 27.1 ps | met |
+| outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576 x 270.81 um; 58.1% routed | met, frozen |
+| pin edges, layers | brick west, projection east, descriptor and APB south; signals up to M7, M8-M9 power | floorplan check passes; signals on M2 to M7; routing and grid pass; pins moved along their edges from release 1.0 | met |
+| static IR drop (estimate) | 3% per rail | 2.35% VDD (16.5 mV), 1.85% VSS (12.9 mV), with the M9 straps as ideal sources | met |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | f8: 0 markers beyond the stock rules on the 107 windows drawn; r1's layout: 0 on 325 of the 532 windows over nine draws (`runs/r1-drc-windows.rst`); LVS passes; 0 router violations | met |
 | electrical rules | buffer at every switching port | every port buffered; no slew or capacitance miss | met |
-| Vt mix | SLVT at most 32% of cells | 27.00% of the final netlist's 102,674 cells (own script, `make vt-mix-final`) | met |
-| lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 92,312 cells after placement, 102,674 routed without fill and taps (`make census`); 125,263 synthesized at 8 lanes (s1) | set |
+| Vt mix | SLVT at most 32% of cells | 25.90% of the final netlist's 105,682 cells (`make vt-mix-final`) | met |
+| lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 87,325 synthesized, 105,682 routed without fill and taps; 125,263 synthesized at 8 lanes (s1) | set |
 | gather latency | at most 4 cycles | 4 cycles, held by an RTL assertion (`make gather-latency`) | met |
 | forward throughput | 1.2 channel-steps per cycle at 8 lanes | 0.987 at 4 lanes, 1.974 scaled to 8 | met |
 | transpose throughput | 0.5 at 8 lanes | 0.496 at 4 lanes, 0.992 scaled to 8 | met |
 | bit-exact against the model | both modes | 11 bench runs pass on RTL; gate simulation of both netlists passes | met |
-| equivalence | netlists equal to the RTL | the 359 outputs (scan outputs aside) and 1,489 macro input pins of the synthesized and final netlists proved equal to the RTL's in every cycle with `scan_en` at 0, registers free (`make equiv-synth`, `make equiv-final`, in CI and rerun on r1's netlists, `tools/README.rst`); sign-off equiv passes, and sign-off rtl passes with 1,408 of its 46,821 compare points tried only at random (see What is open) | met |
-| scan | full scan | 16 chains (15 of 964 or 965 flops on clk, 518 on pclk) in clock-leaf order; shift simulation of the final netlist passes | met |
-| coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 100%, control mutants 85% | met |
-| power (estimate) | reported | 127.9 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram views' power tables plus the specification's assumed 1.5 and 2.5 mW a macro | reported |
-| hand-off views | GDS, LEF, netlist, timing models at SS and FF | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS, both netlists and SPEF per corner built by `make handoff` with a manifest; models within 0.7 ps of the layout in every port group (`make liberty-check`) | met |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode (r1, release 1.0), and with `--record` (f7) | met |
+| equivalence | netlists equal to the RTL | the outputs (scan outputs aside) and macro input pins of the synthesized and final netlists proved equal to the RTL's in every cycle with `scan_en` at 0, registers free (`make equiv-synth`, `make equiv-final`, in CI, `tools/README.rst`); sign-off equiv passes, and sign-off rtl passes with 1,375 of its 46,869 compare points tried only at random (see What is open) | met |
+| scan | full scan | 16 chains (15 on clk, 1 on pclk) in clock-leaf order; shift simulation of the final netlist passes | met |
+| coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 96.7% (29 of 30), control mutants 85% | met |
+| power (estimate) | reported | 121.2 mW at TT on the workload (127.9 in r1); 104.5 mW of it in the SRAMs, the fakeram views' power tables plus the specification's assumed 1.5 and 2.5 mW a macro; 16.7 mW outside them (23.4 in r1); leakage 2.81 mW | reported |
+| hand-off views | GDS, LEF, netlist, timing models at SS and FF | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS (fixed header times), both netlists and SPEF per corner built by `make handoff` with a manifest | met |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record` (f8): every check passes, the placed-cell goal of the project is pending; release 1.0 had SIGNOFF PASS in release mode (r1) | open |
+
+Release 1.1 goals (project's own, `signoff/groundsel.toml`, against r1):
+
+| goal | r1 | f8 | status |
+|---|---|---|---|
+| power at TT, workload | 127.9 mW | 121.2 mW | at most 126.7, met |
+| power outside the macros | 23.4 mW | 16.7 mW | at most 22.2, met |
+| cell area | 15,001 um2 | 14,127 um2 | at most 14,250, met |
+| placed cells | 102,674 | 105,682 | at most 97,500, missed, pending |
+| leakage | 2.83 mW | 2.81 mW | at most 2.83, met |
 
 ## What is open
 
 - The cell count at 8 lanes is 1.5 to 2 times the plan's per-unit estimates; only the lane payload was
   cut, and the other units were not redesigned (run s1). The block is built with 4 lanes.
-- Hold buffers are 6,503 of the 14,135 cells added after placement; those left sit on short paths
-  between registers behind different clock gates, at port registers and at leaf changes of the scan
-  chains (`runs/f7-cells-after-placement.rst`).
+- The placed-cell goal of release 1.1 is missed: 105,682 cells against at most 97,500 (102,674 in
+  release 1.0). The fractional-drive gates that bring the cell area under its goal split logic into
+  more, smaller cells, and the fewer hold cells and tree buffers did not make up for it. The goal
+  stands in `signoff/pending`, so the release run cannot give SIGNOFF PASS in release mode
+  (`runs/f8-recovery.rst`, attempts).
+- Hold cells are 4,023 of the 9,166 cells added after placement (6,503 of 14,135 in r1). Those left
+  come from the 5% derate on clock paths that part near the root of the tree, between registers
+  behind different clock gates, at port registers and at leaf changes of the scan chains.
+- The pin positions moved along their edges with the release 1.1 netlist, so the top level takes the
+  new LEF (`views/groundsel.lef`). The edges and layers are the same.
 - The block's own port timing credits a register-to-output path with the clock tree that its
   register shares with the reference pin of the budgets (up to 12.1 ps at SS in the layout of 8bfb3fb),
   which no register outside the block shares. The Liberty check compares without that credit and
   passes (`make liberty-check`, `views/README.rst`).
-- Three surviving mutants remain, with the reason no output depends on them (`tb/README.rst`).
+- Four surviving mutants remain, with the reason no output depends on them (`tb/README.rst`). The
+  fourth, a bank's `request_ce` stuck at 1, came with the gate on the bank read registers.
 - Scan: no capture or test pattern was run, and `scan_en` is timed only by the layout's 5 ns bound,
   so capture runs at the shift frequency (`doc/integration.rst`, Scan).
-- Sign-off's rtl check of r1 proved 13,583 of the 14,991 registers' next states and left the other
-  1,408 of its 46,821 compare points undecided. It passed them on 64 random runs of 20,000 cycles with
+- Sign-off's rtl check left 1,375 of its 46,869 compare points undecided in f8 (1,408 of 46,821 in
+  r1). In r1 it proved 13,583 of the 14,991 registers' next states and left the other 1,408 undecided. It passed them on 64 random runs of 20,000 cycles with
   no difference, which is not a proof. They are the blur's product and total registers
   (`u_blur.u_mac.product`, `total`, 398 bits), the scatter's sums (`u_buffer.u_scatter.h_sum`, 90),
   the lanes' `along_u`, `along_v`, `corner_rest`, `corner_sample`, `cross_delta` and `scaled` (891) and
@@ -97,7 +119,7 @@ freeze). Power and static IR drop rest on the SRAMs' assumed power and are estim
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design,
 bench, coverage and mutant groups, the gather-latency and four-state reset checks, the flow at full size
-from synthesis through clock tree, routing, ECO, Vt recovery and GDS, the early sign-off of the placed
+from synthesis through clock tree, routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the placed
 DEF, the floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the
 final netlist, a gate on the routed design's slack and router violations against `signoff/pending`,
 the census of cells added after placement, the Liberty check of the views at SS, TT and FF, the
@@ -109,7 +131,7 @@ hand-off; it is not part of CI.
 
 | target | what it does |
 |---|---|
-| `make synth floorplan place report clock route eco vt finish` | the flow, stage by stage, into `build/groundsel/`; a stage reruns when the content of its inputs changes |
+| `make synth floorplan place report clock route recover eco vt finish` | the flow, stage by stage, into `build/groundsel/`; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views of the routed block: Liberty and SPEF at each corner, LEF, SDC of both modes (`views/README.rst`) |
 | `make handoff` | every hand-off view (GDS, LEF, both netlists, Liberty, SPEF, SDC) and a manifest into `build/groundsel/handoff/`; `SIGNOFF_RUN=name` names the sign-off run |
 | `make liberty-check` | each corner's Liberty model against the routed block, port group by port group (`liberty-check-fails` shows it failing) |
