@@ -8,18 +8,20 @@ edge. The hand-off views are described in ``views/README.rst``: the abstract (``
 models at SS, TT and FF, and the functional constraints written out in full. What the block does at its
 ports is specified in Groundsel interface, and the design in Groundsel projector slice.
 
-Figures that depend on the layout (clock insertion, slack, power and drop) come from the last whole
-sign-off, run f7 on the layout of commit 857858c, whose final DEF the release run r1 of release 1.0
-(commit 30b165c) rebuilt byte for byte (``runs/README.rst``).
-Each such figure is given once, in a table that names its run. The pin map, outline, supply shapes and
-scan chain structure do not depend on closing the layout further.
+Figures that depend on the layout (clock insertion, slack, power and drop) come from run f8, the whole
+sign-off (``signoff run --record``) of the release 1.1 layout at commit 6c7d170, whose views are the
+ones in ``views/``. Note that f8 ended ``SIGNOFF OPEN``, so this layout is not signed off. Every group
+of checks passed but the release goals, where 105,682 placed cells missed the goal of 97,500
+(``signoff/pending``). Each figure is given once and names its run. A few need a timing
+run of their own that was not repeated on this layout, and they keep the run that made them. The
+outline, supply shapes and scan chain structure do not depend on closing the layout further.
 
 Outline and orientation
 -----------------------
 
-The block was placed, routed and signed off in R0, with the brick port on the west edge, the projection
-port on the east edge, and the descriptor, APB, clock, reset and scan pins on the south edge. The north
-edge carries supply straps only.
+The block is placed and routed in R0, with the brick port on the west edge, the projection port on the
+east edge, and the descriptor, APB, clock, reset and scan pins on the south edge. The north edge
+carries supply straps only.
 
 Any orientation that keeps M9 vertical can be used: R0, MY (brick port east), MX (south pins north) and
 R180. The signal pins then stay on their layers' preferred directions, M4 horizontal on the long edges
@@ -34,7 +36,11 @@ Every signal pin is a 0.024 um wide shape that reaches 0.084 um into the block f
 are measured from the block's lower-left corner along the edge, as y on the west and east edges and as x
 on the south edge. The exact place of each pin is in the LEF. The two ignored address bits
 (``apb_paddr[0]`` and ``apb_paddr[1]``) sit alone at the west end of the south edge, which is why the APB
-inputs span nearly the whole edge.
+inputs' range starts there, while the other APB pins lie between 113 and 130 um.
+
+Every signal pin kept its edge and layer in the release 1.1 layout, but 840 of the 896 moved along
+their edges against release 1.0, the farthest being ``proj_in_data[33]`` (an ignored bit), which moved
+156.768 um down the east edge, so a top built on the release 1.0 abstract must route its channels again.
 
 The tables between the two comment lines below are generated from ``views/groundsel.lef`` by
 ``scripts/pin_map.py`` (``python3 scripts/pin_map.py views/groundsel.lef --update doc/integration.rst``),
@@ -45,25 +51,25 @@ so they are rebuilt, not edited.
 ============== ========= ==== ===== ===== ===========================
 interface      direction pins edge  layer centres along the edge (um)
 ============== ========= ==== ===== ===== ===========================
-brick fill     input     257  west  M4    150.540 to 212.940
-brick fill     output    1    west  M4    104.556
-brick drain    input     1    west  M4    176.076
-brick drain    output    257  west  M4    104.748 to 200.268
-descriptors    input     129  south M5    0.972 to 112.236
-descriptors    output    1    south M5    108.204
-projection out input     1    east  M4    104.556
-projection out output    65   east  M4    68.268 to 104.652
-projection in  input     65   east  M4    70.188 to 230.892
-projection in  output    1    east  M4    91.884
-APB            input     47   south M5    0.780 to 138.156
-APB            output    34   south M5    110.988 to 141.228
-core clock     input     1    south M5    94.380
+brick fill     input     257  west  M4    119.244 to 202.380
+brick fill     output    1    west  M4    106.092
+brick drain    input     1    west  M4    173.292
+brick drain    output    257  west  M4    105.708 to 190.092
+descriptors    input     129  south M5    0.972 to 109.836
+descriptors    output    1    south M5    107.436
+projection out input     1    east  M4    84.204
+projection out output    65   east  M4    69.804 to 84.396
+projection in  input     65   east  M4    68.268 to 230.892
+projection in  output    1    east  M4    105.900
+APB            input     47   south M5    0.780 to 129.420
+APB            output    34   south M5    113.100 to 127.596
+core clock     input     1    south M5    93.804
 core reset     input     1    south M5    96.396
-APB clock      input     1    south M5    134.508
-APB reset      input     1    south M5    132.876
-scan enable    input     1    south M5    141.324
+APB clock      input     1    south M5    115.884
+APB reset      input     1    south M5    112.716
+scan enable    input     1    south M5    32.940
 scan in        input     16   south M5    1.548 to 184.044
-scan out       output    16   south M5    148.620 to 150.636
+scan out       output    16   south M5    154.380 to 156.108
 ============== ========= ==== ===== ===== ===========================
 
 ====== ===== ================================================ ========== ===============================
@@ -118,29 +124,30 @@ The top must feed every M9 strap along its length from above, through V9 from bu
 that cross the block. Sign-off fed each rail as ideal sources over the whole length of its M9 straps,
 and the drop below rests on that. Feeding the straps only at their ends does not work. At the 0.401 ohm
 per square that sign-off takes for M9, one strap is 69 ohm from end to end, and with the block's current
-shared over nine straps the middle of a strap fed at both ends would sit some 0.18 V low, a quarter of
-the supply. The M9 strap ends on the north and south edges and the M8 strap ends on the west and east
-edges let a top grid in the channels join the block's straps, but they don't replace the feed from
-above.
+shared over nine straps the middle of a strap fed at both ends would sit some 0.17 V low, nearly a
+quarter of the supply. The M9 strap ends on the north and south edges and the M8 strap ends on the west
+and east edges let a top grid in the channels join the block's straps, but they don't replace the feed
+from above.
 
 The specification allows a static drop of 3% per rail, and in a hierarchy the drops of the levels add. So
 the top's own grid, bumps included, gets only what the block leaves.
 
 ============================================== ==========================================================
-figure (run f7, TT, 0.70 V, workload)          value
+figure (f8, 6c7d170, TT, 0.70 V, workload)     value
 ============================================== ==========================================================
-block power (estimate)                         127.9 mW
+block power (estimate)                         121.2 mW
 of it in the 19 macros                         104.5 mW, that is 75.0 mW from the fakeram views' power
                                                tables on the workload and 29.5 mW that sign-off adds as
                                                the specification's assumed figures (1.5 mW a 256x64
                                                macro, 2.5 mW the 256x128)
-of it leakage                                  2.83 mW
-average current                                183 mA
-16 copies                                      2.05 W, 2.92 A
-static drop inside the block, VDD (estimate)   2.39% (16.8 mV), worst at bank 1 of the north row
-static drop inside the block, VSS (estimate)   1.87% (13.1 mV), worst at bank 1 of the north row
-left for the top's grid, VDD                   0.61% (4.2 mV)
-left for the top's grid, VSS                   1.13% (7.9 mV)
+of it outside the macros                       16.7 mW
+of it leakage                                  2.81 mW
+average current                                173 mA
+16 copies                                      1.94 W, 2.77 A
+static drop inside the block, VDD (estimate)   2.35% (16.5 mV), worst at bank 1 of the north row
+static drop inside the block, VSS (estimate)   1.85% (12.9 mV), worst at bank 1 of the north row
+left for the top's grid, VDD                   0.65% (4.5 mV)
+left for the top's grid, VSS                   1.15% (8.1 mV)
 ============================================== ==========================================================
 
 Clocks
@@ -148,10 +155,13 @@ Clocks
 
 ``clk`` is the core clock (709 ps in the functional mode, 10 ns in scan shift) and ``pclk`` the APB clock
 (10 ns, asynchronous to clk). Each drives its own tree from its pin on the south edge. The clk tree is
-built from the south edge toward the middle of the block and balanced at the registers. Sixteen of
-the 19 SRAMs are clocked ahead of the registers, through a buffer of their own, by up to 51 ps at SS
-and 26 ps at FF, so that their 50 ps hold is met with few buffers (Groundsel projector slice, section
-SRAM clock arrival). The timing models carry this inside the block. Every gated stage is clocked through a clock gate whose test enable is ``scan_en``.
+built from the south edge toward the middle of the block and balanced at the registers. An SRAM
+whose hold would fail at the registers' arrival is clocked ahead of them, through a buffer of its own,
+so that its 50 ps hold is met with few buffers (Groundsel projector slice, section SRAM clock
+arrival). In the layout of f7 (commit 857858c) this applied to 16 of the 19, by up to 51 ps at SS
+and 26 ps at FF (``make sram-arrivals``), which was not run again on the layout of f8. The timing
+models carry the advance inside the block. Every gated stage is clocked through a clock gate whose
+test enable is ``scan_en``.
 
 The block was closed with every input, clocks included, driven by a ``BUFx4_ASAP7_75t_L`` (the
 constraints' driving cell), which gives the pin transitions in the table. A top tree that delivers the
@@ -163,16 +173,16 @@ latest register, and port-register skew is the largest distance of a register on
 mean (sign-off's limit is 35.45 ps, 5% of the period). Pin capacitance is the timing models'.
 
 ========== ====== ========== ======== ========= ============= ====== ============= ===========
-clock (f7) corner pin        driving  mean      earliest and  spread port-register pin
+clock (f8) corner pin        driving  mean      earliest and  spread port-register pin
                   transition cell     insertion latest        (ps)   skew (ps)     capacitance
                   (ps)       (ps)     (ps)      (ps)                               (fF)
 ========== ====== ========== ======== ========= ============= ====== ============= ===========
-clk        SS     21.4       7.9      275.8     265.6, 287.5  21.9   8.8           4.17
-clk        TT     15.0       5.9      208.5     198.6, 220.3  21.7   8.5           4.35
-clk        FF     11.7       4.6      170.7     160.5, 183.0  22.5   8.2           4.63
-pclk       SS     60.3       33.2     180.4     176.9, 182.9  6.0    3.5           15.15
-pclk       TT     40.4       24.6     132.6     128.9, 135.1  6.2    3.8           15.33
-pclk       FF     29.1       20.0     106.1     102.3, 109.1  6.8    3.8           15.61
+clk        SS     43.8       23.0     308.6     293.0, 320.1  27.1   15.2          11.12
+clk        TT     29.7       17.1     227.1     215.3, 235.5  20.2   11.3          11.30
+clk        FF     21.9       13.7     181.2     171.2, 187.7  16.5   9.5           11.57
+pclk       SS     46.5       24.9     167.8     165.3, 169.9  4.6    2.4           11.83
+pclk       TT     31.6       18.4     122.9     120.6, 125.0  4.3    2.2           12.01
+pclk       FF     23.2       14.8     97.4      95.1, 99.2    4.0    2.3           12.28
 ========== ====== ========== ======== ========= ============= ====== ============= ===========
 
 Port timing
@@ -253,7 +263,7 @@ reset alone      at the ports
 Because the handshake outputs fall between edges, a top that keeps running while a copy's ``rst_n`` is
 asserted should assert it from a register on clk, or hold its own side of the ports in reset as well, to
 avoid sampling them mid-transition. The bench runs ``resets`` and ``reset_min`` apply each reset alone
-in mid-traffic and both at the minimum length, and pass in f7.
+in mid-traffic and both at the minimum length, and pass in f8.
 
 Scan
 ----
@@ -265,20 +275,21 @@ south on the east half, so both ends lie near the south edge. Once the clock tre
 is put in an order in which the flops of one clock leaf follow each other, with the same members and
 ends. No chain crosses a clock domain.
 
-=========================== ======= ============== ===========================================
-chains                      clock   flops a chain  scan_out against the bit at scan_in
-=========================== ======= ============== ===========================================
-0 to 3, 5 to 8, 10 to 13    clk     964            true
-4, 9, 14                    clk     965            inverted
-15                          pclk    518            true
-=========================== ======= ============== ===========================================
+================================ ======= ============== ===================================
+chains                           clock   flops a chain  scan_out against the bit at scan_in
+================================ ======= ============== ===================================
+0 to 2, 4 to 6, 8 to 10, 12, 13  clk     965            inverted
+3, 7, 11, 14                     clk     966            true
+15                               pclk    518            true
+================================ ======= ============== ===================================
 
-The lengths and polarities were traced on f7's final netlist with ``scripts/scan_chains.py``, and no
-step from one flop to the next there passes an odd number of inverters, so the polarity of every bit
-follows from its position alone. ``make scan-shift`` shifts a pattern through every chain of the final netlist.
+The lengths and polarities were traced on f8's final netlist (commit 6c7d170) with
+``scripts/scan_chains.py``, and no step from one flop to the next there passes an odd number of
+inverters, so the polarity of every bit follows from its position alone. ``make scan-shift`` shifts a
+pattern through every chain of the final netlist.
 
 Shift runs both clocks at 10 ns (100 MHz) from the tester with ``scan_en`` high, which also opens every
-clock gate, so the longest chain loads in 9.65 us. The shift simulation held both resets inactive after
+clock gate, so the longest chain loads in 9.66 us. The shift simulation held both resets inactive after
 an initial reset, and test patterns should do the same, because the synchronizer flops are on no chain.
 
 Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
@@ -291,11 +302,11 @@ Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
 For example, on chain 15 (L = 518) the first bit out is the complement of flop 518, the second is flop
 517 as captured, and a bit shifted straight through comes out true after 518 edges.
 
-``scan_en`` reaches the scan enable of every flop and clock gate (15,159 pins) through a buffer tree.
-Neither sign-off mode times it, because both hold it by case analysis. The layout closed it against a
-maximum delay of 5 ns from the pin, and the table gives the delay to the farthest pin. So ``scan_en``
-must change at least half a shift period before the next edge of clk and pclk, and capture runs at the
-shift frequency. An at-speed capture would need a faster ``scan_en`` tree.
+``scan_en`` reaches the scan enable of every flop and clock gate (15,198 pins in f8's final netlist)
+through a buffer tree. Neither sign-off mode times it, because both hold it by case analysis. The
+layout closed it against a maximum delay of 5 ns from the pin, and the table gives the delay to the
+farthest pin. So ``scan_en`` must change at least half a shift period before the next edge of clk and
+pclk, and capture runs at the shift frequency. An at-speed capture would need a faster ``scan_en`` tree.
 
 ============================================================== =======
 figure (f6 final netlist and parasitics, SS, flow constraints) value
@@ -303,43 +314,48 @@ figure (f6 final netlist and parasitics, SS, flow constraints) value
 ``scan_en`` pin to the farthest scan enable                    1.57 ns
 ============================================================== =======
 
+This delay, measured on the layout of f6 (commit 3fceaf1), was not measured again on later layouts.
+In the layout of f8 the ``scan_en`` pin sits 108.4 um farther west on the south edge than in f6's, and
+its tree is a new one, so the figure shows the scale of the delay only.
+
 Timing margins
 --------------
 
-The table gives the worst slack through each interface at the corners that bind, from f7's sign-off
+The table gives the worst slack through each interface at the corners that bind, from f8's sign-off
 timing reports (extracted parasitics, 5% derates, the specification's uncertainty, functional mode).
 Inputs are paths from the interface's pins to the block's registers and outputs paths from registers to
 the pins. The last rows count register and SRAM endpoints by their slack. A positive input slack is
 time that the top could have beyond its budget (setup) or earlier than the mean arrival (hold).
 
 =============================== ================ ===============
-paths (f7)                      setup at SS (ps) hold at FF (ps)
+paths (f8)                      setup at SS (ps) hold at FF (ps)
 =============================== ================ ===============
-brick inputs                    44.2             13.9
-brick outputs                   78.9             53.4
-descriptor inputs               36.3             19.1
-descriptor output               77.8             54.4
-projection inputs               5.1              14.2
-projection outputs              60.3             52.0
-APB inputs                      4,203            13.7
-APB outputs                     4,728            47.2
-scan inputs, functional mode    128.0            4.0
-scan outputs, functional mode   90.9             45.8
-between registers and SRAMs     7.6              7.4
-``rst_n`` recovery              315.2
+brick inputs                    41.3             13.6
+brick outputs                   85.5             52.8
+descriptor inputs               52.3             23.2
+descriptor output               86.7             64.1
+projection inputs               4.4              14.8
+projection outputs              60.0             48.9
+APB inputs                      4,183            17.5
+APB outputs                     4,664            47.0
+scan inputs, functional mode    64.8             3.6
+scan outputs, functional mode   94.6             52.3
+between registers and SRAMs     7.9              6.6
+``rst_n`` recovery              271.0
 endpoints under 6 ps            0                0
-endpoints under 10 ps           3                21
-endpoints under 20 ps           134              10,669
+endpoints under 10 ps           9                18
+endpoints under 20 ps           193              9,518
 =============================== ================ ===============
 
-The projection input is the block's worst setup path (``proj_out_ready`` into the blur's output queue),
-so a late ``proj_out_ready`` is the first thing to check at the top. On another design, timed flat, hold
-inside a block was 4 to 6 ps worse than in the block alone. The block's worst hold slack between
-registers at FF is 7.4 ps, just above that range, and its worst port hold slack (``scan_in``, 4.0 ps)
-lies inside it, so flat timing may show small misses on the 21 endpoints under 10 ps, and the many
-endpoints under 20 ps may move closer to zero. Time each copy with the block's own parasitics
-(``read_spef -path``), the same derates and the top's real drivers on clk, and leave repairs inside a
-copy to the block's own flow, since every copy is the same abstract.
+The projection input is the block's worst setup path (``proj_out_ready`` into the clock gate of the
+blur's output queue), so a late ``proj_out_ready`` is the first thing to check at the top. On another
+design, timed flat, hold inside a block was 4 to 6 ps worse than in the block alone. The block's worst
+hold slack between registers and SRAMs at FF is 6.6 ps (into the write data of bank 14's SRAM), just
+above that range, and its worst port hold slack (``scan_in``, 3.6 ps) lies inside it, so flat timing
+may show small misses on the 18 endpoints under 10 ps, and the many endpoints under 20 ps may move
+closer to zero. Time each copy with the block's own parasitics (``read_spef -path``), the same derates
+and the top's real drivers on clk, and leave repairs inside a copy to the block's own flow, since every
+copy is the same abstract.
 
 What sign-off did not judge
 ---------------------------
@@ -348,9 +364,9 @@ What sign-off did not judge
 item                 kind         what it means for the top
 ==================== ============ ==============================================================
 SRAM timing          estimate     The fakeram views have typical timing only, used at every
-                                  corner with a 10% derate both ways. In f7 the SRAM inputs
-                                  keep 19.1 ps of setup at SS and 8.0 ps of hold at FF, and
-                                  the read data 329.6 ps of setup at SS. These move once real
+                                  corner with a 10% derate both ways. In f8 the SRAM inputs
+                                  keep 66.2 ps of setup at SS and 6.6 ps of hold at FF, and
+                                  the read data 314.6 ps of setup at SS. These move once real
                                   memories are characterized.
 macro power          estimate     Power, current and drop count the fakeram views' power tables
                                   plus the specification's assumed figures. Both stand in for
@@ -359,9 +375,9 @@ static IR drop       open risk    Drop is static, with ideal sources over the wh
                                   No bump map, dynamic drop or current density was judged, and
                                   the top's share is small (see Supplies).
 DRC                  open risk    The deck ran on 107 of the die's 532 windows as sign-off draws
-                                  them, and markers in the 15 rules that stock blocks break were
-                                  not judged. The SRAMs have no layout and were taken as their
-                                  LEF pins in DRC and LVS.
+                                  them, and in f8 the 71,039 markers in the 17 rules that stock
+                                  blocks break were not judged. The SRAMs have no layout and
+                                  were taken as their LEF pins in DRC and LVS.
 LVS                  open risk    The kit has no LVS deck, so metal and vias were traced to the
                                   cells' pins and no device was extracted.
 ``scan_en`` timing   open risk    Closed by the layout's constraints only (see Scan). Scan
