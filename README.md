@@ -92,6 +92,10 @@ Release 1.1 goals (project's own, `signoff/groundsel.toml`, against r1):
   register shares with the reference pin of the budgets (up to 12.1 ps at SS in the layout of 8bfb3fb),
   which no register outside the block shares. The Liberty check compares without that credit and
   passes (`make liberty-check`, `views/README.rst`).
+- `make equiv-fails` fails on the release 1.1 netlist: its synthesized case ends not equivalent, as
+  it should, but its placed case, with one AND2x2 changed into an OR2x2, ends with no answer (exit 2)
+  after 481 s instead of a difference. A broken netlist is still never passed. The gate that it breaks
+  now lies in a FIFO pointer decode that shows only through registers (`tools/README.rst`).
 - Four surviving mutants remain, with the reason no output depends on them (`tb/README.rst`). The
   fourth, a bank's `request_ce` stuck at 1, came with the gate on the bank read registers.
 - Scan: no capture or test pattern was run, and `scan_en` is timed only by the layout's 5 ns bound,
