@@ -158,8 +158,9 @@ Clocks
 built from the south edge toward the middle of the block and balanced at the registers. An SRAM
 whose hold would fail at the registers' arrival is clocked ahead of them, through a buffer of its own,
 so that its 50 ps hold is met with few buffers (Groundsel projector slice, section SRAM clock
-arrival). In the layout of f7 (commit 857858c) this applied to 16 of the 19, by up to 51 ps at SS
-and 26 ps at FF (``make sram-arrivals``), which was not run again on the layout of f8. The timing
+arrival). In the layout of f8 (commit 6c7d170) this applied to 12 of the 19, which arrive 37 to
+50 ps ahead of the register mean at SS and 14 to 21 ps at FF; banks 8 to 11, 14 and 15 and the
+kernel store stay within 12 ps of it (``make sram-arrivals``). The timing
 models carry the advance inside the block. Every gated stage is clocked through a clock gate whose
 test enable is ``scan_en``.
 

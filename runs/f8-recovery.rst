@@ -88,6 +88,11 @@ back. Hold repair now takes the LVT delay cells HB1xp67 to HB4xp67, and one of t
 chain of two to five BUFx2. On the same netlist that took the hold cells from 5,322 to 4,023 and the
 area from 14,352 to 14,131 um2.
 
+The SRAM inputs took more hold cells than in r1 (1,080 against 405). ``make sram-arrivals`` on
+f8's layout shows 12 of the 19 macros clocked 37 to 50 ps ahead of the register mean at SS. Banks 8
+to 11, 14 and 15 and the kernel store stay within 12 ps of it, and their write data take most of
+those cells.
+
 The 5 ps hold margin that repair keeps is needed. With it at 0, the gated layout took 103,368 cells
 instead of 102,596 and 15,079 um2 instead of 14,934, and it ended at +3.7 ps of hold at FF, so the
 margin stays.
