@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's and f8's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's and r2's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -25,6 +25,7 @@ f6    3fceaf1  sign-off PASS    +7.8       0           +4.9 FF   0        0 / 0 
 f7    857858c  sign-off PASS    +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
 r1    30b165c  release PASS     +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
 f8    6c7d170  sign-off OPEN    +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
+r2    21cff0f  release FAIL     +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -57,6 +58,9 @@ Records:
   on 6c7d170: SIGNOFF OPEN, 28 groups pass, only the placed-cell goal open; power outside the macros
   23.4 to 16.7 mW, cell area 15,001 to 14,127 um2, cells 102,674 to 105,682:
   ``f8-recovery.rst``; its figures replace f7's in ``signoff.csv``
+- r2, release 1.1: ``make signoff`` from a clean clone of 21cff0f with an empty build folder; the same
+  final DEF as f8; 29 groups pass, the goals group fails only on the pending placed-cell goal, which
+  release mode admits as open nowhere; own checks and hand-off pass: ``r2-release-1.1.rst``
 
 RTL freeze
 ----------

@@ -34,9 +34,11 @@ groups that were clocked on every edge but loaded on few now have clock gates. S
 the fractional-drive gates, hold repair the LVT delay cells, and a recovery stage after routing
 downsizes cells with slack to spare. Run f8 gave `SIGNOFF OPEN groundsel: 28 passed; open: goals`.
 Every check of the specification passes. Of the project's release 1.1 goals, power, cell area and
-leakage are met, and the placed-cell goal is missed and pending (105,682 against 97,500). Because
-of that pending row, the release run r2 (`make signoff` from a clean clone) cannot reach SIGNOFF
-PASS in release mode (`runs/r2-release-1.1.rst`). Power and static IR drop rest on the SRAMs'
+leakage are met, and the placed-cell goal is missed and pending (105,682 against 97,500). The release
+run r2 is `make signoff` from a clean clone of 21cff0f with an empty build folder. It rebuilt f8's
+final DEF byte for byte and passed 29 groups, the own checks and the hand-off. It ended `SIGNOFF
+FAIL`, because release mode admits no open row and the goals group fails on the pending placed-cell
+goal (`runs/r2-release-1.1.rst`). Tag `v1.1` marks 21cff0f. Power and static IR drop rest on the SRAMs'
 assumed power and are estimates. The figures below are f8's.
 
 | target | specification | measured (f8) | status |
@@ -61,8 +63,8 @@ assumed power and are estimates. The figures below are f8's.
 | scan | full scan | 16 chains (15 on clk, 1 on pclk) in clock-leaf order; shift simulation of the final netlist passes | met |
 | coverage, mutants | 90% lines and branches; mutants caught | 99.2% lines, 98.5% branches; mutants 96.7% (29 of 30), control mutants 85% | met |
 | power (estimate) | reported | 121.2 mW at TT on the workload (127.9 in r1); 104.5 mW of it in the SRAMs, the fakeram views' power tables plus the specification's assumed 1.5 and 2.5 mW a macro; 16.7 mW outside them (23.4 in r1); leakage 2.81 mW | reported |
-| hand-off views | GDS, LEF, netlist, timing models at SS and FF | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS (fixed header times), both netlists and SPEF per corner built by `make handoff` with a manifest | met |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record` (f8): every check passes, the placed-cell goal of the project is pending; release 1.0 had SIGNOFF PASS in release mode (r1) | open |
+| hand-off views | GDS, LEF, netlist, timing models at SS and FF | Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in `views/`, rebuilt equal; GDS (fixed header times, the same hash in two builds), both netlists and SPEF per corner built by `make handoff` with a manifest; models within 0.8 ps of the layout in every port group (`make liberty-check`, r2) | met |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record` (f8); SIGNOFF FAIL in release mode (r2) on the pending placed-cell goal alone, 29 groups passing; release 1.0 had SIGNOFF PASS in release mode (r1) | open |
 
 Release 1.1 goals (project's own, `signoff/groundsel.toml`, against r1):
 
