@@ -91,7 +91,7 @@ Release 1.1 goals (project's own, `signoff/groundsel.toml`, against r1):
 - The pin positions moved along their edges with the release 1.1 netlist, so the top level takes the
   new LEF (`views/groundsel.lef`). The edges and layers are the same.
 - The block's own port timing credits a register-to-output path with the clock tree that its
-  register shares with the reference pin of the budgets (up to 12.1 ps at SS in the layout of 8bfb3fb),
+  register shares with the reference pin of the budgets (up to 15.7 ps at SS in release 1.1, run r2),
   which no register outside the block shares. The Liberty check compares without that credit and
   passes (`make liberty-check`, `views/README.rst`).
 - `make equiv-fails` fails on the release 1.1 netlist: its synthesized case ends not equivalent, as
