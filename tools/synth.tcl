@@ -19,6 +19,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Cell and macro sizes and the routing layers for the estimate of the
+# layout. With them two netlists took 1,300 and 1,800 fewer cells after
+# routing (run f9).
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128} {
+    read_lef $lef_dir/$lef.lef
+}
+
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 link_design $::env(DESIGN_TOP)
 
