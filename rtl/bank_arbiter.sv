@@ -290,19 +290,20 @@ module bank_arbiter
     .gclk        (w2_clk)
   );
 
+  // W2 holds the complement of W1's fields. The flops have only an inverted output, so W2 and H
+  // then take their inputs as they come, with no inverter between the stages.
+  localparam int W2Width = Entries * 15 + 2 * LANES + 18 * LANES + 1 + TagWidth;
+
+  logic [W2Width-1:0] w2_fields_n;
+
   always_ff @(posedge w2_clk) begin
-    w2_requested <= w1_requested;
-    w2_bank <= w1_bank;
-    w2_addr <= w1_addr;
-    w2_select <= w1_select;
+    w2_fields_n <= ~{w1_requested, w1_bank, w1_addr, w1_select, w1_ou, w1_ov, {9{w1_ou}}, {9{w1_ov}},
+                     w1_pair_last, w1_tag};
     w2_served <= entry_served;
-    w2_ou <= w1_ou;
-    w2_ov <= w1_ov;
-    w2_entry_ou <= {9{w1_ou}};
-    w2_entry_ov <= {9{w1_ov}};
-    w2_pair_last <= w1_pair_last;
-    w2_tag <= w1_tag;
   end
+
+  assign {w2_requested, w2_bank, w2_addr, w2_select, w2_ou, w2_ov, w2_entry_ou, w2_entry_ov,
+          w2_pair_last, w2_tag} = ~w2_fields_n;
 
   // More than one slot
   logic [Entries-1:0] w2_late;
@@ -495,10 +496,18 @@ module bank_arbiter
     .gclk        (a_entry_clk)
   );
 
+  // The entry selects and the lane information leave as complements of what they hold, for the
+  // same reason as W2, since the gather stages copy them on.
+  logic [Entries*4-1:0] grant_bank_n;
+  logic [Entries*2-1:0] grant_voxel_n;
+
   always_ff @(posedge a_entry_clk) begin
-    grant_bank <= h_bank;
-    grant_voxel <= h_select;
+    grant_bank_n <= ~h_bank;
+    grant_voxel_n <= ~h_select;
   end
+
+  assign grant_bank = ~grant_bank_n;
+  assign grant_voxel = ~grant_voxel_n;
 
   // Lane information of the last slot
   logic a_lane_clk;
@@ -510,11 +519,19 @@ module bank_arbiter
     .gclk        (a_lane_clk)
   );
 
+  logic [LANES-1:0]    grant_ou_n;
+  logic [LANES-1:0]    grant_ov_n;
+  logic [TagWidth-1:0] grant_tag_n;
+
   always_ff @(posedge a_lane_clk) begin
-    grant_ou <= h_ou;
-    grant_ov <= h_ov;
-    grant_tag <= h_tag;
+    grant_ou_n <= ~h_ou;
+    grant_ov_n <= ~h_ov;
+    grant_tag_n <= ~h_tag;
   end
+
+  assign grant_ou = ~grant_ou_n;
+  assign grant_ov = ~grant_ov_n;
+  assign grant_tag = ~grant_tag_n;
 
   // Pair done after the last write-back: G0, G1, G2, S, then out
   logic [3:0] pair_done_stage;

@@ -104,6 +104,12 @@ module brick_bank (
   logic        delta_clk;
   logic [63:0] delta;
   logic [7:0]  rmw_addr;
+  // Stored as complements: the flops have only an inverted output, so these
+  // copies of G0 take it as it comes and give the true value to their readers.
+  logic [63:0] delta_n;
+  logic [7:0]  rmw_addr_n;
+  assign delta = ~delta_n;
+  assign rmw_addr = ~rmw_addr_n;
 
   clock_gate u_delta_gate (
     .clk         (clk),
@@ -113,8 +119,8 @@ module brick_bank (
   );
 
   always_ff @(posedge delta_clk) begin
-    delta <= g0_data;
-    rmw_addr <= g0_addr;
+    delta_n <= ~g0_data;
+    rmw_addr_n <= ~g0_addr;
   end
 
   // Sum register and write address

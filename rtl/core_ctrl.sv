@@ -189,10 +189,16 @@ module core_ctrl
     .gclk        (gclk_kernel)
   );
 
+  // The kernel word is held as its complement, which the flops' inverted output turns back
+  // into the store's write data without an inverter on either side.
+  logic [127:0] kwr_data_n;
+
   always_ff @(posedge gclk_kernel) begin
     kwr_addr <= cmd_data[70:63];
-    kwr_data <= cmd_data[198:71];
+    kwr_data_n <= ~cmd_data[198:71];
   end
+
+  assign kwr_data = ~kwr_data_n;
 
   // Holds toward the projector and brick_io
   // A pending kernel write also holds descriptors, so that a view's first descriptor accepted

@@ -193,9 +193,14 @@ module detector_blur (
     .gclk        (next_clk)
   );
 
+  // Held as its complement, so that it takes the read register's inverted output as it comes
+  logic [107:0] next_kernel_n;
+
   always_ff @(posedge next_clk) begin
-    next_kernel <= kernel_read;
+    next_kernel_n <= ~kernel_read;
   end
+
+  assign next_kernel = ~next_kernel_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -68,16 +68,31 @@ module gather_network
       .gclk        (stage_clk)
     );
 
-    logic [Entries*4-1:0] bank_q;
-    logic [Entries*2-1:0] voxel_q;
+    // Odd stages hold complements, so that each stage takes the inverted output of the one
+    // before it as it comes.
+    if (s % 2 == 1) begin : g_inverted
+      logic [Entries*4-1:0] bank_q_n;
+      logic [Entries*2-1:0] voxel_q_n;
 
-    always_ff @(posedge stage_clk) begin
-      bank_q <= bank_in;
-      voxel_q <= voxel_in;
+      always_ff @(posedge stage_clk) begin
+        bank_q_n <= ~bank_in;
+        voxel_q_n <= ~voxel_in;
+      end
+
+      assign stage_bank[s] = ~bank_q_n;
+      assign stage_voxel[s] = ~voxel_q_n;
+    end else begin : g_plain
+      logic [Entries*4-1:0] bank_q;
+      logic [Entries*2-1:0] voxel_q;
+
+      always_ff @(posedge stage_clk) begin
+        bank_q <= bank_in;
+        voxel_q <= voxel_in;
+      end
+
+      assign stage_bank[s] = bank_q;
+      assign stage_voxel[s] = voxel_q;
     end
-
-    assign stage_bank[s] = bank_q;
-    assign stage_voxel[s] = voxel_q;
   end
 
   // Lane information, G0 to G3
@@ -112,13 +127,23 @@ module gather_network
       .gclk        (stage_clk)
     );
 
-    logic [LaneInfo-1:0] lane_q;
+    if (s % 2 == 1) begin : g_inverted
+      logic [LaneInfo-1:0] lane_q_n;
 
-    always_ff @(posedge stage_clk) begin
-      lane_q <= lane_in;
+      always_ff @(posedge stage_clk) begin
+        lane_q_n <= ~lane_in;
+      end
+
+      assign stage_lane[s] = ~lane_q_n;
+    end else begin : g_plain
+      logic [LaneInfo-1:0] lane_q;
+
+      always_ff @(posedge stage_clk) begin
+        lane_q <= lane_in;
+      end
+
+      assign stage_lane[s] = lane_q;
     end
-
-    assign stage_lane[s] = lane_q;
   end
 
   // G3 window registers
