@@ -41,7 +41,7 @@ export SYNTH_LIBS := $(foreach flavor,$(SYNTH_FLAVORS),$(foreach group,$(CELL_GR
 export SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: synth floorplan place report clock route recover eco vt vt-fails finish views handoff signoff early check check-fails vt-mix vt-mix-fails force
+.PHONY: synth floorplan place report clock route recover eco vt vt-fails finish views handoff signoff early check check-fails vt-mix-final vt-mix-fails force
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/5_place.odb
@@ -297,10 +297,6 @@ vt-fails: $(BUILD_DIR)/8_vt.odb
 
 # Vt mix of the final netlist, which the specification judges
 vt-mix-final: $(BUILD_DIR)/9_final.def
-	python3 scripts/vt_mix.py $<
-
-# Vt mix of the placed design against the SLVT limit
-vt-mix: $(BUILD_DIR)/5_place.def
 	python3 scripts/vt_mix.py $<
 
 # The Vt check must fail on a copy of the netlist with every LVT cell made SLVT

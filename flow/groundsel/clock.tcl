@@ -122,9 +122,10 @@ source flow/groundsel/scan.tcl
 order_chains_by_leaf
 estimate_parasitics -placement
 
-# Setup at the slow corner, then hold at both with a small margin
+# Setup at the slow corner, then hold at both with a small margin. Only the
+# ends under the margin are padded, and only up to it.
 repair_timing -setup
-repair_hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

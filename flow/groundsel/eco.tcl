@@ -50,9 +50,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # Repair between an incremental global route and a new detailed route
 remove_fillers
 global_route -start_incremental
-# Hold repair only where hold fails: with a margin it pads paths that pass
+# Hold repair only where hold fails, and then only up to a small margin on
+# the ends under it. The extracted hold here was within 0.1 ps of sign-off's
+# in run f8, and the full margin padded some 1,900 paths that passed.
 if {$setup_slack < 0} { repair_timing -setup }
-if {[sta::worst_slack_cmd min] < 0} { repair_hold -hold_margin $hold_margin }
+if {[sta::worst_slack_cmd min] < 0} { repair_hold -hold_margin 2 -hold_missed_only }
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_eco_congestion rpt]
 detailed_route_rounds 8_eco 3

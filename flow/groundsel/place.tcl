@@ -6,7 +6,10 @@ switch $::env(STAGE) {
     global {
         load_stage 2_floorplan
         set placement_density 0.62
-        global_placement -timing_driven -routability_driven -density $placement_density
+        # The netlist stays as synthesis wrote it until detailed placement,
+        # whose repair buffers on better wire estimates
+        global_placement -timing_driven -routability_driven -density $placement_density \
+            -keep_resize_below_overflow 0
         save_stage 3_place_global
     }
     stitch {

@@ -148,7 +148,7 @@ proc connect_chain {chain order} {
 # inverters that repair put there
 proc next_scan_flop {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
         set further {}
         foreach current $frontier {
             foreach pin [$current getITerms] {

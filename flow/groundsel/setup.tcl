@@ -64,18 +64,20 @@ set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Repair after the clock tree and at global route
-set hold_margin 5
+# Hold margin of repair after the clock tree and at global route. Only the
+# ends under it are padded, and the ECO stage mends what extraction moves.
+set hold_margin 3
 
 # Row fill
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Cells the layout may not add
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Cells the layout may not add. Repair may size the fractional drives that
+# synthesis chose and the LVT scan flops: with them barred, each slow net
+# of an xp33 gate or a register took a buffer tree instead (run f9).
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDFL* SDFH*_ASAP7_75t_SL ICG* DHL* DLL* *x1p*_ASAP7* HB*}
 
-# Hold repair may use the LVT delay cells, which the barred fractional
-# sizes include. One HB cell stands in for a chain of two to five BUFx2;
-# setup repair may not take them.
+# Hold repair alone may use the LVT delay cells. One HB cell stands in for a
+# chain of two to five BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {args} {
     unset_dont_use $::hold_cells

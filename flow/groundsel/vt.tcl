@@ -65,6 +65,7 @@ puts [format "Vt recovery: %d SLVT of %d cells (%.2f%%), %d candidates" $slvt_ce
 
 set swapped 0
 set taken_back 0
+set swapped_masters [dict create]
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     if {$slvt_cells <= $target_share * $logic_cells} break
     lassign $candidate first_slack name master
@@ -81,13 +82,63 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     }
     incr swapped
     incr slvt_cells -1
+    dict set swapped_masters $name $master
 }
 puts [format "Vt recovery: %d cells swapped to LVT, %d taken back; SLVT now %.2f%% of cells" \
     $swapped $taken_back [expr {100.0 * $slvt_cells / $logic_cells}]]
 
+# A swap can still reach a path with less slack, through the slew that it
+# gives a side input of that path's cells or the load that it puts on the
+# path's nets. Swaps next to the worst paths are taken back until the worst
+# slacks stand where they were.
+proc path_neighbours {min_max} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 20 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 1} {
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    lappend names [get_full_name [get_cells -of_objects $load]]
+                }
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1} continue
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $input]
+                if {[llength $net] != 1} continue
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    lappend names [get_full_name [get_cells -of_objects $driver]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set restored 0
+for {set round 0} {$round < 10} {incr round} {
+    set worsened {}
+    if {[sta::worst_slack_cmd max] < $setup_before - 1e-13} { lappend worsened max }
+    if {[sta::worst_slack_cmd min] < $hold_before - 1e-13} { lappend worsened min }
+    if {$worsened eq {}} break
+    set undone 0
+    foreach min_max $worsened {
+        foreach name [path_neighbours $min_max] {
+            if {![dict exists $swapped_masters $name]} continue
+            replace_cell [get_cells $name] [get_lib_cells */[dict get $swapped_masters $name]]
+            dict unset swapped_masters $name
+            incr undone
+            incr slvt_cells
+        }
+    }
+    incr restored $undone
+    if {$undone == 0} break
+}
+puts [format "Vt recovery: %d swaps beside the worst paths taken back; SLVT now %.2f%% of cells" \
+    $restored [expr {100.0 * $slvt_cells / $logic_cells}]]
+
 report_stage_timing 8_vt
-# The swaps may not cost the worst slacks more than a tenth of a ps (input
-# capacitance of a twin differs a little)
+# The swaps may not cost the worst slacks more than a tenth of a ps
 set setup_after [sta::worst_slack_cmd max]
 set hold_after [sta::worst_slack_cmd min]
 if {$setup_after < $setup_before - 1e-13 || $hold_after < $hold_before - 1e-13} {

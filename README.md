@@ -144,7 +144,7 @@ hand-off; it is not part of CI.
 | `make signoff` | rebuild to GDS, build the views, run the whole sign-off in release mode, then the own checks (floorplan, Vt mix, gather latency, scan shift, Liberty against layout) and `make handoff` |
 | `make route-gate`, `make equiv`, `make equiv-final`, `make scan-shift` | routed slack and router gate, equivalence, scan shift (each with a `-fails` demonstration) |
 | `make vt-mix-final` | Vt mix of the final netlist |
-| `make check`, `make vt-mix` | floorplan and scan targets, Vt mix (`check-fails` and `vt-mix-fails` show each failing on a bad input) |
+| `make check` | floorplan and scan targets (`check-fails` and `vt-mix-fails` show the floorplan and Vt checks failing on a bad input) |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make bench`, `make bench-one TEST=name` | the testbench in two-state simulation |
 | `make xcheck`, `make gather-latency` | four-state reset check, gather latency (each with a failing demonstration) |
