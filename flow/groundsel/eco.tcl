@@ -26,10 +26,15 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max
 }
 puts "ECO: $swapped clock gates on failing setup paths swapped to SLVT"
 
+# Hold margin on the extracted design (ps). Sign-off times the port
+# budgets from a reference pin of its own choice, and a scan_in path that
+# had 2.3 ps here missed by 0.5 ps there (run f9).
+set eco_hold_margin 5
+
 # Nothing left to mend: the routed database goes through with the swaps alone
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 1e-12 * $eco_hold_margin} {
     puts [format "ECO: nothing to route, setup WNS %.1f ps, hold WNS %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
     if {$swapped} {
         save_stage 8_eco
@@ -50,11 +55,12 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # Repair between an incremental global route and a new detailed route
 remove_fillers
 global_route -start_incremental
-# Hold repair only where hold fails, and then only up to a small margin on
-# the ends under it. The extracted hold here was within 0.1 ps of sign-off's
-# in run f8, and the full margin padded some 1,900 paths that passed.
+# Hold repair only on the ends under the margin, and only up to it. Without
+# -hold_missed_only it padded some 1,900 ends to beyond the margin.
 if {$setup_slack < 0} { repair_timing -setup }
-if {[sta::worst_slack_cmd min] < 0} { repair_hold -hold_margin 2 -hold_missed_only }
+if {[sta::worst_slack_cmd min] < 1e-12 * $eco_hold_margin} {
+    repair_hold -hold_margin $eco_hold_margin -hold_missed_only
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_eco_congestion rpt]
 detailed_route_rounds 8_eco 3
