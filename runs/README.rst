@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's and r2's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's and f9's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -26,6 +26,7 @@ f7    857858c  sign-off PASS    +5.1       0           +4.0 FF   0        0 / 0 
 r1    30b165c  release PASS     +5.1       0           +4.0 FF   0        0 / 0 50,870         102,674
 f8    6c7d170  sign-off OPEN    +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
 r2    21cff0f  release FAIL     +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
+f9    4b28fc6  sign-off PASS    +12.3      0           +2.8 FF   0        0 / 0 50,870         96,591
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -61,6 +62,11 @@ Records:
 - r2, release 1.1: ``make signoff`` from a clean clone of 21cff0f with an empty build folder; the same
   final DEF as f8; 29 groups pass, the goals group fails only on the pending placed-cell goal, which
   release mode admits as open nowhere; own checks and hand-off pass: ``r2-release-1.1.rst``
+- f9, the placed-cell goal of release 1.1: repair sizes the fractional drives and the LVT scan flops,
+  global placement keeps the netlist, hold repair pads only the ends under its margin, pipeline copies
+  hold complements and synthesis reads the LEFs; 22 trials through routing; ``signoff run --record``
+  on 4b28fc6 gave SIGNOFF PASS (29 groups), 96,591 cells against the goal of 97,500:
+  ``f9-placed-cells.rst``; its figures replace f8's in ``signoff.csv``
 
 RTL freeze
 ----------
@@ -74,4 +80,6 @@ failing test.
 
 Release 1.1 changed the RTL for power, with the clock gates on six register groups that the power
 breakdown of r1 showed clocked on every edge and loaded on few (``r1-power-baseline.rst``). The outline
-stayed frozen.
+stayed frozen. Run f9 changed it again for the placed-cell goal of release 1.1: pipeline copies of
+registers hold the complement of what they copy, which removed the inverters in front of them
+(``f9-placed-cells.rst``). The function is unchanged, and the locked testbench passes on it.
