@@ -479,13 +479,33 @@ setup slack to spare back to their LVT twins, which share footprint and pins.
 
 Synthesis may use the fractional drives (xp33, xp5, xp67), because most inverting gates of the
 library exist only at those sizes, and a reader can then take a register's QN without an inverter.
-Repair after placement still sizes only from x1 up. Hold repair may also use the LVT delay cells
-(HB1xp67 to HB4xp67), and one of them replaces a chain of two to five BUFx2. Hold misses between
-registers come mostly from the 5% derate on clock paths that part near the root, since the gated
-branches arrive within about 16 ps of each other at SS. The 5 ps hold margin stays, because without
-it repair added more cells and the extracted hold at FF fell to +3.7 ps. After routing, a recovery
-stage gives a cell with 50 ps of setup slack the next smaller drive of its family, if 35 ps of slack
-remain and no output slews past 45 ps.
+Repair may size those drives and the LVT scan flops too, so a slow net gets a larger driver before it
+gets a buffer tree. Global placement leaves the netlist alone, and the repair of detailed placement
+buffers on its better wire estimates. Hold repair may also use the LVT delay cells (HB1xp67 to
+HB4xp67), and one of them replaces a chain of two to five BUFx2. Hold misses between registers come
+mostly from the 5% derate on clock paths that part near the root, since the gated branches arrive
+within about 16 ps of each other at SS.
+
+Hold repair after the tree and at global route pads only the ends under a 3 ps margin, and only up
+to it. The ECO stage then pads the ends under 5 ps on the extracted design, again only up to the
+margin. Between registers the flow's extracted hold at FF is within 0.1 ps of sign-off's, but
+sign-off times the port budgets from a reference pin of its own choice, and a ``scan_in`` path with
+2.3 ps in the flow missed by 0.5 ps there. The layout of run f8 padded every end to a 5 ps margin and
+beyond and took 4,023 hold cells, against 1,840 in f9. After routing, a recovery stage gives a cell with 50 ps of setup slack
+the next smaller drive of its family, if 35 ps of slack remain and no output slews past 45 ps.
+
+Register polarity
+~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every register in its RTL polarity, so that equivalence checking and scan can pair
+them, and the flops give only QN. A register that merely copies another one would then need an
+inverter in front of its D pin. Such copies are written to hold the complement of what they copy,
+with a name ending in ``_n`` and an assignment that turns the value back. The flop then takes the
+QN of the register before it as it comes, and its own QN gives its readers the true value. The bank
+delta and read-modify-write address, the arbiter's W2 fields and grant outputs, the odd gather
+stages, the kernel write word and the next kernel are written so. In a chain the polarity alternates,
+since a complement copied once more needs an inverter again. The scan chains shift the stored bits,
+so a pattern sees those registers complemented.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
