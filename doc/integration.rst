@@ -8,12 +8,11 @@ edge. The hand-off views are described in ``views/README.rst``: the abstract (``
 models at SS, TT and FF, and the functional constraints written out in full. What the block does at its
 ports is specified in Groundsel interface, and the design in Groundsel projector slice.
 
-Figures that depend on the layout (clock insertion, slack, power and drop) come from run f8, the whole
-sign-off (``signoff run --record``) of the release 1.1 layout at commit 6c7d170, whose views are the
-ones in ``views/``. Note that f8 ended ``SIGNOFF OPEN``, so this layout is not signed off. Every group
-of checks passed but the release goals, where 105,682 placed cells missed the goal of 97,500
-(``signoff/pending``). Each figure is given once and names its run. A few need a timing
-run of their own that was not repeated on this layout, and they keep the run that made them. The
+Figures that depend on the layout (clock insertion, slack, power and drop) come from run f9, the whole
+sign-off (``signoff run --record``) of the release 1.1 layout at commit 4b28fc6, whose views are the
+ones in ``views/``. It ended ``SIGNOFF PASS`` with 29 groups. Each figure is given once and names its
+run. A few need a timing run of their own that was not repeated on this layout, and they keep the run
+that made them. The
 outline, supply shapes and scan chain structure do not depend on closing the layout further.
 
 Outline and orientation
@@ -36,11 +35,12 @@ Every signal pin is a 0.024 um wide shape that reaches 0.084 um into the block f
 are measured from the block's lower-left corner along the edge, as y on the west and east edges and as x
 on the south edge. The exact place of each pin is in the LEF. The two ignored address bits
 (``apb_paddr[0]`` and ``apb_paddr[1]``) sit alone at the west end of the south edge, which is why the APB
-inputs' range starts there, while the other APB pins lie between 113 and 130 um.
+inputs' range starts there, while the other APB pins lie between 111 and 134 um.
 
-Every signal pin kept its edge and layer in the release 1.1 layout, but 840 of the 896 moved along
-their edges against release 1.0, the farthest being ``proj_in_data[33]`` (an ignored bit), which moved
-156.768 um down the east edge, so a top built on the release 1.0 abstract must route its channels again.
+Every signal pin kept its edge and layer in the release 1.1 layout (run f9), but 840 of the 896 moved
+along their edges against release 1.0, the farthest being ``proj_in_data[33]`` (an ignored bit), and
+839 against the layout of run f8, the farthest being ``brick_in_data[94]``. A top built on an earlier
+abstract must route its channels again.
 
 The tables between the two comment lines below are generated from ``views/groundsel.lef`` by
 ``scripts/pin_map.py`` (``python3 scripts/pin_map.py views/groundsel.lef --update doc/integration.rst``),
@@ -51,25 +51,25 @@ so they are rebuilt, not edited.
 ============== ========= ==== ===== ===== ===========================
 interface      direction pins edge  layer centres along the edge (um)
 ============== ========= ==== ===== ===== ===========================
-brick fill     input     257  west  M4    119.244 to 202.380
-brick fill     output    1    west  M4    106.092
-brick drain    input     1    west  M4    173.292
-brick drain    output    257  west  M4    105.708 to 190.092
-descriptors    input     129  south M5    0.972 to 109.836
-descriptors    output    1    south M5    107.436
-projection out input     1    east  M4    84.204
-projection out output    65   east  M4    69.804 to 84.396
-projection in  input     65   east  M4    68.268 to 230.892
-projection in  output    1    east  M4    105.900
-APB            input     47   south M5    0.780 to 129.420
-APB            output    34   south M5    113.100 to 127.596
-core clock     input     1    south M5    93.804
+brick fill     input     257  west  M4    118.764 to 204.396
+brick fill     output    1    west  M4    104.652
+brick drain    input     1    west  M4    164.844
+brick drain    output    257  west  M4    103.884 to 206.700
+descriptors    input     129  south M5    0.972 to 108.876
+descriptors    output    1    south M5    110.028
+projection out input     1    east  M4    91.980
+projection out output    65   east  M4    68.268 to 95.148
+projection in  input     65   east  M4    71.244 to 230.892
+projection in  output    1    east  M4    103.788
+APB            input     47   south M5    0.780 to 133.932
+APB            output    34   south M5    111.852 to 130.668
+core clock     input     1    south M5    94.380
 core reset     input     1    south M5    96.396
-APB clock      input     1    south M5    115.884
-APB reset      input     1    south M5    112.716
-scan enable    input     1    south M5    32.940
+APB clock      input     1    south M5    123.276
+APB reset      input     1    south M5    116.460
+scan enable    input     1    south M5    69.804
 scan in        input     16   south M5    1.548 to 184.044
-scan out       output    16   south M5    154.380 to 156.108
+scan out       output    16   south M5    150.636 to 152.556
 ============== ========= ==== ===== ===== ===========================
 
 ====== ===== ================================================ ========== ===============================
@@ -133,20 +133,20 @@ The specification allows a static drop of 3% per rail, and in a hierarchy the dr
 the top's own grid, bumps included, gets only what the block leaves.
 
 ============================================== ==========================================================
-figure (f8, 6c7d170, TT, 0.70 V, workload)     value
+figure (f9, 4b28fc6, TT, 0.70 V, workload)     value
 ============================================== ==========================================================
-block power (estimate)                         121.2 mW
+block power (estimate)                         120.6 mW
 of it in the 19 macros                         104.5 mW, that is 75.0 mW from the fakeram views' power
                                                tables on the workload and 29.5 mW that sign-off adds as
                                                the specification's assumed figures (1.5 mW a 256x64
                                                macro, 2.5 mW the 256x128)
-of it outside the macros                       16.7 mW
-of it leakage                                  2.81 mW
-average current                                173 mA
-16 copies                                      1.94 W, 2.77 A
-static drop inside the block, VDD (estimate)   2.35% (16.5 mV), worst at bank 1 of the north row
+of it outside the macros                       16.1 mW
+of it leakage                                  2.70 mW
+average current                                172 mA
+16 copies                                      1.93 W, 2.76 A
+static drop inside the block, VDD (estimate)   2.36% (16.5 mV), worst at bank 1 of the north row
 static drop inside the block, VSS (estimate)   1.85% (12.9 mV), worst at bank 1 of the north row
-left for the top's grid, VDD                   0.65% (4.5 mV)
+left for the top's grid, VDD                   0.64% (4.5 mV)
 left for the top's grid, VSS                   1.15% (8.1 mV)
 ============================================== ==========================================================
 
@@ -158,33 +158,34 @@ Clocks
 built from the south edge toward the middle of the block and balanced at the registers. An SRAM
 whose hold would fail at the registers' arrival is clocked ahead of them, through a buffer of its own,
 so that its 50 ps hold is met with few buffers (Groundsel projector slice, section SRAM clock
-arrival). In the layout of f8 (commit 6c7d170) this applied to 12 of the 19, which arrive 37 to
-50 ps ahead of the register mean at SS and 14 to 21 ps at FF; banks 8 to 11, 14 and 15 and the
-kernel store stay within 12 ps of it (``make sram-arrivals``). The timing
+arrival). In the layout of f9 (commit 4b28fc6) the two row buffers, the kernel store and banks 0 to
+3, 6 and 12 arrive 26 to 55 ps ahead of the register mean at SS and 9 to 26 ps at FF, and the other
+ten banks stay within 17 ps of it at SS (``make sram-arrivals``). The timing
 models carry the advance inside the block. Every gated stage is clocked through a clock gate whose
 test enable is ``scan_en``.
 
 The block was closed with every input, clocks included, driven by a ``BUFx4_ASAP7_75t_L`` (the
-constraints' driving cell), which gives the pin transitions in the table. A top tree that delivers the
-same or a sharper edge keeps the block's figures. A slower edge adds insertion delay, which the timing
-models carry as a function of pin transition (``min_clock_tree_path`` and ``max_clock_tree_path`` of each
-clock pin). Insertion counts from the ideal edge at the driving cell, so it includes that cell's delay,
-which a flat analysis replaces with the top's own last buffer. Spread is between the earliest and the
-latest register, and port-register skew is the largest distance of a register on a port path from the
-mean (sign-off's limit is 35.45 ps, 5% of the period). Pin capacitance is the timing models'.
+constraints' driving cell). A top tree that delivers the same or a sharper edge keeps the block's
+figures. A slower edge adds insertion delay, which the timing models carry as a function of pin
+transition (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, listed in
+``views/README.rst``). Insertion counts from the ideal edge at the driving cell, so it includes that
+cell's delay, which a flat analysis replaces with the top's own last buffer. Port-register skew is the
+largest distance of a register on a port path from the mean (sign-off's limit is 35.45 ps, 5% of the
+period). Pin capacitance is the timing models'. The spread between the earliest and the latest
+register of clk is 32.1 ps at SS, and the clock-pin slew is at most 29.0 ps at TT.
 
-========== ====== ========== ======== ========= ============= ====== ============= ===========
-clock (f8) corner pin        driving  mean      earliest and  spread port-register pin
-                  transition cell     insertion latest        (ps)   skew (ps)     capacitance
-                  (ps)       (ps)     (ps)      (ps)                               (fF)
-========== ====== ========== ======== ========= ============= ====== ============= ===========
-clk        SS     43.8       23.0     308.6     293.0, 320.1  27.1   15.2          11.12
-clk        TT     29.7       17.1     227.1     215.3, 235.5  20.2   11.3          11.30
-clk        FF     21.9       13.7     181.2     171.2, 187.7  16.5   9.5           11.57
-pclk       SS     46.5       24.9     167.8     165.3, 169.9  4.6    2.4           11.83
-pclk       TT     31.6       18.4     122.9     120.6, 125.0  4.3    2.2           12.01
-pclk       FF     23.2       14.8     97.4      95.1, 99.2    4.0    2.3           12.28
-========== ====== ========== ======== ========= ============= ====== ============= ===========
+========== ====== ============== ============= ===========
+clock (f9) corner mean insertion port-register pin
+                  (ps)           skew (ps)     capacitance
+                                               (fF)
+========== ====== ============== ============= ===========
+clk        SS     277.1          9.6           12.16
+clk        TT     208.4          8.1           12.34
+clk        FF     169.8          8.6           12.62
+pclk       SS     211.2          3.3           10.83
+pclk       TT     155.1          2.7           11.01
+pclk       FF     123.0          2.3           11.29
+========== ====== ============== ============= ===========
 
 Port timing
 -----------
@@ -264,7 +265,7 @@ reset alone      at the ports
 Because the handshake outputs fall between edges, a top that keeps running while a copy's ``rst_n`` is
 asserted should assert it from a register on clk, or hold its own side of the ports in reset as well, to
 avoid sampling them mid-transition. The bench runs ``resets`` and ``reset_min`` apply each reset alone
-in mid-traffic and both at the minimum length, and pass in f8.
+in mid-traffic and both at the minimum length, and pass in f9.
 
 Scan
 ----
@@ -284,7 +285,7 @@ chains                           clock   flops a chain  scan_out against the bit
 15                               pclk    518            true
 ================================ ======= ============== ===================================
 
-The lengths and polarities were traced on f8's final netlist (commit 6c7d170) with
+The lengths and polarities were traced on f9's final netlist (commit 4b28fc6) with
 ``scripts/scan_chains.py``, and no step from one flop to the next there passes an odd number of
 inverters, so the polarity of every bit follows from its position alone. ``make scan-shift`` shifts a
 pattern through every chain of the final netlist.
@@ -303,7 +304,7 @@ Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
 For example, on chain 15 (L = 518) the first bit out is the complement of flop 518, the second is flop
 517 as captured, and a bit shifted straight through comes out true after 518 edges.
 
-``scan_en`` reaches the scan enable of every flop and clock gate (15,198 pins in f8's final netlist)
+``scan_en`` reaches the scan enable of every flop and clock gate (15,198 pins in f9's final netlist)
 through a buffer tree. Neither sign-off mode times it, because both hold it by case analysis. The
 layout closed it against a maximum delay of 5 ns from the pin, and the table gives the delay to the
 farthest pin. So ``scan_en`` must change at least half a shift period before the next edge of clk and
@@ -316,47 +317,46 @@ figure (f6 final netlist and parasitics, SS, flow constraints) value
 ============================================================== =======
 
 This delay, measured on the layout of f6 (commit 3fceaf1), was not measured again on later layouts.
-In the layout of f8 the ``scan_en`` pin sits 108.4 um farther west on the south edge than in f6's, and
+In the layout of f9 the ``scan_en`` pin sits 71.5 um farther west on the south edge than in f6's, and
 its tree is a new one, so the figure shows the scale of the delay only.
 
 Timing margins
 --------------
 
-The table gives the worst slack through each interface at the corners that bind, from f8's sign-off
+The table gives the worst slack through each interface at the corners that bind, from f9's sign-off
 timing reports (extracted parasitics, 5% derates, the specification's uncertainty, functional mode).
 Inputs are paths from the interface's pins to the block's registers and outputs paths from registers to
 the pins. The last rows count register and SRAM endpoints by their slack. A positive input slack is
 time that the top could have beyond its budget (setup) or earlier than the mean arrival (hold).
 
 =============================== ================ ===============
-paths (f8)                      setup at SS (ps) hold at FF (ps)
+paths (f9)                      setup at SS (ps) hold at FF (ps)
 =============================== ================ ===============
-brick inputs                    41.3             13.6
-brick outputs                   85.5             52.8
-descriptor inputs               52.3             23.2
-descriptor output               86.7             64.1
-projection inputs               4.4              14.8
-projection outputs              60.0             48.9
-APB inputs                      4,183            17.5
-APB outputs                     4,664            47.0
-scan inputs, functional mode    64.8             3.6
-scan outputs, functional mode   94.6             52.3
-between registers and SRAMs     7.9              6.6
-``rst_n`` recovery              271.0
-endpoints under 6 ps            0                0
-endpoints under 10 ps           9                18
-endpoints under 20 ps           193              9,518
+brick inputs                    53.7             6.1
+brick outputs                   77.3             58.0
+descriptor inputs               50.2             11.0
+descriptor output               68.0             104.4
+projection inputs               12.3             8.5
+projection outputs              62.4             52.4
+APB inputs                      4,207            10.1
+APB outputs                     4,615            46.1
+scan inputs, functional mode    122.9            3.9
+scan outputs, functional mode   97.6             50.9
+between registers and SRAMs     20.6             2.8
+``rst_n`` recovery              312.3
+endpoints under 6 ps            0                172
+endpoints under 10 ps           0                1,182
+endpoints under 20 ps           2                13,389
 =============================== ================ ===============
 
-The projection input is the block's worst setup path (``proj_out_ready`` into the clock gate of the
-blur's output queue), so a late ``proj_out_ready`` is the first thing to check at the top. On another
-design, timed flat, hold inside a block was 4 to 6 ps worse than in the block alone. The block's worst
-hold slack between registers and SRAMs at FF is 6.6 ps (into the write data of bank 14's SRAM), just
-above that range, and its worst port hold slack (``scan_in``, 3.6 ps) lies inside it, so flat timing
-may show small misses on the 18 endpoints under 10 ps, and the many endpoints under 20 ps may move
-closer to zero. Time each copy with the block's own parasitics (``read_spef -path``), the same derates
-and the top's real drivers on clk, and leave repairs inside a copy to the block's own flow, since every
-copy is the same abstract.
+The projection input is the block's worst setup path (``proj_out_ready`` into the blur output queue's
+read pointer), so a late ``proj_out_ready`` is the first thing to check at the top. Hold repair pads
+the ends under its margin only up to the margin, so many endpoints sit a few ps above it, and the
+worst hold slack between registers and SRAMs at FF is 2.8 ps (into the write data of bank 15's SRAM).
+On another design, timed flat, hold inside a block was 4 to 6 ps worse than in the block alone, so flat
+timing may show small misses on the 1,182 endpoints under 10 ps. Time each copy with the block's own
+parasitics (``read_spef -path``), the same derates and the top's real drivers on clk, and leave repairs
+inside a copy to the block's own flow, since every copy is the same abstract.
 
 What sign-off did not judge
 ---------------------------
@@ -365,9 +365,9 @@ What sign-off did not judge
 item                 kind         what it means for the top
 ==================== ============ ==============================================================
 SRAM timing          estimate     The fakeram views have typical timing only, used at every
-                                  corner with a 10% derate both ways. In f8 the SRAM inputs
-                                  keep 66.2 ps of setup at SS and 6.6 ps of hold at FF, and
-                                  the read data 314.6 ps of setup at SS. These move once real
+                                  corner with a 10% derate both ways. In f9 the SRAM inputs
+                                  keep 70.7 ps of setup at SS and 2.8 ps of hold at FF, and
+                                  the read data 291.9 ps of setup at SS. These move once real
                                   memories are characterized.
 macro power          estimate     Power, current and drop count the fakeram views' power tables
                                   plus the specification's assumed figures. Both stand in for
@@ -376,7 +376,7 @@ static IR drop       open risk    Drop is static, with ideal sources over the wh
                                   No bump map, dynamic drop or current density was judged, and
                                   the top's share is small (see Supplies).
 DRC                  open risk    Sign-off's deck checks a fifth of the die's 532 windows in each
-                                  run. In f8 it ran on 107 windows, and the 71,039 markers in the
+                                  run. In f9 it ran on 107 windows, and the 76,850 markers in the
                                   17 rules that stock blocks break were not judged. Nine draws on
                                   the release 1.0 layout checked 325 windows with no marker beyond
                                   those rules. 207 windows were never checked, 105 of them mostly
