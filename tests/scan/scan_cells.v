@@ -52,5 +52,22 @@ module SDFHx3_ASAP7_75t_L (
 
 endmodule
 
+module SDFHx4_ASAP7_75t_L (
+  output wire QN,
+  input  wire D,
+  input  wire SE,
+  input  wire SI,
+  input  wire CLK
+);
+
+  reg q;
+
+  always @(posedge CLK)
+    q <= SE ? SI : D;
+
+  assign QN = ~q;
+
+endmodule
+
 module TAPCELL_ASAP7_75t_L;
 endmodule
