@@ -410,3 +410,12 @@ sram-arrivals: views
 	$(call sram_arrivals,slow)
 	$(call sram_arrivals,fast)
 .PHONY: sram-arrivals
+
+# Delay from the scan_en pin to the farthest scan enable, at SS, on the final
+# netlist and its extracted parasitics (integration notes, Scan)
+scan-en-delay: views
+	SCAN_EN_LIBS="$(SLOW_LIBS)" SCAN_EN_NETLIST=$(BUILD_DIR)/9_final.v SCAN_EN_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef \
+		SCAN_EN_REPORT=$(BUILD_DIR)/scan_en_delay.txt $(PNR_RUN) scripts/scan_en_delay.tcl > $(BUILD_DIR)/scan_en_delay.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/scan_en_delay.log; exit 1; }
+	grep '^scan_en:' $(BUILD_DIR)/scan_en_delay.log
+.PHONY: scan-en-delay

@@ -310,15 +310,15 @@ layout closed it against a maximum delay of 5 ns from the pin, and the table giv
 farthest pin. So ``scan_en`` must change at least half a shift period before the next edge of clk and
 pclk, and capture runs at the shift frequency. An at-speed capture would need a faster ``scan_en`` tree.
 
-============================================================== =======
-figure (f6 final netlist and parasitics, SS, flow constraints) value
-============================================================== =======
-``scan_en`` pin to the farthest scan enable                    1.57 ns
-============================================================== =======
+=================================================================== =======
+figure (r3 final netlist and SS parasitics, flow constraints)       value
+=================================================================== =======
+``scan_en`` pin to the farthest scan enable (of 15,198)             1.51 ns
+=================================================================== =======
 
-This delay, measured on the layout of f6 (commit 3fceaf1), was not measured again on later layouts.
-In the layout of f9 the ``scan_en`` pin sits 71.5 um farther west on the south edge than in f6's, and
-its tree is a new one, so the figure shows the scale of the delay only.
+``make scan-en-delay`` measured it on the release layout of run r3, which is f9's, with the layout
+tool's timing engine; OpenSTA, run on the same files, gave 1.51 ns too. The farthest pin is the scan enable of
+a clock gate in ray stepper 0. On the layout of f6 (commit 3fceaf1) the same delay was 1.57 ns.
 
 Timing margins
 --------------
