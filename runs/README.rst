@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's and f9's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's and r3's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -27,6 +27,7 @@ r1    30b165c  release PASS     +5.1       0           +4.0 FF   0        0 / 0 
 f8    6c7d170  sign-off OPEN    +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
 r2    21cff0f  release FAIL     +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
 f9    4b28fc6  sign-off PASS    +12.3      0           +2.8 FF   0        0 / 0 50,870         96,591
+r3    c054cef  release PASS     +12.3      0           +2.8 FF   0        0 / 0 50,870         96,591
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -67,6 +68,10 @@ Records:
   hold complements and synthesis reads the LEFs; 22 trials through routing; ``signoff run --record``
   on 4b28fc6 gave SIGNOFF PASS (29 groups), 96,591 cells against the goal of 97,500:
   ``f9-placed-cells.rst``; its figures replace f8's in ``signoff.csv``
+- r3, release 1.1: ``make signoff`` from a clean clone of c054cef beside the lock, with an empty build
+  folder; the same final DEF as f9; SIGNOFF PASS in release mode, 30 groups with the lock; own checks
+  and hand-off pass, and the twelve hand-off files repeat byte for byte in a second build:
+  ``r3-release-1.1.rst``
 
 RTL freeze
 ----------
