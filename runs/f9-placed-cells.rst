@@ -143,7 +143,8 @@ What was not run or stays open
   same happened with a hold margin of 2 ps (u2).
 - Repair pads hold only up to its margin, so 1,182 endpoints at FF lie under 10 ps. A flat analysis at
   the top may show small misses there (``doc/integration.rst``, Timing margins).
-- The ``scan_en`` delay to its farthest pin was not measured on this layout.
+- The ``scan_en`` delay to its farthest pin was not measured in f9. ``make scan-en-delay`` later gave
+  1.51 ns at SS on the same layout, rebuilt in r3 (``doc/integration.rst``, Scan).
 - The mutant run draws the same 30 and 20 mutants as in f8, and the same four survive
   (``tb/README.rst``). The bench, coverage, gate simulation, the equivalence checker's runs and
   ``make equiv-fails`` (both broken netlists now end NOT-EQUIVALENT) were run on this RTL and pass.

@@ -125,8 +125,9 @@ DEF, the floorplan and scan check, the scan shift simulation of the final netlis
 final netlist, a gate on the routed design's slack and router violations against `signoff/pending`,
 the census of cells added after placement, the Liberty check of the views at SS, TT and FF, the
 hand-off views with their manifest, and the equivalence of the synthesized and final netlists with the
-RTL. It took 11.6 minutes on 8 threads from a clean checkout of 55dad76 with an empty HOME, and its
-final DEF was byte for byte the one of runs f8 and r2. `make signoff` rebuilds to GDS, builds the
+RTL. It took 21.9 minutes on 8 threads from a clean checkout of 743e53c with an empty HOME, while two
+drc runs of 4 threads each shared the machine (11.6 minutes alone on 55dad76), and its final DEF was
+byte for byte the one of runs f9 and r3. `make signoff` rebuilds to GDS, builds the
 views, runs the whole sign-off in release mode (about 35 minutes), then the own checks and the
 hand-off; it is not part of CI.
 
