@@ -72,6 +72,9 @@ Records:
   folder; the same final DEF as f9; SIGNOFF PASS in release mode, 30 groups with the lock; own checks
   and hand-off pass, and the twelve hand-off files repeat byte for byte in a second build:
   ``r3-release-1.1.rst``
+- r3's layout through the drc check with seeds 1 to 14: 333 of the 532 windows checked in all, no
+  marker beyond the stock rules; the draw keeps avoiding the windows over the SRAMs:
+  ``r3-drc-windows.rst`` (tables by ``scripts/drc_windows.py``)
 
 RTL freeze
 ----------

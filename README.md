@@ -51,7 +51,7 @@ estimates. The figures below are f9's.
 | outline | 3:2, long west and east edges, 56% start, frozen at RTL freeze | die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576 x 270.81 um; 56.1% routed | met, frozen |
 | pin edges, layers | brick west, projection east, descriptor and APB south; signals up to M7, M8-M9 power | floorplan check passes; signals on M2 to M7; routing and grid pass; pins moved along their edges from release 1.0 and from f8 | met |
 | static IR drop (estimate) | 3% per rail | 2.36% VDD (16.5 mV), 1.85% VSS (12.9 mV), with the M9 straps as ideal sources | met |
-| DRC, LVS | no marker beyond a stock block's; LVS clean | f9: 0 markers beyond the stock rules on the 107 windows drawn; r1's layout: 0 on 325 of the 532 windows over nine draws (`runs/r1-drc-windows.rst`); LVS passes; 0 router violations | met |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | r3 (f9's layout): 0 markers beyond the stock rules on 333 of the 532 windows over fifteen draws (`runs/r3-drc-windows.rst`); r1's layout: 0 on 325 over nine draws (`runs/r1-drc-windows.rst`); LVS passes; 0 router violations | met |
 | electrical rules | buffer at every switching port | every port buffered; no slew or capacitance miss | met |
 | Vt mix | SLVT at most 32% of cells | 27.00% of the final netlist's 96,591 cells (`make vt-mix-final`) | met |
 | lanes | 4 to 8, nearest 85,000 placed cells | 4 lanes; 86,498 synthesized, 96,591 routed without fill and taps; 125,263 synthesized at 8 lanes (s1) | set |
@@ -85,6 +85,10 @@ Release 1.1 goals (project's own, `signoff/groundsel.toml`, against r1):
   behind different clock gates, at SRAM write data, at port registers and at leaf changes of the
   scan chains. Repair pads ends only up to its margin, so many endpoints sit a few ps above it (1,182
   under 10 ps at FF, `doc/integration.rst`, Timing margins).
+- The placed-cell goal is met by 909 cells. Small RTL changes moved the routed count by up to 1,000
+  cells through synthesis alone in the trials of f9, so a later RTL change can miss it again. The
+  SLVT scan flops stay barred from repair: their trial gave fewer cells, but Vt recovery could not
+  restore the worst setup slack within its 0.1 ps guard (`runs/f9-placed-cells.rst`).
 - The pin positions moved along their edges with the release 1.1 netlist, against release 1.0 and
   against f8, so the top level takes the new LEF (`views/groundsel.lef`). The edges and layers are the
   same.
@@ -111,8 +115,9 @@ Release 1.1 goals (project's own, `signoff/groundsel.toml`, against r1):
   fails the target.
 - What sign-off could not judge: SRAM power and timing are the fakeram views' and the specification's
   assumed figures; the IR drop is static with the M9 straps as ideal sources (no bump map); the DRC deck
-  ran on 107 of 532 windows in r1, and with eight more seeds on 325 in all, so 207 windows were never
-  checked, 105 of them mostly over SRAM macros (`runs/r1-drc-windows.rst`); the timing models leave
+  ran on 107 of 532 windows in r3, and with fourteen more seeds on 333 in all, so 199 windows of the
+  release layout were never checked, 96 of them mostly over SRAM macros (`runs/r3-drc-windows.rst`;
+  325 windows of release 1.0's layout in `runs/r1-drc-windows.rst`); the timing models leave
   out the reset ports' maximum-delay exceptions, which makes them tighter, not looser
   (`views/README.rst`).
 
