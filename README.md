@@ -130,9 +130,9 @@ DEF, the floorplan and scan check, the scan shift simulation of the final netlis
 final netlist, a gate on the routed design's slack and router violations against `signoff/pending`,
 the census of cells added after placement, the Liberty check of the views at SS, TT and FF, the
 hand-off views with their manifest, and the equivalence of the synthesized and final netlists with the
-RTL. It took 21.9 minutes on 8 threads from a clean checkout of 743e53c with an empty HOME, while two
-drc runs of 4 threads each shared the machine (11.6 minutes alone on 55dad76), and its final DEF was
-byte for byte the one of runs f9 and r3. `make signoff` rebuilds to GDS, builds the
+RTL. It took 20.8 minutes on 8 threads from a clean checkout of d86fbd0 with an empty HOME, with
+nothing else running (21.9 minutes on 743e53c beside two drc runs; 11.6 minutes on 55dad76 for the
+layout of f8), and its final DEF was byte for byte the one of runs f9 and r3. `make signoff` rebuilds to GDS, builds the
 views, runs the whole sign-off in release mode (about 35 minutes), then the own checks and the
 hand-off; it is not part of CI.
 
