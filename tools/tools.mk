@@ -3,6 +3,9 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 
+# Procedures with the layout tool's own options, which the flow calls
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Cells by unit, with every module kept
 UNIT_CELLS_RUN = gatesyn tools/unit_cells.tcl
 
