@@ -29,7 +29,7 @@ FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 MODES := func shift
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SYNTH_CONSTRAINTS := $(filter-out constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_shift.sdc constraints/clocks_shift.sdc,$(CONSTRAINTS))
-SETUP := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
+SETUP := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl $(LAYOUT_HOOKS)
 
 export NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS FLOW_SDC
 export DESIGN_TOP := $(DESIGN)

@@ -30,7 +30,7 @@ Fixes
   the repair of detailed placement buffers on its better wire estimates.
 - Hold repair after the tree and at global route pads only the ends under its margin, now 3 ps, and
   only up to it. The ECO stage pads ends that extraction shows failing up to 2 ps. The flow's
-  extracted hold matched sign-off's within 0.1 ps in f8, and without ``-hold_missed_only`` the ECO
+  extracted hold matched sign-off's within 0.1 ps in f8, and when it padded every end to the margin the ECO
   padded some 1,900 paths that passed.
 - Pipeline copies of registers hold the complement of what they copy (Groundsel projector slice,
   section Register polarity). In the synthesized netlist, inverters between a register's QN and

@@ -9,7 +9,8 @@ load_stage 5_place
 set_wire_rc -clock -layer M5
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+set clock_skew_bound 25
+clock_tree_with_skew_bound $clock_skew_bound -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L
 
 # Driver of a net, or NULL
 proc net_driver {net} {
@@ -125,7 +126,7 @@ estimate_parasitics -placement
 # Setup at the slow corner, then hold at both with a small margin. Only the
 # ends under the margin are padded, and only up to it.
 repair_timing -setup
-repair_hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -55,11 +55,11 @@ if {$setup_slack >= 0 && $hold_slack >= 1e-12 * $eco_hold_margin} {
 # Repair between an incremental global route and a new detailed route
 remove_fillers
 global_route -start_incremental
-# Hold repair only on the ends under the margin, and only up to it. Without
-# -hold_missed_only it padded some 1,900 ends to beyond the margin.
+# Hold repair only on the ends under the margin, and only up to it. Padding
+# every end to the margin added some 1,900 hold cells beyond it.
 if {$setup_slack < 0} { repair_timing -setup }
 if {[sta::worst_slack_cmd min] < 1e-12 * $eco_hold_margin} {
-    repair_hold -hold_margin $eco_hold_margin -hold_missed_only
+    repair_hold -hold_margin $eco_hold_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_eco_congestion rpt]

@@ -18,7 +18,7 @@ report_stage_timing 7_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 7_route_congestion_repair rpt]
 estimate_parasitics -global_routing

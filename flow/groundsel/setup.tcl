@@ -81,6 +81,6 @@ set_dont_use {DFFHQx4_ASAP7_75t_* DFFL* SDFL* SDFH*_ASAP7_75t_SL ICG* DHL* DLL* 
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {args} {
     unset_dont_use $::hold_cells
-    repair_timing -hold {*}$args
+    hold_repair_under_margin {*}$args
     set_dont_use $::hold_cells
 }

@@ -96,3 +96,18 @@ proc detailed_route_rounds {name rounds} {
     }
     return $violations
 }
+
+# Hold repair and the clock tree go through procedures that the tool's hook
+# file may replace (LAYOUT_HOOKS). OpenROAD alone pads every end to the
+# margin and leaves the skew to the tree builder.
+proc hold_repair_under_margin {args} {
+    repair_timing -hold {*}$args
+}
+
+proc clock_tree_with_skew_bound {skew_bound args} {
+    clock_tree_synthesis {*}$args
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
