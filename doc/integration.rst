@@ -10,9 +10,8 @@ ports is specified in Groundsel interface, and the design in Groundsel projector
 
 Figures that depend on the layout (clock insertion, slack, power and drop) come from run f9, the whole
 sign-off (``signoff run --record``) of the release 1.1 layout at commit 4b28fc6, whose views are the
-ones in ``views/``. It ended ``SIGNOFF PASS`` with 29 groups. Each figure is given once and names its
-run. A few need a timing run of their own that was not repeated on this layout, and they keep the run
-that made them. The
+ones in ``views/``. It ended ``SIGNOFF PASS`` with 29 groups. Each figure names its run. A few need a
+timing run of their own that was not repeated on this layout, and they keep the run that made them. The
 outline, supply shapes and scan chain structure do not depend on closing the layout further.
 
 Outline and orientation
@@ -27,6 +26,22 @@ R180. The signal pins then stay on their layers' preferred directions, M4 horizo
 and M5 vertical on the short one, and the timing views hold as they are. Rotations by 90 degrees would
 turn the M9 straps and every pin across its layer's direction, so they can't be used. Note that
 mirroring moves the supply straps (see Supplies).
+
+The layout picture in ``runs/`` (``make unit-picture``, generated from the final DEF of run f9) shows the
+macros as outlines, the registers of each unit in its own colour, all other cells in dark grey and the
+signal pins in red. Wires and power straps are left out.
+
+======= ============================================================================
+colour  unit
+======= ============================================================================
+blue    brick banks (the two rows of eight SRAMs, north and south)
+teal    gather and scatter network
+yellow  projection lanes
+orange  projection queue, steppers and bundle sum (south, under the descriptor pins)
+magenta detector blur, with its kernel store and two row buffers (east)
+green   brick fill and drain (west, at the brick pins)
+white   APB registers, control and crossings
+======= ============================================================================
 
 Pin map
 -------
@@ -223,6 +238,11 @@ gets 461 ps for the wire from the pin and its own setup and uncertainty. Clocked
 481 ps for setup, and its hold margin against the block shrinks by 20 ps. In scan shift every port has
 5 ns each way against the 10 ns clocks.
 
+The block's own port timing credits a register-to-output path with the clock tree that its register
+shares with the reference pin of the budgets (up to 28.3 ps at SS in release 1.1, run f9), which no
+register outside the block shares. The Liberty check compares without that credit and passes
+(``make liberty-check``, Hand-off views).
+
 Resets
 ------
 
@@ -358,6 +378,10 @@ timing may show small misses on the 1,182 endpoints under 10 ps. Time each copy 
 parasitics (``read_spef -path``), the same derates and the top's real drivers on clk, and leave repairs
 inside a copy to the block's own flow, since every copy is the same abstract.
 
+Hold cells are 1,840 of the 5,843 cells added after placement in f9 (4,023 of 9,166 in f8). Those left
+come from the 5% derate on clock paths that part near the root of the tree, between registers behind
+different clock gates, at SRAM write data, at port registers and at leaf changes of the scan chains.
+
 What sign-off did not judge
 ---------------------------
 
@@ -380,8 +404,12 @@ DRC                  open risk    Sign-off's deck checks a fifth of the die's 53
                                   17 rules that stock blocks break were not judged. Nine draws on
                                   the release 1.0 layout checked 325 windows with no marker beyond
                                   those rules. 207 windows were never checked, 105 of them mostly
-                                  over SRAMs (runs, r1 DRC windows). The SRAMs have no layout and
-                                  were taken as their LEF pins in DRC and LVS.
+                                  over SRAMs (runs, r1 DRC windows). On the release 1.1 layout
+                                  the deck ran on 107 of 532 windows in r3, and with fourteen
+                                  more seeds on 333 in all, so 199 windows were never checked, 96
+                                  of them mostly over SRAM macros (runs, r3 DRC windows). The
+                                  SRAMs have no layout and were taken as their LEF pins in DRC
+                                  and LVS.
 LVS                  open risk    The kit has no LVS deck, so metal and vias were traced to the
                                   cells' pins and no device was extracted.
 ``scan_en`` timing   open risk    Closed by the layout's constraints only (see Scan). Scan
@@ -389,3 +417,170 @@ LVS                  open risk    The kit has no LVS deck, so metal and vias wer
 timing models        estimate     The models leave out the one-period bounds on ``rst_n`` and
                                   ``presetn``, which makes them tighter than the block.
 ==================== ============ ==============================================================
+
+Sign-off's rtl check left 1,349 of its 46,869 compare points undecided in f9 (1,375 in f8, 1,408 of
+46,821 in r1). In r1 it proved 13,583 of the 14,991 registers' next states and left the other 1,408
+undecided. It passed them on 64 random runs of 20,000 cycles with no difference, which is not a proof.
+They are the blur's product and total registers (``u_blur.u_mac.product``, ``total``, 398 bits), the
+scatter's sums (``u_buffer.u_scatter.h_sum``, 90), the lanes' ``along_u``, ``along_v``,
+``corner_rest``, ``corner_sample``, ``cross_delta`` and ``scaled`` (891) and the bundle sums
+(``u_proj.u_bundle.channel``, 29).
+
+No run of the equivalence checker proves them one by one, because its jobs leave registers free.
+``make equiv-synth`` and ``make equiv-final`` prove the outputs and macro input pins equal to the RTL's
+in every cycle, and both ended equivalent (exit 0) on the netlists of r1 (commit 30b165c) and of f9
+(commit 4b28fc6), so these registers are proved only through what they drive. With bits 10 and 11 of
+``u_blur.u_mac.product[0]`` swapped in a copy of the synthesized netlist, the same job found neither a
+relation nor a difference and stopped at its 540 s budget (exit 2), which fails the target.
+
+Targets and results
+-------------------
+
+The table gives the measured side of every target in full, from f9 unless a row names another run.
+Power and static IR drop rest on the SRAMs' assumed power and are estimates.
+
+=========================== ===========================================================================
+target                      measured (f9)
+=========================== ===========================================================================
+core clock, setup at SS     +12.3 ps (extracted, 5% OCV, 21 ps uncertainty), ``proj_out_ready`` into
+                            the blur output queue's read pointer; TT +74.9, FF +107.0 ps
+hold                        +2.8 ps at FF, +7.7 ps at TT, +13.2 ps at SS
+APB clock, modes            slack met in both modes at SS, TT and FF; shift setup +4.21 ns
+port budgets                from the mean clock arrival; port-register skew 9.6 ps (limit 35.45)
+clock tree                  29.0 ps; mean latency 277.1 ps at SS; skew 32.1 ps
+outline                     die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576
+                            x 270.81 um; 56.1% routed
+pin edges, layers           floorplan check passes; signals on M2 to M7; routing and grid pass; pins
+                            moved along their edges from release 1.0 and from f8
+static IR drop (estimate)   2.36% VDD (16.5 mV), 1.85% VSS (12.9 mV), with the M9 straps as ideal
+                            sources
+DRC, LVS                    r3 (f9's layout): 0 markers beyond the stock rules on 333 of the 532
+                            windows over fifteen draws (runs, r3 DRC windows); r1's layout: 0 on 325
+                            over nine draws (runs, r1 DRC windows); LVS passes; 0 router violations
+electrical rules            every port buffered; no slew or capacitance miss
+Vt mix                      27.00% of the final netlist's 96,591 cells (``make vt-mix-final``)
+lanes                       4 lanes; 86,498 synthesized, 96,591 routed without fill and taps; 125,263
+                            synthesized at 8 lanes (s1)
+gather latency              4 cycles, held by an RTL assertion (``make gather-latency``)
+forward throughput          0.987 at 4 lanes, 1.974 scaled to 8
+transpose throughput        0.496 at 4 lanes, 0.992 scaled to 8
+bit-exact against the model 11 bench runs pass on RTL; gate simulation of both netlists passes
+equivalence                 the outputs (scan outputs aside) and macro input pins of the synthesized
+                            and final netlists proved equal to the RTL's in every cycle with
+                            ``scan_en`` at 0, registers free (``make equiv-synth``,
+                            ``make equiv-final``, in CI, Tools notes); ``make equiv-fails`` sees both
+                            broken netlists not equivalent; sign-off equiv passes, and sign-off rtl
+                            passes with 1,349 of its 46,869 compare points tried only at random (see
+                            What sign-off did not judge)
+scan                        16 chains (15 on clk, 1 on pclk) in clock-leaf order; shift simulation of
+                            the final netlist passes
+coverage, mutants           99.2% lines, 98.5% branches; mutants 96.7% (29 of 30), control mutants 85%
+power (estimate)            120.6 mW at TT on the workload (127.9 in r1); 104.5 mW of it in the SRAMs,
+                            the fakeram views' power tables plus the specification's assumed 1.5 and
+                            2.5 mW a macro; 16.1 mW outside them (23.4 in r1); leakage 2.70 mW
+hand-off views              Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in
+                            ``views/``, rebuilt equal; GDS (fixed header times), both netlists and SPEF
+                            per corner built by ``make handoff`` with a manifest, whose twelve hashes
+                            repeated in two builds of r3; models within 0.8 ps of the layout in every
+                            port group (``make liberty-check``, f9 and r3)
+full sign-off               SIGNOFF PASS with ``--record`` (f9) and in release mode from a clean clone
+                            (r3)
+=========================== ===========================================================================
+
+Releases
+--------
+
+Release 1.1 is commit c054cef, the layout of run f9 (``signoff run --record`` on 4b28fc6, the same
+layout; the commits between them add the record, the pictures, notes and a cell model of the scan shift
+simulation). It takes back power, area and cells that release 1.0 (commit 30b165c, run r1) spent
+without need, on the same outline and locked limits. Six register groups that were clocked on every
+edge but loaded on few have clock gates, synthesis may use the fractional-drive gates and reads the
+LEFs, and repair may size those gates and the scan flops, pads only the hold ends under its margin and
+uses the LVT delay cells for hold. Pipeline copies of registers hold complements, so they need no
+inverter (runs, f8 recovery and f9 placed cells). Run f9 gave ``SIGNOFF PASS groundsel: 29 passed``,
+and every release 1.1 goal is met. The release run r3 is ``make signoff`` from a clean clone of c054cef
+with an empty build folder and an empty HOME. It rebuilt f9's layout, gave
+``SIGNOFF PASS groundsel: 30 passed`` in release mode with the lock compared, and passed the own checks
+and the hand-off (runs, r3 release 1.1).
+
+Building and testing
+--------------------
+
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant groups, the
+gather-latency and four-state reset checks, the flow at full size from synthesis through clock tree,
+routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the placed DEF, the
+floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the final
+netlist, a gate on the routed design's slack and router violations against ``signoff/pending``, the
+census of cells added after placement, the Liberty check of the views at SS, TT and FF, the hand-off
+views with their manifest, and the equivalence of the synthesized and final netlists with the RTL. It
+took 20.8 minutes on 8 threads from a clean checkout of d86fbd0 with an empty HOME, with nothing else
+running (21.9 minutes on 743e53c beside two drc runs, 11.6 minutes on 55dad76 for the layout of f8),
+and its final DEF was byte for byte the one of runs f9 and r3. ``make signoff`` rebuilds to GDS, builds
+the views, runs the whole sign-off in release mode (about 35 minutes), then the own checks and the
+hand-off. It is not part of CI.
+
+``make synth floorplan place report clock route recover eco vt finish``
+    The flow, stage by stage, into ``build/groundsel/``. A stage reruns when the content of its inputs
+    changes.
+``make views``
+    Hand-off views of the routed block: Liberty and SPEF at each corner, LEF, SDC of both modes
+    (Hand-off views).
+``make handoff``
+    Every hand-off view (GDS, LEF, both netlists, Liberty, SPEF, SDC) and a manifest into
+    ``build/groundsel/handoff/``. ``SIGNOFF_RUN=name`` names the sign-off run.
+``make liberty-check``
+    Each corner's Liberty model against the routed block, port group by port group
+    (``liberty-check-fails`` shows it failing).
+``make signoff``
+    Rebuild to GDS, build the views, run the whole sign-off in release mode, then the own checks
+    (floorplan, Vt mix, gather latency, scan shift, Liberty against layout) and ``make handoff``.
+``make route-gate``, ``make equiv``, ``make equiv-final``, ``make scan-shift``
+    Routed slack and router gate, equivalence, scan shift (each with a ``-fails`` demonstration).
+``make vt-mix-final``
+    Vt mix of the final netlist.
+``make check``
+    Floorplan and scan targets (``check-fails`` and ``vt-mix-fails`` show the floorplan and Vt checks
+    failing on a bad input).
+``make early``
+    ``signoff run --early`` on the placed DEF.
+``make bench``, ``make bench-one TEST=name``
+    The testbench in two-state simulation.
+``make xcheck``, ``make gather-latency``
+    Four-state reset check, gather latency (each with a failing demonstration).
+``make cases``, ``make model-check``
+    Regenerate the test cases, check the bank map, the model and the throughput statistics.
+``make unit-cells LANES=n``
+    Cells by unit.
+``make unit-picture``, ``make picture``
+    The layout picture by unit, and a stage's picture, in ``runs/``.
+``make census``, ``make sram-arrivals``, ``make scan-en-delay``
+    Cells added after placement by cause (``census-fails`` shows it stopping), SRAM clock arrivals at
+    SS and FF, delay from ``scan_en`` to its farthest pin at SS.
+``make power-breakdown``
+    Power of a sign-off run by cell class, leakage by Vt, clock-gate enable rates, register groups
+    clocked without changing, cells by kind. ``SIGNOFF_DIR``, ``CENSUS_PLACED_DEF`` and
+    ``CENSUS_FINAL_DEF`` name the run (``power-breakdown-fails`` shows it stopping).
+
+Repository
+----------
+
+=================== ================================================================================
+folder              contents
+=================== ================================================================================
+``rtl/``            SystemVerilog, one module per file; ``groundsel_pkg.sv`` sets the lane count
+``tb/``, ``tests/`` the top-level testbench, generated cases (``tests/cases/``), the four-state
+                    check, fault patches
+``model/``          the bit-exact reference model, the case generator and the model's checks
+``constraints/``    SDC by mode (func, shift), by clock and interface
+``flow/``           the layout scripts, a small Tcl library driven by the Makefile
+``scripts/``        own checks: floorplan, outline and scan targets, Vt mix, cells by unit,
+                    routed-slack gate, Liberty against layout; the hand-off manifest; the power
+                    breakdown
+``views/``          the committed hand-off views (generated by ``make views``, all views by
+                    ``make handoff``)
+``signoff/``        the sign-off configuration and the specification's locked limits
+``runs/``           the table of runs, their records and the layout picture
+``doc/``            specification, interface, design review, and these integration notes for the top
+                    level
+``tools/``          everything specific to the synthesis, layout, simulation and equivalence tools
+=================== ================================================================================
