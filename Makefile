@@ -76,7 +76,14 @@ $(BUILD_DIR)/3_place_global.key: $(BUILD_DIR)/2_floorplan.def force
 $(BUILD_DIR)/3_place_global.odb: $(BUILD_DIR)/3_place_global.key
 	STAGE=global $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/3_place_global.log 2>&1 || { tail -20 $(BUILD_DIR)/3_place_global.log; exit 1; }
 
-$(BUILD_DIR)/4_scan.key: $(BUILD_DIR)/3_place_global.def force
+# Spare cell groups for metal-only fixes
+$(BUILD_DIR)/3_spares.key: $(BUILD_DIR)/3_place_global.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/scan.tcl)
+$(BUILD_DIR)/3_spares.odb: $(BUILD_DIR)/3_spares.key
+	$(PNR_RUN) flow/$(DESIGN)/spares.tcl > $(BUILD_DIR)/3_spares.log 2>&1 || { tail -20 $(BUILD_DIR)/3_spares.log; exit 1; }
+	@grep '^Spares' $(BUILD_DIR)/3_spares.log
+
+$(BUILD_DIR)/4_scan.key: $(BUILD_DIR)/3_spares.def force
 	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl)
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.key
 	STAGE=stitch $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/4_scan.log 2>&1 || { tail -20 $(BUILD_DIR)/4_scan.log; exit 1; }
@@ -363,11 +370,15 @@ census: $(CENSUS_FINAL_DEF) $(CENSUS_PLACED_DEF)
 	python3 scripts/cell_census.py $(CENSUS_PLACED_DEF) $(CENSUS_FINAL_DEF) $(CENSUS_LEFS) \
 		$(if $(CENSUS_CLASSES),--classes-out $(CENSUS_CLASSES))
 
-# The census must stop on a final DEF with a cell that no flow step names
+# The census must stop on a final DEF with a cell that no flow step names,
+# and on one with a spare cell of an unknown kind
 census-fails: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
 	sed '0,/^ *- hold[0-9]* /s/^\( *- \)hold\([0-9]*\) /\1stray\2 /' $(BUILD_DIR)/8_vt.def > $(BUILD_DIR)/census_stray.def
 	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/census_stray.def $(CENSUS_LEFS) \
 		> $(BUILD_DIR)/census_stray.log 2>&1; test $$? -eq 1 && grep 'added cells of no known cause' $(BUILD_DIR)/census_stray.log
+	sed 's/ spare_000_inv_0 / spare_000_widget_0 /g' $(BUILD_DIR)/8_vt.def > $(BUILD_DIR)/census_spare.def
+	python3 scripts/cell_census.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/census_spare.def $(CENSUS_LEFS) \
+		> $(BUILD_DIR)/census_spare.log 2>&1; test $$? -eq 1 && grep 'spare cells of no known kind' $(BUILD_DIR)/census_spare.log
 .PHONY: census census-fails
 
 # Power of a sign-off run by class, leakage by Vt, clock gating and cells by

@@ -74,7 +74,10 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "desc_data[122]", "desc_data[123]", "de
 reason = "byte-address bits, reserved descriptor bits and unused correction bits that the interface document says are ignored"
 
 # Release 1.1 recovery targets against release 1.0 (run r1): 5% less power
-# outside the macros, 5% less cell area, 5% fewer placed cells, no more leakage
+# outside the macros, 5% less cell area, 5% fewer placed cells, no more leakage.
+# Since release 1.2 the base carries 80 spare groups (flow/groundsel/spares.tcl):
+# their 1,200 cells and 130.6 um2 are added to the cell and area goals, and no
+# other goal is eased.
 [[goal]]
 figure = "power_mw"
 max = 126.7
@@ -86,11 +89,11 @@ max = 22.2
 
 [[goal]]
 figure = "cell_area_um2"
-max = 14250
+max = 14380.6
 
 [[goal]]
 figure = "placed_cells"
-max = 97500
+max = 98700
 
 [[goal]]
 figure = "leakage_power_mw"
