@@ -1,6 +1,6 @@
 # Equivalence of the synthesized and placed netlists with the RTL (eqcheck)
 
-EQUIV_BUILD := build/equiv
+EQUIV_BUILD ?= build/equiv
 EQUIV_REFERENCE := $(EQUIV_BUILD)/reference/$(DESIGN).v
 EQUIV_PLACED := $(EQUIV_BUILD)/netlists/5_place.v
 EQUIV_STAGES := $(BUILD_DIR)/1_synth_stages
@@ -45,7 +45,7 @@ endef
 # broken netlist expects. Without $(2) the recipe ends with the status of
 # eqcheck, where only 0 passes (2 is no answer).
 define equiv_check
-	@work=$$(readlink -f build)/equiv/$(1); cd $$work || exit 1; start=$$(date +%s); \
+	@work=$$(readlink -f $(EQUIV_BUILD))/$(1); cd $$work || exit 1; start=$$(date +%s); \
 	eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -E 'Found difference|suspect|Verdict' eqcheck.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'; \
 	echo "$(1): eqcheck exit $$status after $$(( $$(date +%s) - start )) s, log in $$work"; \
