@@ -20,9 +20,16 @@ A hold buffer that feeds endpoints of several classes counts for the class
 of most of them. The script stops on a missing section, a name it cannot
 class or a net line it cannot read; it never reports an empty table.
 
+Spare cells (spare_NNN_KIND_I and spare_NNN_tie) are counted on their own,
+in the final DEF: logic, flops by clock and tie cells, with their area and
+how many a metal-only fix has used. A logic spare is used when one of its
+inputs has left the tie net (spare_NNN_low), a flop when its D pin has, and
+a tie cell when its net reaches a used spare or any other cell.
+
 With --classes-out, every cell of the final DEF is written with its master
-and class, one a line; cells that placement already held get 'placed: ' and
-their name's class, or 'synthesized logic'.
+and class, one a line; spare cells get 'spare: logic', 'spare: flop' or
+'spare: tie', and other cells that placement already held get 'placed: '
+and their name's class, or 'synthesized logic'.
 
 Usage: cell_census.py PLACED.def FINAL.def LEF... [--pins-out FILE] [--classes-out FILE]
 """
@@ -33,10 +40,17 @@ import sys
 
 FILL = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 
+# Spare groups as the spare placement names them
+SPARE = re.compile(r'spare_\d+_(?:(?P<kind>[a-z0-9]+)_\d+|tie)')
+SPARE_LOGIC = ('inv', 'buf', 'bufx4', 'delay', 'nand', 'nor', 'aoi', 'oai', 'xor', 'mux')
+TIE_NET = re.compile(r'spare_.*_low')
+CLOCK_NET = re.compile(r'(?:.*_)?(p?clk)')
 
-def read_lef_directions(paths):
-    """Output pins of every macro in the LEFs: {master: set(pin)}"""
+
+def read_lefs(paths):
+    """Output pins {master: set(pin)} and area {master: um2} of every macro"""
     outputs = {}
+    area = {}
     for path in paths:
         master = pin = None
         with open(path) as lef:
@@ -46,7 +60,10 @@ def read_lef_directions(paths):
                     continue
                 if words[0] == 'MACRO':
                     master = words[1]
+                    pin = None
                     outputs.setdefault(master, set())
+                elif words[0] == 'SIZE' and master and pin is None:
+                    area[master] = float(words[1]) * float(words[3])
                 elif words[0] == 'PIN' and master:
                     pin = words[1]
                 elif words[0] == 'DIRECTION' and master and pin:
@@ -54,7 +71,7 @@ def read_lef_directions(paths):
                         outputs[master].add(pin)
     if not outputs:
         sys.exit('cell_census: no macros read from the LEFs')
-    return outputs
+    return outputs, area
 
 
 def read_def(path, with_nets):
@@ -128,6 +145,30 @@ def cell_class(name):
     return None
 
 
+def spare_classes(cells):
+    """Class of every spare cell by its name: {name: 'logic', 'flop' or 'tie'}"""
+    spares = {}
+    unknown = []
+    for name in cells:
+        if not name.startswith('spare_'):
+            continue
+        found = SPARE.fullmatch(name)
+        kind = found.group('kind') if found else None
+        if found and kind is None:
+            spares[name] = 'tie'
+        elif kind == 'flop':
+            spares[name] = 'flop'
+        elif kind in SPARE_LOGIC:
+            spares[name] = 'logic'
+        else:
+            unknown.append(name)
+    if unknown:
+        sys.exit(f'cell_census: {len(unknown)} spare cells of no known kind, '
+                 f'for example {", ".join(unknown[:5])}; known kinds are '
+                 f'{", ".join(SPARE_LOGIC)}, flop and tie')
+    return spares
+
+
 def main(argv):
     options = {}
     for option in ('--pins-out', '--classes-out'):
@@ -142,13 +183,15 @@ def main(argv):
     if len(argv) < 4:
         sys.exit(__doc__)
     placed_def, final_def, lefs = argv[1], argv[2], argv[3:]
-    outputs = read_lef_directions(lefs)
+    outputs, area = read_lefs(lefs)
     placed, _ = read_def(placed_def, False)
     final, nets = read_def(final_def, True)
     placed = {k: v for k, v in placed.items() if not FILL.match(v)}
     final = {k: v for k, v in final.items() if not FILL.match(v)}
     if not placed or not final or not nets:
         sys.exit('cell_census: a DEF holds no cells or nets')
+    spares = spare_classes(final)
+    placed_spares = spare_classes(placed)
 
     added = [name for name in final if name not in placed]
     removed = [name for name in placed if name not in final]
@@ -259,7 +302,54 @@ def main(argv):
         sys.exit(f'cell_census: {len(unclassed)} added cells of no known cause, '
                  f'for example {", ".join(unclassed[:5])}')
 
-    removed_classes = collections.Counter(cell_class(name) or 'synthesized logic' for name in removed)
+    removed_classes = collections.Counter(
+        cell_class(name) or ('spares' if name in placed_spares else 'synthesized logic') for name in removed)
+
+    # Spare cells by class and use
+    spare_inputs = collections.defaultdict(list)
+    for (inst, pin), net in in_net.items():
+        if inst in spares:
+            spare_inputs[inst].append((pin, net))
+    spare_rows = collections.defaultdict(lambda: [0, 0.0, 0])
+    used_spares = set()
+    for name in sorted(spares):
+        kind = spares[name]
+        if final[name] not in area:
+            sys.exit(f'cell_census: master {final[name]} of {name} has no SIZE in the LEFs')
+        pins = dict(spare_inputs[name])
+        if kind == 'logic':
+            if not pins:
+                sys.exit(f'cell_census: spare {name} has no input on a net')
+            used = any(not TIE_NET.fullmatch(net) for net in pins.values())
+            row = 'logic'
+        elif kind == 'flop':
+            clock = CLOCK_NET.fullmatch(pins.get('CLK', ''))
+            if clock is None:
+                sys.exit(f'cell_census: spare flop {name} has its CLK pin on net '
+                         f'{pins.get("CLK", "(none)")}, of no known clock')
+            if 'D' not in pins:
+                sys.exit(f'cell_census: spare flop {name} has no net on its D pin')
+            used = not TIE_NET.fullmatch(pins['D'])
+            row = f'flops on {clock.group(1)}'
+        else:
+            continue
+        if used:
+            used_spares.add(name)
+        spare_rows[row][0] += 1
+        spare_rows[row][1] += area[final[name]]
+        spare_rows[row][2] += used
+
+    # A tie cell is used when its net serves a fix: it reaches a used spare
+    # or a cell outside the spares
+    for name in sorted(name for name, kind in spares.items() if kind == 'tie'):
+        net = out_net.get(name)
+        if net is None:
+            sys.exit(f'cell_census: spare tie cell {name} drives no net')
+        used = not TIE_NET.fullmatch(net) or any(
+            inst in used_spares or inst not in spares for inst, _ in loads.get(net, []))
+        spare_rows['tie cells'][0] += 1
+        spare_rows['tie cells'][1] += area[final[name]]
+        spare_rows['tie cells'][2] += used
 
     # Hold buffers at each SRAM input pin: the chain length from the pin back
     per_pin = collections.Counter()
@@ -291,6 +381,17 @@ def main(argv):
         print(f'  {length:3d} buffers: {per_pin[length]:5d} pins')
     if total_pins == 0:
         sys.exit('cell_census: no SRAM input pins found')
+    print()
+    if spares:
+        print(f'Spare cells in the final DEF: {len(spares)}')
+        print(f'{"class":18s} {"cells":>7s} {"area um2":>9s} {"used":>6s} {"unused":>7s}')
+        for row in ('logic', 'flops on clk', 'flops on pclk', 'tie cells'):
+            count, cell_area, used = spare_rows[row]
+            print(f'{row:18s} {count:7d} {cell_area:9.2f} {used:6d} {count - used:7d}')
+        count, cell_area, used = (sum(row[index] for row in spare_rows.values()) for index in range(3))
+        print(f'{"total":18s} {count:7d} {cell_area:9.2f} {used:6d} {count - used:7d}')
+    else:
+        print('Spare cells in the final DEF: none')
     if pins_out:
         with open(pins_out, 'w') as out:
             for length in sorted(per_pin):
@@ -298,7 +399,10 @@ def main(argv):
     if classes_out:
         with open(classes_out, 'w') as out:
             for name in sorted(final):
-                label = labels.get(name) or 'placed: ' + (cell_class(name) or 'synthesized logic')
+                if name in spares:
+                    label = 'spare: ' + spares[name]
+                else:
+                    label = labels.get(name) or 'placed: ' + (cell_class(name) or 'synthesized logic')
                 out.write(f'{name}\t{final[name]}\t{label}\n')
 
 

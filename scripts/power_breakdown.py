@@ -42,8 +42,12 @@ UNITS = (
     ('u_cmd_cdc.', 'crossings'),
     ('u_status_cdc.', 'crossings'),
     ('u_rst_', 'crossings'),
+    ('spare_', 'spares'),
 )
-UNIT_ORDER = [label for _, label in UNITS if label != 'crossings'] + ['crossings']
+UNIT_ORDER = [label for _, label in UNITS if label not in ('crossings', 'spares')] + ['crossings', 'spares']
+
+# Spare cell classes of the census and their power classes
+SPARE_CLASSES = {'spare: logic': 'spare logic', 'spare: flop': 'spare flops', 'spare: tie': 'spare ties'}
 
 
 def fail(message):
@@ -249,6 +253,8 @@ def toggles(activity, key):
 
 
 def group_name(name):
+    if name.startswith('spare_'):
+        return re.sub(r'\d+', '*', name)
     base = name.split('$')[0]
     while True:
         stripped = re.sub(r'\[\d+\]$', '', base)
@@ -371,6 +377,9 @@ def main(argv):
     for inst in registers:
         if not output_net[inst]:
             fail(f'register {inst} drives nothing')
+    spare_flops = {inst for inst in cells if classes[inst] == 'spare: flop'}
+    if spare_flops - set(registers):
+        fail(f'{len(spare_flops - set(registers))} spare flops of the census are no registers on the clock tree')
 
     # Register clock-pin energy per clock toggle, by master, from quiet registers
     quiet = collections.defaultdict(list)
@@ -410,9 +419,13 @@ def main(argv):
             return 'clock tree buffers'
         if inst in gates:
             return 'clock gates'
+        # A spare that a fix put into the clock tree stays in the clock class
+        # above, because the sign-off counts it as clock power.
+        census = classes[inst]
+        if census in SPARE_CLASSES:
+            return SPARE_CLASSES[census]
         if inst in registers:
             return 'registers'
-        census = classes[inst]
         cause = census.split(': ')[-1]
         if census.startswith('hold'):
             return 'hold buffers'
@@ -427,7 +440,8 @@ def main(argv):
         fail(f'{inst} ({census}) falls in no power class')
 
     order = ['clock tree buffers', 'SRAM clock buffers', 'clock gates', 'registers', 'hold buffers',
-             'setup and slew repair', 'port buffers', 'ties', 'logic from synthesis']
+             'setup and slew repair', 'port buffers', 'ties', 'logic from synthesis', 'spare logic',
+             'spare flops', 'spare ties']
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for inst in cells:
         label = power_class(inst)
@@ -436,8 +450,9 @@ def main(argv):
         for index in range(4):
             row[index + 1] += power[inst][index + 1]
 
-    pin_power = sum(clock_pin.values())
-    reg = sums['registers']
+    pin_power = sum(pin for inst, pin in clock_pin.items() if inst not in spare_flops)
+    spare_pin_power = sum(clock_pin[inst] for inst in spare_flops)
+    all_pin_power = pin_power + spare_pin_power
     outside = [sum(sums[label][index] for label in order) for index in range(5)]
     macro_tables = sums['macros'][4]
     macro_added = figures['macro_power_mw'] * 1e-3 - macro_tables
@@ -451,11 +466,14 @@ def main(argv):
     rows = []
     for label in order:
         row = sums[label]
+        if label.startswith('spare') and not row[0]:
+            continue
         rows.append([label, f'{row[0]:,}', mw(row[1]), mw(row[2]), mw(row[3]), mw(row[4])])
-        if label == 'registers':
-            rows.append(['  clock pin (estimate)', '', mw(pin_power), '', '', mw(pin_power)])
-            rows.append(['  data and output (rest)', '', mw(reg[1] - pin_power), mw(reg[2]),
-                         mw(reg[3]), mw(reg[4] - pin_power)])
+        if label in ('registers', 'spare flops'):
+            pin = pin_power if label == 'registers' else spare_pin_power
+            rows.append(['  clock pin (estimate)', '', mw(pin), '', '', mw(pin)])
+            rows.append(['  data and output (rest)', '', mw(row[1] - pin), mw(row[2]),
+                         mw(row[3]), mw(row[4] - pin)])
     rows.append(['outside the macros', f'{outside[0]:,}', mw(outside[1]), mw(outside[2]),
                  mw(outside[3]), mw(outside[4])])
     macro = sums['macros']
@@ -465,6 +483,14 @@ def main(argv):
     rows.append(['total', '', '', '', '', mw(outside[4] + macro[4] + macro_added)])
     table(['class', 'cells', 'internal', 'switching', 'leakage', 'total'], rows,
           [-30, 8, 9, 9, 9, 9])
+    spare_labels = [label for label in order if label.startswith('spare')]
+    spare_count = sum(sums[label][0] for label in spare_labels)
+    if spare_count:
+        print(f'The {spare_count:,} spare cells leak {sum(sums[label][3] for label in spare_labels) * 1e6:.2f} uW '
+              f'and take {sum(sums[label][4] for label in spare_labels) * 1e6:.2f} uW in all. The clock pins of '
+              f'the {len(spare_flops)} spare flops')
+        print(f'take {spare_pin_power * 1e6:.2f} uW of it (estimate).')
+        print()
     print('Register clock pin: the median internal energy per clock toggle of the quiet registers of')
     print(f'each master (every other pin toggling on at most {QUIET_SHARE:.0%} of its clock toggles), times')
     print('each register\'s own clock toggle rate, at most its internal power:')
@@ -477,9 +503,10 @@ def main(argv):
     mapping = (
         ('clock_power_mw', 'clock tree, SRAM buffers, gates',
          ['clock tree buffers', 'SRAM clock buffers', 'clock gates']),
-        ('sequential_power_mw', 'registers', ['registers']),
-        ('combinational_power_mw', 'hold, repair, ports, ties, logic',
-         ['hold buffers', 'setup and slew repair', 'port buffers', 'ties', 'logic from synthesis']),
+        ('sequential_power_mw', 'registers, spare flops', ['registers', 'spare flops']),
+        ('combinational_power_mw', 'hold, repair, ports, ties, logic, spares',
+         ['hold buffers', 'setup and slew repair', 'port buffers', 'ties', 'logic from synthesis',
+          'spare logic', 'spare ties']),
     )
     rows = []
     misses = []
@@ -501,7 +528,7 @@ def main(argv):
             misses.append(figure)
     print('Class sums against the sign-off figures')
     print()
-    table(['figure', 'our classes', 'ours', 'sign-off', 'diff'], rows, [-24, -34, 9, 9, 7])
+    table(['figure', 'our classes', 'ours', 'sign-off', 'diff'], rows, [-24, -40, 9, 9, 7])
 
     # Leakage by threshold voltage
     print('2. Leakage by threshold voltage')
@@ -578,6 +605,8 @@ def main(argv):
     rows = []
     for label in UNIT_ORDER:
         gates_count, gated, weighted, ungated, gated_pin, ungated_pin, total, total_pin = units[label]
+        if not gates_count and not total:
+            continue
         rows.append([label, f'{gates_count}', f'{gated:,}', f'{weighted / gated:6.3f}' if gated else '-',
                      f'{ungated:,}', f'{total:,}', mw(gated_pin), mw(ungated_pin)])
     sum_row = [sum(units[label][index] for label in UNIT_ORDER) for index in range(8)]
@@ -589,13 +618,13 @@ def main(argv):
     table(['unit', 'gates', 'gated', 'enable', 'ungated', 'regs', 'pin gated', 'pin ungated'], rows,
           [-18, 5, 7, 6, 7, 7, 9, 11])
 
-    # Register groups clocked more often than they change
+    # Register groups clocked more often than they change, by clock
     clock_edges = {net: toggles(activity, port) / 2 for net, port in roots.items()}
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, None, 0.0])
     for inst, (root, gate, _) in registers.items():
         edges = clock_edges[root]
         clock, out = rates[inst]
-        row = groups[group_name(inst)]
+        row = groups[group_name(inst), roots[root]]
         row[0] += 1
         row[1] += clock / 2 / edges
         row[2] += out / edges
@@ -604,15 +633,15 @@ def main(argv):
         row[5] += clock_pin[inst]
     ranked = sorted(groups.items(), key=lambda item: -item[1][3])
     rows = []
-    for name, (bits, clocked, changed, idle, port, pin) in ranked[:25]:
+    for (name, _), (bits, clocked, changed, idle, port, pin) in ranked[:25]:
         rows.append([name, port, f'{bits:,}', f'{clocked / bits:6.3f}', f'{changed / bits:6.3f}',
-                     f'{clocked - changed:8.1f}', mw(pin), f'{pin / pin_power:6.1%}'])
+                     f'{clocked - changed:8.1f}', mw(pin), f'{pin / all_pin_power:6.1%}'])
     listed = ranked[:25]
     rows.append(['these 25 groups', '', f'{sum(r[1][0] for r in listed):,}', '', '',
                  f'{sum(r[1][1] - r[1][2] for r in listed):8.1f}', mw(sum(r[1][5] for r in listed)),
-                 f'{sum(r[1][5] for r in listed) / pin_power:6.1%}'])
+                 f'{sum(r[1][5] for r in listed) / all_pin_power:6.1%}'])
     rows.append(['all registers', '', f'{len(registers):,}', '', '',
-                 f'{sum(r[1] - r[2] for r in groups.values()):8.1f}', mw(pin_power), '100.0%'])
+                 f'{sum(r[1] - r[2] for r in groups.values()):8.1f}', mw(all_pin_power), '100.0%'])
     print('Register groups (bit and generate indices dropped) by idle clock edges: clocked is the')
     print('share of the clock\'s edges that reach a bit, changed the share on which its output changes,')
     print('idle the bits times their difference, per edge of the clock; pin is the clock-pin power')
@@ -628,6 +657,8 @@ def main(argv):
         census = classes[inst]
         if inst in macros:
             kind = ('macros', '')
+        elif inst in spare_flops:
+            kind = ('spare flops', 'placement')
         elif inst in registers:
             scan = any(pin == 'SI' for pin, _ in inputs_of[inst])
             kind = ('scan flops' if scan else 'flops without scan', 'synthesis')
@@ -637,6 +668,8 @@ def main(argv):
             kind = ('clock tree: SRAM buffers', 'clock tree')
         elif inst in tree:
             kind = ('clock tree', 'clock tree')
+        elif census in SPARE_CLASSES:
+            kind = (SPARE_CLASSES[census], 'placement')
         elif master.startswith('TIE'):
             kind = ('ties', 'synthesis')
         elif census == 'placed: synthesized logic':
