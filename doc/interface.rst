@@ -4,6 +4,9 @@ Groundsel interface
 This document gives what is seen at Groundsel's ports and registers. The formats, the descriptor layout,
 the bank map and the arithmetic are in the specification (Groundsel projector slice).
 
+It covers revisions 1 and 2 of the block. Revision 2 adds one STATUS bit, SATURATED, and reads a new ID
+value. Its ports and everything else are those of revision 1, and the text marks what revision 2 adds.
+
 Ports
 -----
 
@@ -88,7 +91,8 @@ error.
 ====== =============== ====== ============= ==============================================================
 offset name            access reset         fields
 ====== =============== ====== ============= ==============================================================
-0x00   ID              RO     0x4753_0001   block identifier
+0x00   ID              RO     0x4753_000N   block identifier, N the revision: 0x4753_0001 in revision
+                                            1, 0x4753_0002 in revision 2
 0x04   CTRL            RW     0             bit 0 MODE (0 forward, 1 transpose); bit 1 ZBASE (transpose
                                             zbase 0 or 8)
 0x08   DET_COLS        RW     512           bits 9:0 detector window width; 0 and values over 512 act as
@@ -103,7 +107,8 @@ offset name            access reset         fields
 0x28   CMD             WO     -             bits 2:0 command: 1 APPLY, 2 KERNEL, 3 CLEAR, 4 DRAIN; other
                                             codes do nothing; reads 0
 0x2C   STATUS          RO/W1C -             bit 0 CORE_RESET, bit 1 BUSY, bit 2 DROPPED (write 1 to
-                                            clear), bit 3 IDLE, bit 4 MODE (active), bit 5 OP
+                                            clear), bit 3 IDLE, bit 4 MODE (active), bit 5 OP; in
+                                            revision 2 also bit 6 SATURATED (write 1 to clear)
 0x30   STEPS           RO     0             steps issued since the core's reset, modulo 2^32
 0x34   CONFLICTS       RO     0             extra arbiter slots since the core's reset, modulo 2^32
 ====== =============== ====== ============= ==============================================================
@@ -124,11 +129,73 @@ IDLE         the core was idle at its latest status snapshot, and that snapshot 
              taken so far
 MODE         the mode that the core is using
 OP           a fill, drain or clear is running or a command is pending in the core
+SATURATED    revision 2 only, see Saturation flag
 ============ ============================================================================================
 
 IDLE, MODE, OP, STEPS and CONFLICTS come from the latest status snapshot, which trails the core by at
 most 12 pclk cycles. So IDLE reflects a descriptor or fill beat only when it is read 12 pclk cycles or
 more after that transfer; it reflects a command as soon as BUSY has fallen.
+
+Saturation flag (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reconstruction software needs to know when the blur clipped a value, so revision 2 keeps a sticky
+flag in STATUS.
+
+=== =========== ====== ===== =====================================================================
+bit name        access reset meaning
+=== =========== ====== ===== =====================================================================
+6   SATURATED   RO/W1C 0     the blur has saturated an output to 24 bits since the bit was last
+                             cleared
+=== =========== ====== ===== =====================================================================
+
+Every blur output that the saturation clips sets the bit, at either end of the range: a blurred sample
+in forward mode and a blurred correction in transpose mode. In transpose mode this includes the outputs
+in the padding of a short last row, which the dispatcher drops, so a model of the bit blurs all
+``R * DET_COLS`` positions of a view in both modes. A write with bit 6 set clears the bit, and a write
+with bit 6 clear leaves it. Each write-1-to-clear bit clears on its own, so a write of 0x4 clears DROPPED
+alone and a write of 0x44 clears both.
+
+The event reaches pclk with the status snapshot. The core holds a saturation until the next load of the
+status word, and the APB side takes the word three pclk edges after the load, once the request has
+passed its two-flop synchronizer. While the crossing runs, the core loads a word every six pclk cycles
+(three edges until the take and three until the acknowledge is seen falling, with a few clk cycles in
+between that fit within one pclk cycle at 709 ps and 10 ns), so a saturation waits at most six pclk
+cycles for a load and three more for the take. After a reset of either domain the first round trip can
+start two pclk cycles late, because the APB end of the crossing leaves reset two pclk edges after the
+core end, and a synchronizer that resolves late adds one more. That gives the worst case of 12 pclk
+cycles.
+
+Count pclk edges from the clk edge at which the blur writes the output into its output queue. In forward
+mode that edge comes no later than the first edge at which the sample is offered on ``proj_out``, so a
+testbench may count from there. Then:
+
+- a STATUS read whose setup phase starts at the 12th pclk edge or later returns SATURATED = 1, unless
+  the bit was cleared since;
+- a read that starts earlier may return 0 or 1, and one that starts before the third edge returns the
+  bit as it was before the output.
+
+Blurred corrections are not seen at any port. SATURATED and IDLE come from one snapshot, and the blur
+has no output in flight while the core is idle, so a read that returns IDLE = 1 after traffic also
+shows every saturation of that traffic, provided that bit 6 was not written with 1 since the traffic
+began. At the end of a case the flag can therefore be checked in both modes.
+
+Each reset alone acts on the flag as follows.
+
+- ``presetn`` alone clears the bit, and a read in the first pclk cycle after the reset returns 0. The core
+  keeps running, and the core end of the crossing loads no word during the reset. A saturation that the
+  core still holds when ``presetn`` asserts, or that comes while it is asserted, is therefore reported
+  after the reset: a read whose setup phase starts at the sixth pclk edge after ``presetn`` rises, or
+  later, returns 1, and one that starts before the fifth returns 0. A saturation whose word was already
+  loaded when ``presetn`` asserted is cleared or dropped with the bit. Saturations in the 12 pclk cycles
+  before ``presetn`` asserts may or may not be reported after the reset, earlier ones are cleared, and
+  every later one is reported.
+- ``rst_n`` alone, in mid-traffic or not, leaves the bit as it is, and the bit can be read and cleared
+  while the core is in reset. The saturation held in the core and a word still crossing are dropped, so
+  a saturation in the 12 pclk cycles before ``rst_n`` asserts may be lost, while an earlier one has set
+  the bit. The blur gives no output during the reset, and outputs still inside it are dropped with the
+  rest of the core traffic, uncounted. Every saturation from the end of the reset on is reported.
+- Both resets together clear the bit, and every saturation before them is lost.
 
 Responses
 ~~~~~~~~~
@@ -169,4 +236,18 @@ rst_n during traffic                                 all core traffic is dropped
                                                      are quiet until the reset ends; the first transfer may come
                                                      in the first cycle after it
 presetn during traffic                               core traffic goes on; a command still crossing is dropped
+write of 1 to SATURATED meeting a new saturation     revision 2: the snapshot that reports a saturation at the
+                                                     edge ending the write's access phase wins, and SATURATED
+                                                     stays 1
+write of 1 to SATURATED, no new saturation           revision 2: SATURATED reads 0 from the next access; a
+                                                     saturation that the core still holds or that is crossing
+                                                     sets it again within the bound of Saturation flag
+saturation in the first cycle after rst_n ends       revision 2: cannot occur, because the blur is empty after
+                                                     the reset and an output takes at least six cycles from its
+                                                     first step; every later saturation is reported
+saturation while rst_n is asserted                   revision 2: cannot occur; outputs still inside the blur are
+                                                     dropped with the core traffic, and SATURATED keeps its value
+saturation while presetn is asserted                 revision 2: the core holds it; SATURATED reads 0 after the
+                                                     reset and 1 from a read that starts at the sixth pclk edge
+                                                     after ``presetn`` rises
 ==================================================== ============================================================

@@ -387,6 +387,10 @@ crossing held words              the edge of the source's take
 The readers of the first four take them only in the cycle after the load, so the word that such a
 register keeps between loads never reaches an output.
 
+In revision 2 the held word of the status crossing is one bit wider, and the new bit is clocked with the
+rest of the word. The two other flops of revision 2, ``saturation_pending`` in core_ctrl and
+``saturated`` in apb_regs, are clocked on every edge like the control flops beside them.
+
 Crossings
 ---------
 
@@ -400,6 +404,14 @@ applied, and ``STATUS.DROPPED`` records it when the core reset alone dropped it.
 only when it has room for it (one pending command and one pending kernel write), and acknowledges it in
 the cycle in which it takes it. A crossing path is bounded by one core period (709 ps) in the
 constraints, which is far below the synchronizer's margin.
+
+From revision 2 on, the status snapshot also carries the blur's saturation event, as bit 71 of a 72-bit
+word. The core end loads its held word in exactly the cycles in which its ``src_ready`` is high, because
+its ``st_valid`` is the core reset, and an event that comes between two loads waits in
+``saturation_pending`` for the next one. While the crossing runs, the core loads a word every six pclk
+cycles and the APB end takes it three pclk edges later. So the event needs no crossing or synchronizer of
+its own, and no event is lost outside a reset. The interface document (Groundsel interface, Saturation
+flag) gives the resulting bounds.
 
 Resets
 ------
@@ -432,6 +444,13 @@ but those of the crossings' held words is open during reset, so one edge clears 
 latch may hold a random enable at the first edge, so two edges are needed, and the third cycle of the
 pulse is margin for a pulse that starts just before an edge.
 
+In revision 2, ``rst_n`` alone also clears ``saturation_pending`` and drops a status word in flight, so
+a saturation that the APB side has not yet taken is lost, while ``STATUS.SATURATED`` keeps its value.
+``presetn`` alone clears ``STATUS.SATURATED`` and leaves ``saturation_pending`` alone. The core end of
+the status crossing is held in reset with the APB end, so it loads no word until the reset ends, and the
+first snapshot after the reset reports every saturation that the core held or saw in the meantime. Both
+new flops with a reset clear at the first edge, so the minimum assertion stays at three cycles.
+
 Floorplan
 ---------
 
@@ -457,6 +476,40 @@ straps on M8 every 10.8 um and on M9 every 21.6 um, which carry no signals; it r
 pins from M5. The block's supply pins are the M9 straps. The IR budget is 3% per rail with 1.5 mW per
 256x64 macro and 2.5 mW for the 256x128. Those macro figures are assumed, not taken from a
 characterized view, so every static drop reported for the block is an estimate that rests on them.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layout carries spare cells, so that a fix found after the base layers are
+committed costs only metal masks. A stage after global placement places 80 groups of them, about 1% of
+the routed standard-cell area (130.7 um2 and 1,200 cells in all). The mix follows the fixes that this
+block would need:
+
+=================== ======= ==================================================================
+cell                 count   use in a fix
+=================== ======= ==================================================================
+INVx1                2       polarity, since every register has only QN; a mux select
+BUFx2, BUFx4         1 + 1   a tap on a far or heavily loaded net
+HB2xp67              1       hold on a new short path
+NAND2x1, NOR2x1      2 + 2   any small function
+AOI21x1, OAI21x1     1 + 1   an and-or in one stage, such as a set that wins over a clear
+XOR2x1               1       a compare or a parity bit
+AO22x1               1       a load enable in front of a spare flop (the kit has no MUX2)
+SDFHx1               1       new state, on the clock of the logic around the group
+TIELOx1              1       ties every input of the group
+=================== ======= ==================================================================
+
+The spacing comes from the wire that a fix can afford at 709 ps. An x1 spare drives about 5.1 kOhm at
+SS, and a signal wire takes 0.17 fF and 32 Ohm per um, so 40 um of wire costs it about 40 ps. The core
+is cut into bins of 40 um, and every bin with logic gets one group, so that a fix of two hops (fan-in to
+spare, spare to fan-out) costs under about 80 ps of wire, a ninth of the period. The other groups go to
+the bins by the registers of the blur, the APB and command control, the arbiter, the port registers and
+the queues, where late fixes are most likely, and each sits at the centroid of a slice of those
+registers. A group's flop takes the clock of most registers in its slice: 77 flops are on clk and 3 on
+pclk, beside the APB registers. The flops are scan flops on a leaf of their tree, stitched into their
+domain's chains with D tied, and carry no dont_touch, so that the tree builder and the chain stitch treat
+them like any other register. The logic spares and ties are dont_touch, so that repair and Vt recovery
+leave them alone; their outputs are open.
 
 Clock tree, scan and Vt
 -----------------------
@@ -584,3 +637,70 @@ transpose slot           2       a bank reads on odd and writes on even edges
 drain output buffer      4       the three-cycle bank read latency plus one registered credit
 window                   3 x 3   a spread below one voxel keeps four footprints in it
 ======================== ======= =========================================================================
+
+Revision 2
+----------
+
+Revision 2 adds ``STATUS.SATURATED``, a sticky flag that tells the reconstruction software that the blur
+clipped an output to 24 bits, and ID reads 0x4753_0002. Release 1.1 is frozen, so the RTL change is a
+patch that ``make rev2-src`` applies to a copy of the sources, and the layout takes it as a metal-only ECO
+on spare cells. That keeps it to three flops and about fifteen gates.
+
+The event comes from blur_mac, which already forms ``overflow`` to pick the clamped value and now also
+gives it out as ``sample_saturated``, valid with ``sample_valid``. Every ``sample_valid`` of the MAC
+writes the blur's output queue, so detector_blur passes ``blur_saturated = sample_valid &
+sample_saturated`` up as a one-cycle event without further qualification. In transpose mode that counts
+the padding outputs of a short last row, which the dispatcher drops at the head of the queue. Leaving
+them out would take a saturation bit through every queue entry to the point of the drop, which is far
+beyond the spares.
+
+core_ctrl holds the event in ``saturation_pending`` (clk, synchronous reset like its neighbours) until
+the status crossing loads its held word::
+
+    saturation_event   = saturation_pending | blur_saturated
+    saturation_pending <= rst_n & ~st_ready & saturation_event
+    st_data[71]        = saturation_event
+
+``st_ready`` is the crossing's ``src_ready``, which the top level already wired to core_ctrl in revision
+1. An event in a load cycle goes into the word at once, and any other sets the flop, which the next load
+copies into the word and clears. ``StatusWidth`` goes from 71 to 72, and the held word gains one flop
+with no reset on the word's gated clock.
+
+apb_regs holds ``saturated`` (pclk, cleared by the APB domain's synchronized reset alone). It is set
+when the APB end takes a snapshot with bit 71 set and cleared by a write to STATUS with bit 6 set. A set
+wins over a clear in the same cycle, as it does for DROPPED, so a clear never hides an event that
+arrives with it. STATUS reads the flop as bit 6.
+
+The event needs no new crossing, because the snapshot already crosses continuously with held data and a
+four-phase handshake. The new bit is held in the word with the other 71 while ``req`` is high, like
+them. A crossing of its own for a one-cycle pulse would need a toggle flop, a synchronizer and an edge
+detector in the other domain, that is more spare flops than the change has, and one more crossing to
+constrain and check.
+
+We estimate the cells from the structure of the synthesized netlist as follows.
+
+=================================== ======================================================================
+item                                cells
+=================================== ======================================================================
+``u_ctrl.saturation_pending``       one scan flop
+bit 71 of the status held word      one scan flop, on the held word's gated clock
+``u_apb.saturated``                 one scan flop
+event and pending logic             OAI21, NAND2 and NOR2, and one or two buffers on the wire from the
+                                    blur
+set and clear of ``saturated``      about five (NAND2, NOR2, OAI21, INV)
+STATUS bit 6 read path              two
+ID 0x4753_0002                      two for the term of bit 1, and a tie cell in place of the term of
+                                    bit 0
+=================================== ======================================================================
+
+The synthesized netlist already has the inverse of ``overflow`` as the select of the clamp multiplexers,
+and the flops give QN. So one OAI21 forms ``saturation_event`` from the inverses of ``sample_valid``,
+``overflow`` and ``saturation_pending``, and ``NOR2(st_ready, NAND2(saturation_event, rst_n))`` is the
+next ``saturation_pending``. The new flops keep their RTL polarity, as synthesis does, so that
+equivalence checking can pair them.
+
+The event path runs in one core cycle from the blur's total register, at the east end of the band, to
+the pending flop and the held word beside the status crossing in the south strip. It has the clamp
+select and three gates of logic. The OAI21 is placed next to the blur and the NAND2 and NOR2 next to the
+pending flop, so most of the 688 ps (709 ps less the setup uncertainty) is left for the buffered wire
+between them.
