@@ -42,6 +42,9 @@ for table, keys in ((design, ("files", "inc")), (bench, ("files", "inc", "data")
             table[key] = [prefix + path for path in table[key]]
 for key in ("spec", "model"):
     design[key] = prefix + design[key]
+# The bench reads its cases from tests/cases unless told otherwise, and
+# sign-off runs it from the repository root
+bench["plusargs"] = [arguments + " +cases=" + prefix + "tests/cases" for arguments in bench["plusargs"]]
 paths = design["files"] + design.get("inc", []) + bench["files"] + bench.get("inc", []) + bench.get("data", [])
 for path in paths + [design["spec"], design["model"]]:
     if not os.path.exists(path):
@@ -84,9 +87,9 @@ $(REV2_TB)/obj/groundsel_tb: $(REV2_TB)/bench.key
 	@$(MAKE) --no-print-directory -f tb/tb.mk $@ TB_BUILD=$(REV2_TB) TB_SOURCES="$(REV2_BENCH_FILES)" \
 		TB_DUT_SOURCES="$(REV2_DESIGN_FILES) $(REV2_MODEL_FILES)"
 
-# One run for each plusargs entry of the copy's design.json. Runs start in the copy, where the
-# bench finds tests/cases as it does in the checkout. A run passes when it exits with 0 and its
-# last line is BENCH PASS.
+# One run for each plusargs entry of the copy's design.json, from the repository root as in
+# sign-off; each entry names the copy's cases. A run passes when it exits with 0 and its last
+# line is BENCH PASS.
 REV2_PERIOD_NS := 0.709
 
 rev2-bench: $(REV2_TB)/obj/groundsel_tb
@@ -94,10 +97,10 @@ rev2-bench: $(REV2_TB)/obj/groundsel_tb
 		$(REV2_DIR)/design.json > $(REV2_TB)/runs.txt
 	@failed=0; passed=0; \
 	while IFS= read -r arguments; do \
-		name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/ +/,/g'); \
+		name=$$(echo "$$arguments" | sed -e 's/ +cases=.*//' -e 's/^+//' -e 's/ +/,/g'); \
 		log=$(REV2_TB)/$$(echo "$$name" | tr '/' '_').log; \
 		start=$$(date +%s.%N); \
-		(cd $(REV2_SRC) && $(CURDIR)/$(REV2_TB)/obj/groundsel_tb $$arguments +period_ns=$(REV2_PERIOD_NS)) > $$log 2>&1; \
+		$(REV2_TB)/obj/groundsel_tb $$arguments +period_ns=$(REV2_PERIOD_NS) > $$log 2>&1; \
 		status=$$?; \
 		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
 		if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
