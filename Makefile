@@ -296,6 +296,7 @@ signoff: $(BUILD_DIR)/9_final.gds views
 	for check in $(REV2_OWN_CHECKS); do \
 		$(REV2_MAKE) SCAN_BUILD=build/rev2/scan $$check || { echo "FAILED: make $$check (revision 2)"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory rev2-gds-diff || { echo "FAILED: make rev2-gds-diff"; status=1; }; \
 	$(REV2_MAKE) handoff SIGNOFF_RUN=$(SIGNOFF_RUN) || { echo "FAILED: make handoff (revision 2)"; status=1; }; \
 	exit $$status
 
@@ -474,7 +475,17 @@ rev2-paths-here: views
 	$(call eco_paths,slow,max)
 	$(call eco_paths,fast,min)
 
+# What the revision 2 GDS changes against the base's, layer by layer; the
+# check must fail on two copies of one layout
+rev2-gds-diff: rev2
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_diff.py -rd base=$(BUILD_DIR)/9_final.gds \
+		-rd changed=build/rev2/9_final.gds > build/rev2/gds_diff.log 2>&1; status=$$?; grep -v ': 0.000 um2' build/rev2/gds_diff.log; exit $$status
+rev2-gds-diff-fails: $(BUILD_DIR)/9_final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_diff.py -rd base=$(BUILD_DIR)/9_final.gds \
+		-rd changed=$(BUILD_DIR)/9_final.gds > $(BUILD_DIR)/gds_diff_same.log 2>&1; \
+		test $$? -eq 1 && grep 'the two files hold the same layout' $(BUILD_DIR)/gds_diff_same.log
+
 # Scan shift through every chain of the revision 2 netlist
 rev2-scan-shift: rev2
 	$(REV2_MAKE) SCAN_BUILD=build/rev2/scan scan-shift
-.PHONY: rev2 rev2-paths rev2-paths-here rev2-scan-shift
+.PHONY: rev2 rev2-paths rev2-paths-here rev2-scan-shift rev2-gds-diff rev2-gds-diff-fails
