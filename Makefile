@@ -485,7 +485,15 @@ rev2-gds-diff-fails: $(BUILD_DIR)/9_final.gds
 		-rd changed=$(BUILD_DIR)/9_final.gds > $(BUILD_DIR)/gds_diff_same.log 2>&1; \
 		test $$? -eq 1 && grep 'the two files hold the same layout' $(BUILD_DIR)/gds_diff_same.log
 
+# Endpoints under a hold slack at FF (HOLD_UNDER_PS) under the layout constraints, from the views' SPEF
+HOLD_UNDER_PS ?= 6
+hold-list: views
+	HOLD_LIBS="$(FAST_LIBS)" HOLD_NETLIST=$(BUILD_DIR)/9_final.v HOLD_SPEF=$(VIEW_DIR)/$(DESIGN)_fast.spef \
+		HOLD_SDC=$(FLOW_SDC) HOLD_UNDER_PS=$(HOLD_UNDER_PS) HOLD_REPORT=$(BUILD_DIR)/hold_list.txt \
+		$(PNR_RUN) scripts/hold_list.tcl > $(BUILD_DIR)/hold_list.log 2>&1 || { tail -20 $(BUILD_DIR)/hold_list.log; exit 1; }
+	grep '^hold_list:' $(BUILD_DIR)/hold_list.log
+
 # Scan shift through every chain of the revision 2 netlist
 rev2-scan-shift: rev2
 	$(REV2_MAKE) SCAN_BUILD=build/rev2/scan scan-shift
-.PHONY: rev2 rev2-paths rev2-paths-here rev2-scan-shift rev2-gds-diff rev2-gds-diff-fails
+.PHONY: rev2 rev2-paths rev2-paths-here rev2-scan-shift rev2-gds-diff rev2-gds-diff-fails hold-list
