@@ -297,21 +297,23 @@ south on the east half, so both ends lie near the south edge. Once the clock tre
 is put in an order in which the flops of one clock leaf follow each other, with the same members and
 ends. No chain crosses a clock domain.
 
-================================ ======= ============== ===================================
-chains                           clock   flops a chain  scan_out against the bit at scan_in
-================================ ======= ============== ===================================
-0 to 2, 4 to 6, 8 to 10, 12, 13  clk     965            inverted
-3, 7, 11, 14                     clk     966            true
-15                               pclk    518            true
-================================ ======= ============== ===================================
+=========================================== ======= ============== ===================================
+chains                                      clock   flops a chain  scan_out against the bit at scan_in
+=========================================== ======= ============== ===================================
+0, 1, 3, 5, 6, 8, 10, 11, 13                clk     970            true
+2, 4, 7, 9, 12, 14                          clk     971            inverted
+15                                          pclk    521            inverted
+=========================================== ======= ============== ===================================
 
-The lengths and polarities were traced on f9's final netlist (commit 4b28fc6) with
-``scripts/scan_chains.py``, and no step from one flop to the next there passes an odd number of
-inverters, so the polarity of every bit follows from its position alone. ``make scan-shift`` shifts a
-pattern through every chain of the final netlist.
+Since release 1.2 the chains also hold the 80 spare flops (77 on clk, 3 on pclk). The lengths and
+polarities were traced with ``scripts/scan_chains.py`` on the revision 2 netlist, whose chains are the
+base's (run b1, commit 38e4e73), and no step from one flop to the next there passes an odd number of
+inverters, so the polarity of every bit follows from its position alone. ``make scan-shift`` and ``make
+rev2-scan-shift`` shift a pattern through every chain of the base and the revision 2 netlists. In
+release 1.1 (run f9) the chains held 965 or 966 flops on clk and 518 on pclk.
 
 Shift runs both clocks at 10 ns (100 MHz) from the tester with ``scan_en`` high, which also opens every
-clock gate, so the longest chain loads in 9.66 us. The shift simulation held both resets inactive after
+clock gate, so the longest chain loads in 9.71 us. The shift simulation held both resets inactive after
 an initial reset, and test patterns should do the same, because the synchronizer flops are on no chain.
 
 Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
@@ -321,8 +323,8 @@ Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
 - When unloading, ``scan_out`` shows the complement of flop L's captured value before the first shift
   edge, and after k shift edges it shows flop L - k's captured value, complemented when k is even.
 
-For example, on chain 15 (L = 518) the first bit out is the complement of flop 518, the second is flop
-517 as captured, and a bit shifted straight through comes out true after 518 edges.
+For example, on chain 15 (L = 521) the first bit out is the complement of flop 521, the second is flop
+520 as captured, and a bit shifted straight through comes out inverted after 521 edges.
 
 ``scan_en`` reaches the scan enable of every flop and clock gate (15,198 pins in f9's final netlist)
 through a buffer tree. Neither sign-off mode times it, because both hold it by case analysis. The
@@ -331,14 +333,17 @@ farthest pin. So ``scan_en`` must change at least half a shift period before the
 pclk, and capture runs at the shift frequency. An at-speed capture would need a faster ``scan_en`` tree.
 
 =================================================================== =======
-figure (r3 final netlist and SS parasitics, flow constraints)       value
+figure (SS parasitics, flow constraints)                            value
 =================================================================== =======
-``scan_en`` pin to the farthest scan enable (of 15,198)             1.51 ns
+``scan_en`` pin to the farthest scan enable, release 1.1 (r3)       1.51 ns
+the same, revision 2 of release 1.2 (15,278 pins)                   1.40 ns
 =================================================================== =======
 
 ``make scan-en-delay`` measured it on the release layout of run r3, which is f9's, with the layout
-tool's timing engine; OpenSTA, run on the same files, gave 1.51 ns too. The farthest pin is the scan enable of
-a clock gate in ray stepper 0. On the layout of f6 (commit 3fceaf1) the same delay was 1.57 ns.
+tool's timing engine; OpenSTA, run on the same files, gave 1.51 ns too. The farthest pin was the scan
+enable of a clock gate in ray stepper 0. On the revision 2 layout (the ECO on run b1's base, measured
+with the same target in the revision 2 build) the farthest pin is a scatter-network register. On the
+layout of f6 (commit 3fceaf1) the same delay was 1.57 ns.
 
 Timing margins
 --------------
