@@ -138,3 +138,63 @@ shows it. Run names are the testbench's runs (``+test=NAME``) and the flow's sta
      - The scatter network carries nine entries a group in every view.
      - ``tr_pass``, ``edges`` and ``faces``, whose transpose cases hold 30 z-dominant steps on which a
        group touches nine words
+
+Revision 2
+----------
+
+Revision 2 (``STATUS.SATURATED`` and the new ID) was reviewed by working its cases cycle by cycle through
+the patched RTL and by evaluating every spare-cell equation of the ECO against that RTL. The snapshot
+crossing and its bound of 12 pclk cycles, each reset alone and both, a clear meeting a snapshot with and
+without a saturation, and a saturation just after each reset behave as the specification (Groundsel
+projector slice, Revision 2) and the interface document (Groundsel interface, Saturation flag) state, and
+the ECO's logic equals the RTL's, so the rows below concern how the ECO is built and described.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - minor
+     - The specification (Revision 2 cell table, and Clocks) puts bit 71 of the status held word on the
+       held word's gated clock and counts about fifteen gates, with a tie cell for ID bit 0. The ECO takes
+       a spare flop on the free-running clk tree instead and holds it with an AO22 on the gate's enable and
+       two inverters, so the bit is clocked on every core edge. It uses 20 gates (7 INV, 4 NAND2, 4 NOR2,
+       3 OAI21, one AOI21 and one AO22) and no tie cell. The logic is the same, but the layout breaks the
+       rule that a crossing's held word is clocked only for the source's take, and the table does not
+       describe it.
+     - Describe the ECO as built in the Revision 2 table and in Clocks (a free-running flop with a hold
+       multiplexer, 3 flops and 20 gates out of the 80 spare groups). Moving the spare flop's clock pin
+       onto the held word's gated clock net would save three gates, but it changes a clock net after the
+       tree was built.
+     - the specification's Revision 2 section now gives the ECO as built; sign-off's equivalence check
+       (run e1)
+   * - V2
+     - minor
+     - The ECO keeps the spare names of the three new flops. The equivalence check of the revision 2 ECO
+       netlist against the resynthesized patched RTL lists ``u_ctrl.saturation_pending``, bit 71 of
+       ``u_status_cdc.src_word`` and ``u_apb.saturated`` as registers without partner, and the three spare
+       flops that hold them as well. That check ended inconclusive, for other causes too, and the points
+       that rest on these registers (STATUS bit 6 and the pending logic) were not compared in full. The
+       specification expects the kept polarity to be enough for pairing.
+     - Rename the three spare flops in the ECO script to the register names that synthesis gives the
+       patched RTL, or give the equivalence check these three pairs.
+     - sign-off's equivalence check (ECO netlist against the resynthesized patched RTL), which pairs
+       them and passes (run e1); the equivalence checker of the flow stays inconclusive on them (Tools
+       notes, Functional ECO)
+   * - V3
+     - minor
+     - The ECO finds the STATUS decode by its synthesized net number (``_058924_``) and checks only that a
+       NAND3 drives it and that its cone reaches ``apb_paddr[11:2]``. Two other nets of the base pass the
+       same check, the decodes of WEIGHT01 (``_019077_``) and KDATA1 (``_019080_``). On a base whose nets
+       are numbered differently, SATURATED could land at offset 0x0C and be cleared by writes to WEIGHT01
+       without the ECO stopping, although it is meant to stop on a changed base.
+     - Check the function of each tapped decode before connecting to it (evaluate its cone for offset
+       0x2C, or 0x00 for the ID decode, against every other offset) and stop on any other result.
+     - ``flow/groundsel/rev2_eco.tcl`` now evaluates both decodes at all 1,024 indices from the cells'
+       Liberty functions; pointed at WEIGHT01's decode it stops ("does not decode index 0x0B"), and on
+       the right nets it gives the same DEF byte for byte; sign-off's equivalence check (run e1)

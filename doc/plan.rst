@@ -644,7 +644,7 @@ Revision 2
 Revision 2 adds ``STATUS.SATURATED``, a sticky flag that tells the reconstruction software that the blur
 clipped an output to 24 bits, and ID reads 0x4753_0002. Release 1.1 is frozen, so the RTL change is a
 patch that ``make rev2-src`` applies to a copy of the sources, and the layout takes it as a metal-only ECO
-on spare cells. That keeps it to three flops and about fifteen gates.
+on spare cells. That keeps it to three flops and 20 gates.
 
 The event comes from blur_mac, which already forms ``overflow`` to pick the clamped value and now also
 gives it out as ``sample_saturated``, valid with ``sample_valid``. Every ``sample_valid`` of the MAC
@@ -677,30 +677,40 @@ them. A crossing of its own for a one-cycle pulse would need a toggle flop, a sy
 detector in the other domain, that is more spare flops than the change has, and one more crossing to
 constrain and check.
 
-We estimate the cells from the structure of the synthesized netlist as follows.
+The ECO (``flow/groundsel/rev2_eco.tcl``) maps the change onto spares as follows. Each spare is the
+nearest unused one of its kind to the drivers of its inputs.
 
 =================================== ======================================================================
-item                                cells
+item                                spare cells
 =================================== ======================================================================
-``u_ctrl.saturation_pending``       one scan flop
-bit 71 of the status held word      one scan flop, on the held word's gated clock
-``u_apb.saturated``                 one scan flop
-event and pending logic             OAI21, NAND2 and NOR2, and one or two buffers on the wire from the
-                                    blur
-set and clear of ``saturated``      about five (NAND2, NOR2, OAI21, INV)
-STATUS bit 6 read path              two
-ID 0x4753_0002                      two for the term of bit 1, and a tie cell in place of the term of
-                                    bit 0
+``u_ctrl.saturation_pending``       one scan flop on clk
+bit 71 of the status held word      one scan flop on clk, loaded through an AO22 whose select is the
+                                    held word's clock-gate enable, with two inverters (select and QN)
+``u_apb.saturated``                 one scan flop on pclk
+event and pending logic             OAI21, NAND2 and NOR2
+set and clear of ``saturated``      NOR2, NAND2, NOR2, NAND2, INV, NAND2 and AOI21
+STATUS bit 6 read path              OAI21 and INV, in front of the existing NOR2 of ``read_data[6]``
+ID 0x4753_0002                      INV and NOR2 on ``read_data[0]``, two INV and OAI21 on
+                                    ``read_data[1]``
+total                               3 flops and 20 gates (7 INV, 4 NAND2, 4 NOR2, 3 OAI21, AOI21, AO22)
 =================================== ======================================================================
+
+The spare flops are on the free-running tree, and the ECO re-clocks nothing. So bit 71 is not on the
+held word's gated clock as in the RTL: its flop is clocked on every core edge and holds its value
+through the AO22 while the enable is low. The value is the same in every cycle, so the word is still
+held while ``req`` is high, and sign-off's equivalence check proves the ECO's netlist equal to the
+resynthesized RTL, where the gated clock stands as an enable. It costs three gates and a little clock
+power.
 
 The synthesized netlist already has the inverse of ``overflow`` as the select of the clamp multiplexers,
 and the flops give QN. So one OAI21 forms ``saturation_event`` from the inverses of ``sample_valid``,
 ``overflow`` and ``saturation_pending``, and ``NOR2(st_ready, NAND2(saturation_event, rst_n))`` is the
-next ``saturation_pending``. The new flops keep their RTL polarity, as synthesis does, so that
-equivalence checking can pair them.
+next ``saturation_pending``, with ``rst_n`` taken from a leaf of the core reset's tree. The spare flops
+keep the RTL registers' polarity, but not their names.
 
-The event path runs in one core cycle from the blur's total register, at the east end of the band, to
-the pending flop and the held word beside the status crossing in the south strip. It has the clamp
-select and three gates of logic. The OAI21 is placed next to the blur and the NAND2 and NOR2 next to the
-pending flop, so most of the 688 ps (709 ps less the setup uncertainty) is left for the buffered wire
-between them.
+The event path runs in one core cycle from the blur's total register to the pending flop and the held
+word's flop, which the ECO found beside the blur's sample-valid register, 20 to 30 um from both. It has
+the clamp select and three gates of logic, and 274.2 ps of setup slack at SS in run e1's layout (``make
+rev2-paths``). The new paths' least hold slack at FF is 54.4 ps, from ``apb_pwdata[6]`` to
+``saturated``.
+

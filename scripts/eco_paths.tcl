@@ -2,7 +2,8 @@
 # (eco_rev2_*), at one corner, from the final netlist, that corner's
 # extracted parasitics and the mode's constraints. make rev2-paths runs it
 # with ECO_LIBS, ECO_NETLIST, ECO_SPEF, ECO_SDC, ECO_CHECK (max or min) and
-# ECO_REPORT set. Fails if no path goes through those nets.
+# ECO_REPORT set; ECO_NETS names other nets in place of eco_rev2_*. Fails if
+# no path goes through those nets.
 
 foreach name {ECO_LIBS ECO_NETLIST ECO_SPEF ECO_SDC ECO_CHECK ECO_REPORT} {
     if {![info exists ::env($name)]} { puts stderr "eco_paths: $name is not set"; exit 1 }
@@ -14,8 +15,9 @@ read_spef $::env(ECO_SPEF)
 read_sdc $::env(ECO_SDC)
 
 # Endpoints of the new logic: the loads at the end of each new net's cone
-set nets [get_nets eco_rev2_*]
-if {[llength $nets] == 0} { puts stderr "eco_paths: no eco_rev2_ net in the netlist"; exit 1 }
+set pattern [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : "eco_rev2_*"}]
+set nets [get_nets $pattern]
+if {[llength $nets] == 0} { puts stderr "eco_paths: no net $pattern in the netlist"; exit 1 }
 set channel [open $::env(ECO_REPORT) w]
 set worst ""
 set count 0

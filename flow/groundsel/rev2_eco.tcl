@@ -260,6 +260,43 @@ proc cone_ports {net {depth 0}} {
     return [lsort -unique $ports]
 }
 
+# Value of a net for given port values, through the combinational cells of
+# its cone, each by its Liberty function
+proc cone_value {net values} {
+    foreach bterm [$net getBTerms] {
+        return [dict get $values [$bterm getName]]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { error "ECO: net [$net getName] has no driver" }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} { error "ECO: the cone of a decode reaches [$inst getName]" }
+    set master [[$inst getMaster] getName]
+    set expression [get_property [lindex [get_lib_pins */$master/[[$driver getMTerm] getName]] 0] function]
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set pin [[$term getMTerm] getName]
+        if {![regexp "\\m$pin\\M" $expression]} continue
+        regsub -all "\\m$pin\\M" $expression [cone_value [$term getNet] $values] expression
+    }
+    return [expr [string map {* && + ||} $expression]]
+}
+
+# A decode of one register index, word address apb_paddr[11:2]: the net
+# equals value at that index and the other value at every other index
+proc expect_decode {net index value} {
+    for {set address 0} {$address < 1024} {incr address} {
+        set values {}
+        for {set bit 0} {$bit < 10} {incr bit} {
+            dict set values "apb_paddr\[[expr {$bit + 2}]\]" [expr {($address >> $bit) & 1}]
+        }
+        set expected [expr {$address == $index ? $value : !$value}]
+        if {[cone_value $net $values] != $expected} {
+            error [format "ECO: net %s does not decode index 0x%02X (wrong at 0x%02X)" [$net getName] $index $address]
+        }
+    }
+    return $net
+}
+
 proc expect_cone {net ports} {
     set found [cone_ports $net]
     if {$found ne [lsort $ports]} {
@@ -335,10 +372,11 @@ set word_load_n [use_spare inv word_load_n [dict create A $word_load]]
 set word_q [use_spare inv word_q [dict create A [flop_output $word]]]
 connect_d $word [use_spare mux word_next [dict create A1 $word_load A2 $event_or_pending B1 $word_load_n B2 $word_q]]
 
-# Base nets of the APB side, each checked by the ports its cone reaches
+# Base nets of the APB side, each checked by the ports its cone reaches, and
+# the address decodes by their value at every register index
 set address_ports [lmap bit {2 3 4 5 6 7 8 9 10 11} { format "apb_paddr\[%d\]" $bit }]
-set status_n [expect_cone [expect_driver [$block findNet _058924_] NAND3*] $address_ports]
-set id [expect_cone [expect_driver [$block findNet _030372_] NOR3*] $address_ports]
+set status_n [expect_decode [expect_cone [expect_driver [$block findNet _058924_] NAND3*] $address_ports] 0x0B 0]
+set id [expect_decode [expect_cone [expect_driver [$block findNet _030372_] NOR3*] $address_ports] 0x00 1]
 set write_n [expect_cone [expect_driver [$block findNet _019071_] NAND3*] {apb_psel apb_penable apb_pwrite}]
 set read_off [expect_driver [$block findNet _071050_] OR4*]
 set snap_load [pin_net u_apb.u_cg_snap.u_icg ENA]
