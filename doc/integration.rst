@@ -438,6 +438,18 @@ in every cycle, and both ended equivalent (exit 0) on the netlists of r1 (commit
 ``u_blur.u_mac.product[0]`` swapped in a copy of the synthesized netlist, the same job found neither a
 relation nor a difference and stopped at its 540 s budget (exit 2), which fails the target.
 
+For revision 2, sign-off's equiv check proves the ECO's netlist equal to the resynthesized patched RTL,
+but the flow's own equivalence job on the same pair ended inconclusive (exit 2), because it paired none
+of the three new registers with the spare flops that hold them (Tools notes, Functional ECO). So revision
+2 has no proof from the project's own equivalence checker.
+
+The locked testbench in the checkout has a fault that shows only under Verilator, the simulator of
+sign-off's bench. Its two ``always @(rst_n)`` and ``always @(presetn)`` blocks never run there, so the
+times they record stay 0: the CORE_RESET timing checks of ``resets`` and ``reset_min`` check less than
+they say, and in ``reset_min``'s trials of ``rst_n`` inside ``presetn``, ``presetn`` can be released
+before its minimum of three cycles. The testbench is locked, so release 1.1 and the base keep it; the
+revision 2 copy makes both blocks edge-sensitive (``eco/rev2_tb.patch``).
+
 Targets and results
 -------------------
 
@@ -507,6 +519,28 @@ and every release 1.1 goal is met. The release run r3 is ``make signoff`` from a
 with an empty build folder and an empty HOME. It rebuilt f9's layout, gave
 ``SIGNOFF PASS groundsel: 30 passed`` in release mode with the lock compared, and passed the own checks
 and the hand-off (runs, r3 release 1.1).
+
+Release 1.2 carries two layouts. The base (run b1, flow of commit 38e4e73) is release 1.1's RTL with
+80 groups of spare cells placed after global placement (Groundsel projector slice, section Spare
+cells). Revision 2 (run e1) is the first functional change, made on that base as a metal-only ECO:
+``STATUS.SATURATED`` and the ID 0x4753_0002 (Groundsel interface, Saturation flag). The hand-off of
+release 1.2 is revision 2's layout.
+
+What changes for the top:
+
+- The ports, the pin shapes and the LEF are the base's, and the base's LEF is release 1.1's byte for
+  byte, so the top's floorplan and routing stay as they are.
+- The timing views of revision 2 stand in ``views/rev2/``; the base's stay in ``views/``. Their port
+  timing differs from release 1.1's by the layout around the spares (run b1).
+- The scan chains hold the spare flops too (section Scan).
+- Software reads the revision from ID and the saturation flag from STATUS bit 6.
+
+Spares left for later fixes: revision 2 used 3 of the 80 spare flops (2 of 77 on clk, 1 of 3 on pclk)
+and 20 gates from 8 groups (``make census`` on the revision 2 layout lists them as used). A later change
+follows the same steps: a patch of the copied sources in ``eco/``, a script like
+``flow/groundsel/rev2_eco.tcl`` that finds spares by query near their inputs and stops on any base net
+it does not recognize, and a sign-off configuration with a ``[frozen]`` table against the released
+layout.
 
 Building and testing
 --------------------
