@@ -444,8 +444,8 @@ of the three new registers with the spare flops that hold them (Tools notes, Fun
 2 has no proof from the project's own equivalence checker.
 
 The locked testbench in the checkout has a fault that shows only under Verilator, the simulator of
-sign-off's bench. Its two ``always @(rst_n)`` and ``always @(presetn)`` blocks never run there, so the
-times they record stay 0: the CORE_RESET timing checks of ``resets`` and ``reset_min`` check less than
+sign-off's bench. Its two ``always @(rst_n)`` and ``always @(presetn)`` blocks were seen not to run
+under Verilator 5.046, so the times they record stay 0: the CORE_RESET timing checks of ``resets`` and ``reset_min`` check less than
 they say, and in ``reset_min``'s trials of ``rst_n`` inside ``presetn``, ``presetn`` can be released
 before its minimum of three cycles. The testbench is locked, so release 1.1 and the base keep it; the
 revision 2 copy makes both blocks edge-sensitive (``eco/rev2_tb.patch``).
