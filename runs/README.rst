@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's and r3's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's and e1's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -28,6 +28,8 @@ f8    6c7d170  sign-off OPEN    +4.4       0           +3.6 FF   0        0 / 0 
 r2    21cff0f  release FAIL     +4.4       0           +3.6 FF   0        0 / 0 50,870         105,682
 f9    4b28fc6  sign-off PASS    +12.3      0           +2.8 FF   0        0 / 0 50,870         96,591
 r3    c054cef  release PASS     +12.3      0           +2.8 FF   0        0 / 0 50,870         96,591
+b1    38e4e73  sign-off PASS    +4.6       0           +1.3 FF   0        0 / 0 50,870         98,020
+e1    6bd3738  sign-off PASS    +4.3       0           +1.3 FF   0        0 / 0 50,870         98,020
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -75,6 +77,12 @@ Records:
 - r3's layout through the drc check with seeds 1 to 14: 333 of the 532 windows checked in all, no
   marker beyond the stock rules; the draw keeps avoiding the windows over the SRAMs:
   ``r3-drc-windows.rst`` (tables by ``scripts/drc_windows.py``)
+- b1, the release 1.2 base: release 1.1's RTL and flow with 80 spare-cell groups placed after global
+  placement, ``signoff run --record``: SIGNOFF PASS, 29 passed, the release 1.1 goals met with the
+  spares' own cells and area added: ``b1-spares-base.rst``
+- e1, revision 2 (STATUS.SATURATED, ID 0x4753_0002) as a metal-only ECO on b1 with its own
+  configuration (``signoff/groundsel-rev2.toml``): SIGNOFF PASS, 31 passed, 0 cells added, removed,
+  moved or resized, 47 nets rerouted: ``e1-rev2-eco.rst``
 
 RTL freeze
 ----------
@@ -91,3 +99,6 @@ breakdown of r1 showed clocked on every edge and loaded on few (``r1-power-basel
 stayed frozen. Run f9 changed it again for the placed-cell goal of release 1.1: pipeline copies of
 registers hold the complement of what they copy, which removed the inverters in front of them
 (``f9-placed-cells.rst``). The function is unchanged, and the locked testbench passes on it.
+
+Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy of it through
+``eco/rev2.patch``, and its layout is the base's with only metal changed (``e1-rev2-eco.rst``).

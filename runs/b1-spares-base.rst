@@ -18,15 +18,15 @@ registers and the queues. Each group is 14 cells and a tie cell, 1.633 um2; the 
 derived in the plan (Groundsel projector slice, section Spare cells). From ``make census`` on b1's
 layout:
 
-================ ====== ========== ======
-class            cells  area (um2) used
-================ ====== ========== ======
-logic            1,040  97.98      0
-flops on clk     77     28.07      0
-flops on pclk    3      1.12       0
-tie cells        80     3.50       0
-total            1,200  130.67     0
-================ ====== ========== ======
+============= ====== ========== ====
+class         cells  area (um2) used
+============= ====== ========== ====
+logic         1,040  97.98      0
+flops on clk  77     28.07      0
+flops on pclk 3      1.12       0
+tie cells     80     3.50       0
+total         1,200  130.67     0
+============= ====== ========== ====
 
 The pclk flops stand at (132, 14), (123, 102) and (137, 152) um, among the APB registers. The chains
 hold the 80 spare flops: 15 on clk of 970 or 971 flops and one on pclk of 521, 2,006 shifts in ``make
@@ -41,22 +41,22 @@ checks pass on b1's layout: ``make check`` (55.5% at placement, 16 chains), ``vt
 SLVT), ``gather-latency``, ``scan-shift`` and ``liberty-check`` (every group within 5 ps at SS, TT
 and FF).
 
-======================================= =============== =============== ===================
-figure (sign-off)                       f9 (release 1.1) b1 (base)       goal
-======================================= =============== =============== ===================
-setup at SS                             +12.3 ps        +4.6 ps         0 or more
-hold at FF                              +2.8 ps         +1.3 ps         0 or more
-power (TT, workload, estimate)          120.6 mW        121.3 mW        126.7 or less
-outside the macros                      16.09 mW        16.73 mW        22.2 or less
-leakage                                 2.70 mW         2.70 mW         2.83 or less
-placed cells                            96,591          98,020          98,700 or less
-placed cells without spares             96,591          96,820          97,500 or less
-cell area                               13,171 um2      13,320.2 um2    14,380.6 or less
-cell area without spares                13,171 um2      13,189.6 um2    14,250 or less
-wire length                             862,722 um      868,457 um
-clock latency SS, skew                  277.1, 32.1 ps  294.1, 21.6 ps
-static IR drop VDD (estimate)           2.36%           2.36%           3% or less
-======================================= =============== =============== ===================
+============================== ========================== ============== ================
+figure (sign-off)              f9 (release 1.1)           b1 (base)      goal
+============================== ========================== ============== ================
+setup at SS                    +12.3 ps                   +4.6 ps        0 or more
+hold at FF                     +2.8 ps                    +1.3 ps        0 or more
+power (TT, workload, estimate) 120.6 mW                   121.3 mW       126.7 or less
+outside the macros             16.09 mW                   16.73 mW       22.2 or less
+leakage                        2.70 mW                    2.70 mW        2.83 or less
+placed cells                   96,591                     98,020         98,700 or less
+placed cells without spares    96,591                     96,820         97,500 or less
+cell area                      13,171 um2                 13,320.2 um2   14,380.6 or less
+cell area without spares       13,171 um2                 13,189.6 um2   14,250 or less
+wire length                    862,722 um                 868,457 um
+clock latency SS, skew         277.1, 32.1 ps             294.1, 21.6 ps
+static IR drop VDD (estimate)  2.36%                      2.36%          3% or less
+============================== ========================== ============== ================
 
 The spares leak 1.18 uW and take 137.7 uW of the workload's power, 136.5 uW of it at the 80 flops'
 clock pins (``make power-breakdown`` on b1, estimate). The rest of the 0.65 mW rise outside the macros
