@@ -453,7 +453,9 @@ revision 2 copy makes both blocks edge-sensitive (``eco/rev2_tb.patch``).
 Targets and results
 -------------------
 
-The table gives the measured side of every target in full, from f9 unless a row names another run.
+The table gives the measured side of every target in full for release 1.1, from f9 unless a row names
+another run. Release 1.2's figures, for its base and for revision 2, are in the records of runs b1 and
+e1, and the README's table gives them in short.
 Power and static IR drop rest on the SRAMs' assumed power and are estimates.
 
 =========================== ===========================================================================
@@ -551,7 +553,12 @@ routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the
 floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the final
 netlist, a gate on the routed design's slack and router violations against ``signoff/pending``, the
 census of cells added after placement, the Liberty check of the views at SS, TT and FF, the hand-off
-views with their manifest, and the equivalence of the synthesized and final netlists with the RTL. It
+views with their manifest, and the equivalence of the synthesized and final netlists with the RTL.
+Since release 1.2 it also builds revision 2 (``make rev2``: the patched copy, its synthesis, the ECO
+and its views) and runs its testbench (``rev2-bench``), the timing of its new paths (``rev2-paths``)
+and the scan shift of its netlist (``rev2-scan-shift``); that took 31 minutes on a clean clone of
+e0ce923, beside a sign-off run, and rebuilt the base's and revision 2's final DEFs of runs b1 and e1
+byte for byte. Before release 1.2 it
 took 20.8 minutes on 8 threads from a clean checkout of d86fbd0 with an empty HOME, with nothing else
 running (21.9 minutes on 743e53c beside two drc runs, 11.6 minutes on 55dad76 for the layout of f8),
 and its final DEF was byte for byte the one of runs f9 and r3. ``make signoff`` rebuilds to GDS, builds
