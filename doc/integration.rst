@@ -522,7 +522,8 @@ with an empty build folder and an empty HOME. It rebuilt f9's layout, gave
 ``SIGNOFF PASS groundsel: 30 passed`` in release mode with the lock compared, and passed the own checks
 and the hand-off (runs, r3 release 1.1).
 
-Release 1.2 carries two layouts. The base (run b1, flow of commit 38e4e73) is release 1.1's RTL with
+Release 1.2 is commit 657250d, signed off in release mode from a clean clone in run r4 (runs, r4
+release 1.2). It carries two layouts. The base (run b1, flow of commit 38e4e73) is release 1.1's RTL with
 80 groups of spare cells placed after global placement (Groundsel projector slice, section Spare
 cells). Revision 2 (run e1) is the first functional change, made on that base as a metal-only ECO:
 ``STATUS.SATURATED`` and the ID 0x4753_0002 (Groundsel interface, Saturation flag). The hand-off of

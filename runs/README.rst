@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's and e1's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's and r4's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -30,6 +30,7 @@ f9    4b28fc6  sign-off PASS    +12.3      0           +2.8 FF   0        0 / 0 
 r3    c054cef  release PASS     +12.3      0           +2.8 FF   0        0 / 0 50,870         96,591
 b1    38e4e73  sign-off PASS    +4.6       0           +1.3 FF   0        0 / 0 50,870         98,020
 e1    6bd3738  sign-off PASS    +4.3       0           +1.3 FF   0        0 / 0 50,870         98,020
+r4    657250d  release PASS     +4.3       0           +1.3 FF   0        0 / 0 50,870         98,020
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -83,6 +84,9 @@ Records:
 - e1, revision 2 (STATUS.SATURATED, ID 0x4753_0002) as a metal-only ECO on b1 with its own
   configuration (``signoff/groundsel-rev2.toml``): SIGNOFF PASS, 31 passed, 0 cells added, removed,
   moved or resized, 47 nets rerouted: ``e1-rev2-eco.rst``
+- r4, release 1.2: ``make signoff`` from a clean clone of 657250d with an empty build folder; b1's and
+  e1's final DEFs; both sign-offs PASS in release mode (30 and 32 passed), own checks and revision 2's
+  hand-off pass: ``r4-release-1.2.rst``
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 Run r3: release 1.1
 ===================
 
-Release 1.1 of the block is commit c054cef (tag ``v1.1``). Run r3 is its release sign-off. It was made
+Release 1.1 of the block is commit c054cef (a local tag ``v1.1`` named it; tags do not land, so the commit is its name). Run r3 is its release sign-off. It was made
 from a fresh clone of that commit beside the specification's lock, with an empty build folder and an
 empty HOME::
 

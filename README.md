@@ -16,7 +16,8 @@ detector blur magenta, brick fill and drain green, APB, control and crossings wh
 
 ## Targets and results
 
-Power and IR drop rest on the SRAMs' assumed power and are estimates. Groundsel integration, section Targets
+Figures come from runs b1 (base, flow of 38e4e73), e1 (revision 2, 6bd3738) and r4 (release 1.2, 657250d, the
+same layouts), or from the earlier run named. Power and IR drop rest on the SRAMs' assumed power and are estimates. Groundsel integration, section Targets
 and results, gives every figure in full.
 
 | target | specification | measured | status |
@@ -42,7 +43,7 @@ and results, gives every figure in full.
 | coverage, mutants | 90% lines and branches; mutants caught | 99.2%, 98.5%, 29 of 30 (e1) | met |
 | power (estimate) | reported | 121.2 mW at TT (e1) | reported |
 | hand-off views | GDS, LEF, netlist, timing models at SS and FF | revision 2's built, models within 5 ps (e1) | met |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS (b1, e1) | met |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS (b1, e1), release mode (r4) | met |
 
 ## Releases
 
@@ -52,11 +53,10 @@ Tags are not part of what lands, so the commits are the names.
 |---|---|---|
 | 1.0 | 30b165c | signed off in run r1 (`runs/r1-release-1.0.rst`) |
 | 1.1 | c054cef | power, area and cells taken back from 1.0, every release 1.1 goal met (runs f8 and f9). Signed off in release mode from a clean clone in run r3 (`runs/r3-release-1.1.rst`) |
-| 1.2 | 657250d | base with 80 spare-cell groups (run b1) and revision 2, STATUS.SATURATED and ID 0x4753_0002, as a metal-only ECO on it (run e1); the hand-off is revision 2's layout (`runs/b1-spares-base.rst`, `runs/e1-rev2-eco.rst`). Release run from a clean clone: r4, see below |
+| 1.2 | 657250d | base with 80 spare-cell groups (run b1) and revision 2, STATUS.SATURATED and ID 0x4753_0002, as a metal-only ECO on it (run e1); the hand-off is revision 2's layout (`runs/b1-spares-base.rst`, `runs/e1-rev2-eco.rst`). Signed off in release mode from a clean clone in run r4, both layouts (`runs/r4-release-1.2.rst`) |
 
 ## What is open
 
-- Release 1.2's own run from a clean clone (r4) is described in `runs/r4-release-1.2.rst` once it ends.
 - Margins are thin since the spares went in: setup +4.3 ps at SS and hold +1.3 ps at FF (e1, `runs/b1-spares-base.rst`).
 - The placed-cell goal is met by 680 cells, with and without the spares (`runs/b1-spares-base.rst`).
 - Revision 2 has no proof from the flow's own equivalence checker; sign-off's equiv check passes (Groundsel integration, section What sign-off did not judge).
