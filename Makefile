@@ -118,26 +118,12 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.key
 	EXTRACT_STAGE=7_recover $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/7_recover_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/7_recover_extract.log; exit 1; }
 	$(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco.log; exit 1; }
 
-ifndef ECO_BUILD
 $(BUILD_DIR)/8_vt.key: $(BUILD_DIR)/8_eco.def force
 	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/vt.tcl,$(FAST_LIBS))
 $(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.key
 	EXTRACT_STAGE=8_eco $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/8_eco_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco_extract.log; exit 1; }
 	$(PNR_RUN) flow/$(DESIGN)/vt.tcl > $(BUILD_DIR)/8_vt.log 2>&1 || { tail -20 $(BUILD_DIR)/8_vt.log; exit 1; }
 	@grep '^Vt recovery' $(BUILD_DIR)/8_vt.log
-else
-# Revision 2 (make rev2): the metal-only ECO on the base's final database
-# takes the place of the layout stages
-BASE_BUILD_DIR := build/$(DESIGN)
-$(BUILD_DIR)/8_vt.key: $(BASE_BUILD_DIR)/8_vt.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/rev2_eco.tcl flow/$(DESIGN)/rev2_report.tcl,$(FAST_LIBS))
-$(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.key
-	ECO_BASE_DB=$(BASE_BUILD_DIR)/8_vt.odb $(PNR_RUN) flow/$(DESIGN)/rev2_eco.tcl > $(BUILD_DIR)/8_vt.log 2>&1 || { tail -20 $(BUILD_DIR)/8_vt.log; exit 1; }
-	@grep '^ECO' $(BUILD_DIR)/8_vt.log
-	EXTRACT_STAGE=8_vt $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/8_vt_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/8_vt_extract.log; exit 1; }
-	$(PNR_RUN) flow/$(DESIGN)/rev2_report.tcl > $(BUILD_DIR)/9_rev2.log 2>&1 || { tail -20 $(BUILD_DIR)/9_rev2.log; exit 1; }
-	@grep '^9_rev2' $(BUILD_DIR)/9_rev2.log
-endif
 
 # Final DEF, netlist and GDS. The GDS is streamed by KLayout from the final
 # DEF with the cell layouts of both flavors. The platform has no layout for
@@ -277,27 +263,18 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# The whole sign-off in release mode, where nothing may be open: the base
-# layout (SIGNOFF_CONFIG) and the project's own checks on it, then revision 2
-# (make rev2, signoff/groundsel-rev2.toml) and its own checks, and the
-# hand-off of revision 2 named after the run (SIGNOFF_RUN). Each
-# configuration's [files] name its own build. Every part runs; the target
-# fails if any part failed.
+# The whole sign-off in release mode, where nothing may be open: the layout
+# (SIGNOFF_CONFIG), the project's own checks on it, and the hand-off named
+# after the run (SIGNOFF_RUN). Every part runs; the target fails if any part
+# failed.
 OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
-REV2_OWN_CHECKS := vt-mix-final scan-shift liberty-check rev2-paths-here
 SIGNOFF_FLAGS ?= --release
 signoff: $(BUILD_DIR)/9_final.gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED: make $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory rev2 || { echo "FAILED: make rev2"; status=1; }; \
-	signoff run signoff/$(DESIGN)-rev2.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(REV2_OWN_CHECKS); do \
-		$(REV2_MAKE) SCAN_BUILD=build/rev2/scan $$check || { echo "FAILED: make $$check (revision 2)"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory rev2-gds-diff || { echo "FAILED: make rev2-gds-diff"; status=1; }; \
-	$(REV2_MAKE) handoff SIGNOFF_RUN=$(SIGNOFF_RUN) || { echo "FAILED: make handoff (revision 2)"; status=1; }; \
+	$(MAKE) --no-print-directory handoff SIGNOFF_RUN=$(SIGNOFF_RUN) || { echo "FAILED: make handoff"; status=1; }; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -361,7 +338,7 @@ function:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final rev2-bench rev2-paths rev2-scan-shift
+ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
 .PHONY: unit-picture picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it
@@ -382,7 +359,6 @@ unit-cells: $(RTL_FILES)
 	python3 scripts/unit_cells.py $(BUILD_DIR)/unit_cells$(LANES).log
 include tests/scan/scan.mk
 include tools/equiv.mk
-include eco/rev2.mk
 
 # Cells added after placement, counted by cause, on the final database
 CENSUS_LEFS := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -454,37 +430,6 @@ scan-en-delay: views
 	grep '^scan_en:' $(BUILD_DIR)/scan_en_delay.log
 .PHONY: scan-en-delay
 
-# Revision 2: the patched copy of the sources (eco/rev2.mk), its synthesis,
-# the metal-only ECO on the base's final database (flow/groundsel/rev2_eco.tcl)
-# and its views, all under build/rev2
-REV2_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD_DIR=build/rev2 DESIGN_JSON=build/rev2/design.json \
-	EQUIV_BUILD=build/rev2/equiv SIGNOFF_CONFIG=signoff/$(DESIGN)-rev2.toml
-rev2: rev2-src $(BUILD_DIR)/8_vt.odb
-	$(REV2_MAKE) build/rev2/1_synth.v build/rev2/9_final.gds views
-
-# Setup at SS and hold at FF of every path through the ECO's new nets
-define eco_paths
-ECO_LIBS="$(VIEW_LIBS_$(1))" ECO_NETLIST=$(BUILD_DIR)/9_final.v ECO_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef \
-	ECO_SDC=constraints/$(DESIGN)_func.sdc ECO_CHECK=$(2) ECO_REPORT=$(BUILD_DIR)/eco_paths_$(1).txt \
-	$(PNR_RUN) scripts/eco_paths.tcl > $(BUILD_DIR)/eco_paths_$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/eco_paths_$(1).log; exit 1; }
-grep '^eco_paths:' $(BUILD_DIR)/eco_paths_$(1).log
-endef
-rev2-paths: rev2
-	$(REV2_MAKE) rev2-paths-here
-rev2-paths-here: views
-	$(call eco_paths,slow,max)
-	$(call eco_paths,fast,min)
-
-# What the revision 2 GDS changes against the base's, layer by layer; the
-# check must fail on two copies of one layout
-rev2-gds-diff: rev2
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_diff.py -rd base=$(BUILD_DIR)/9_final.gds \
-		-rd changed=build/rev2/9_final.gds > build/rev2/gds_diff.log 2>&1; status=$$?; grep -v ': 0.000 um2' build/rev2/gds_diff.log; exit $$status
-rev2-gds-diff-fails: $(BUILD_DIR)/9_final.gds
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_diff.py -rd base=$(BUILD_DIR)/9_final.gds \
-		-rd changed=$(BUILD_DIR)/9_final.gds > $(BUILD_DIR)/gds_diff_same.log 2>&1; \
-		test $$? -eq 1 && grep 'the two files hold the same layout' $(BUILD_DIR)/gds_diff_same.log
-
 # Endpoints under a hold slack at FF (HOLD_UNDER_PS) under the layout constraints, from the views' SPEF
 HOLD_UNDER_PS ?= 6
 hold-list: views
@@ -493,7 +438,4 @@ hold-list: views
 		$(PNR_RUN) scripts/hold_list.tcl > $(BUILD_DIR)/hold_list.log 2>&1 || { tail -20 $(BUILD_DIR)/hold_list.log; exit 1; }
 	grep '^hold_list:' $(BUILD_DIR)/hold_list.log
 
-# Scan shift through every chain of the revision 2 netlist
-rev2-scan-shift: rev2
-	$(REV2_MAKE) SCAN_BUILD=build/rev2/scan scan-shift
-.PHONY: rev2 rev2-paths rev2-paths-here rev2-scan-shift rev2-gds-diff rev2-gds-diff-fails hold-list
+.PHONY: hold-list

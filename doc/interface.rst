@@ -4,8 +4,9 @@ Groundsel interface
 This document gives what is seen at Groundsel's ports and registers. The formats, the descriptor layout,
 the bank map and the arithmetic are in the specification (Groundsel projector slice).
 
-It covers revisions 1 and 2 of the block. Revision 2 adds one STATUS bit, SATURATED, and reads a new ID
+It covers revisions 1 to 3 of the block. Revision 2 adds one STATUS bit, SATURATED, and reads a new ID
 value. Its ports and everything else are those of revision 1, and the text marks what revision 2 adds.
+Revision 3 has revision 2's function exactly and differs from it only in the ID value.
 
 Ports
 -----
@@ -92,7 +93,7 @@ error.
 offset name            access reset         fields
 ====== =============== ====== ============= ==============================================================
 0x00   ID              RO     0x4753_000N   block identifier, N the revision: 0x4753_0001 in revision
-                                            1, 0x4753_0002 in revision 2
+                                            1, 0x4753_0002 in revision 2, 0x4753_0003 in revision 3
 0x04   CTRL            RW     0             bit 0 MODE (0 forward, 1 transpose); bit 1 ZBASE (transpose
                                             zbase 0 or 8)
 0x08   DET_COLS        RW     512           bits 9:0 detector window width; 0 and values over 512 act as
@@ -108,7 +109,7 @@ offset name            access reset         fields
                                             codes do nothing; reads 0
 0x2C   STATUS          RO/W1C -             bit 0 CORE_RESET, bit 1 BUSY, bit 2 DROPPED (write 1 to
                                             clear), bit 3 IDLE, bit 4 MODE (active), bit 5 OP; in
-                                            revision 2 also bit 6 SATURATED (write 1 to clear)
+                                            revisions 2 and 3 also bit 6 SATURATED (write 1 to clear)
 0x30   STEPS           RO     0             steps issued since the core's reset, modulo 2^32
 0x34   CONFLICTS       RO     0             extra arbiter slots since the core's reset, modulo 2^32
 ====== =============== ====== ============= ==============================================================
@@ -129,7 +130,7 @@ IDLE         the core was idle at its latest status snapshot, and that snapshot 
              taken so far
 MODE         the mode that the core is using
 OP           a fill, drain or clear is running or a command is pending in the core
-SATURATED    revision 2 only, see Saturation flag
+SATURATED    revisions 2 and 3, see Saturation flag
 ============ ============================================================================================
 
 IDLE, MODE, OP, STEPS and CONFLICTS come from the latest status snapshot, which trails the core by at
@@ -141,6 +142,8 @@ Saturation flag (revision 2)
 
 The reconstruction software needs to know when the blur clipped a value, so revision 2 keeps a sticky
 flag in STATUS.
+Revision 3 has the same flag, and what this document says of revision 2 here and in the table of where
+requests meet holds for revision 3 as well.
 
 === =========== ====== ===== =====================================================================
 bit name        access reset meaning

@@ -25,7 +25,7 @@ module apb_regs
   input  logic [StatusWidth-1:0] st_data
 );
 
-  localparam logic [31:0] BlockId = 32'h4753_0001;
+  localparam logic [31:0] BlockId = 32'h4753_0003;
 
   // Register offsets, word index
   localparam logic [9:0] RegId        = 10'h00;
@@ -258,6 +258,21 @@ module apb_regs
     end
   end
 
+  // SATURATED, write 1 to clear
+  // A snapshot that reports a saturation wins over a clear in the same cycle, so no event is lost.
+  // The core reset leaves the bit alone.
+  logic saturated;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (snap_take && st_data[71]) begin
+      saturated <= 1'b1;
+    end else if (write && (index == RegStatus) && apb_pwdata[6]) begin
+      saturated <= 1'b0;
+    end
+  end
+
   // Commands sent since the core's reset
   // After an APB reset the first snapshot gives the core's count; it was taken before any command
   // sent since, because the core end of the status crossing leaves reset within two core cycles.
@@ -300,7 +315,7 @@ module apb_regs
       RegKdata1:    read_value = kdata[63:32];
       RegKdata2:    read_value = kdata[95:64];
       RegKdata3:    read_value = kdata[127:96];
-      RegStatus:    read_value = {26'd0, snap_op, snap_mode, core_idle, dropped, busy, core_in_reset};
+      RegStatus:    read_value = {25'd0, saturated, snap_op, snap_mode, core_idle, dropped, busy, core_in_reset};
       RegSteps:     read_value = snap_steps;
       RegConflicts: read_value = snap_conflicts;
       default:      read_value = 32'd0;

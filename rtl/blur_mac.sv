@@ -16,7 +16,8 @@ module blur_mac (
   input  logic [107:0] kernel,
   output logic         sample_valid,
   output logic [23:0]  sample,
-  output logic         sample_last
+  output logic         sample_last,
+  output logic         sample_saturated
 );
 
   // window[3*row + col]: row 0 is r-2, row 2 is r; col 0 is the newest column
@@ -129,7 +130,8 @@ module blur_mac (
   end
 
   // rounding and saturation
-  assign overflow = ~(&total[47:42]) & (|total[47:42]);
+  assign overflow         = ~(&total[47:42]) & (|total[47:42]);
+  assign sample_saturated = overflow;
 
   always_comb begin
     if (!overflow) begin

@@ -34,7 +34,8 @@ module core_ctrl
   output logic [7:0]             kwr_addr,
   output logic [127:0]           kwr_data,
   input  logic                   step_pulse,
-  input  logic                   extra_slot
+  input  logic                   extra_slot,
+  input  logic                   blur_saturated
 );
 
   typedef enum logic [1:0] {
@@ -251,11 +252,27 @@ module core_ctrl
     end
   end
 
+  // Saturation event
+  // st_ready is high exactly in the cycles in which the crossing loads its held word. An event in
+  // such a cycle goes into the word at once, and any other waits here for the next load.
+  logic saturation_pending;
+  logic saturation_event;
+
+  assign saturation_event = saturation_pending | blur_saturated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturation_pending <= 1'b0;
+    end else begin
+      saturation_pending <= ~st_ready & saturation_event;
+    end
+  end
+
   // Status snapshot
   assign core_idle = queue_empty & ~steps_in_flight & blur_idle & ~fill_active & ~op_busy & ~command_pending;
   assign core_op   = fill_active | op_busy | command_pending;
 
   assign st_valid = rst_n;
-  assign st_data  = {conflict_count, step_count, cmd_count, core_op, cfg_mode, core_idle};
+  assign st_data  = {saturation_event, conflict_count, step_count, cmd_count, core_op, cfg_mode, core_idle};
 
 endmodule

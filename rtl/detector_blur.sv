@@ -33,7 +33,8 @@ module detector_blur (
   output logic         kwr_ready,
   input  logic [7:0]   kwr_addr,
   input  logic [127:0] kwr_data,
-  output logic         blur_idle
+  output logic         blur_idle,
+  output logic         blur_saturated
 );
 
   // issue register, read, column, window, products, total
@@ -143,6 +144,7 @@ module detector_blur (
   logic        sample_valid;
   logic [23:0] sample;
   logic        sample_last;
+  logic        sample_saturated;
   logic        queue_pop;
   logic        queue_empty;
 
@@ -501,18 +503,19 @@ module detector_blur (
   end
 
   blur_mac u_mac (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .column_valid   (column_valid),
-    .column         ({column_sample, middle_sample, top_sample}),
-    .column_output  (column_output),
-    .column_last    (column_last),
-    .samples_signed (view_signed),
-    .kernel         (current_kernel),
-    .sample_valid   (sample_valid),
-    .sample         (sample),
-    .sample_last    (sample_last)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .column_valid     (column_valid),
+    .column           ({column_sample, middle_sample, top_sample}),
+    .column_output    (column_output),
+    .column_last      (column_last),
+    .samples_signed   (view_signed),
+    .kernel           (current_kernel),
+    .sample_valid     (sample_valid),
+    .sample           (sample),
+    .sample_last      (sample_last),
+    .sample_saturated (sample_saturated)
   );
 
   blur_output_queue #(
@@ -539,5 +542,9 @@ module detector_blur (
   assert property (@(posedge clk) disable iff (!rst_n) view_start |-> (view_mode == cfg_mode));
 
   assign blur_idle = fifo_empty & queue_empty & ~view_active & ~next_valid & ~fetch_read & ~fetch_land;
+
+  // Every output counts, also the blurred padding of a short last row in transpose mode, which
+  // the dispatcher drops. The blur cannot tell those apart from the samples that are used.
+  assign blur_saturated = sample_valid & sample_saturated;
 
 endmodule

@@ -189,6 +189,7 @@ module groundsel
   logic [127:0] kwr_data;
   logic        step_pulse;
   logic        extra_slot;
+  logic        blur_saturated;
 
   core_ctrl u_ctrl (
     .clk             (clk),
@@ -219,7 +220,8 @@ module groundsel
     .kwr_addr        (kwr_addr),
     .kwr_data        (kwr_data),
     .step_pulse      (step_pulse),
-    .extra_slot      (extra_slot)
+    .extra_slot      (extra_slot),
+    .blur_saturated  (blur_saturated)
   );
 
   // Brick fill and drain
@@ -395,7 +397,8 @@ module groundsel
     .kwr_ready      (kwr_ready),
     .kwr_addr       (kwr_addr),
     .kwr_data       (kwr_data),
-    .blur_idle      (blur_idle)
+    .blur_idle      (blur_idle),
+    .blur_saturated (blur_saturated)
   );
 
 endmodule

@@ -27,7 +27,7 @@ package groundsel_pkg;
   localparam int CmdDrain    = 4;
 
   // status crossing payload
-  localparam int StatusWidth = 71;
+  localparam int StatusWidth = 72;
 
   // bank map
   function automatic logic [3:0] bank_of(input logic [4:0] x, input logic [4:0] y, input logic [1:0] w);
