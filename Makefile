@@ -66,8 +66,11 @@ $(BUILD_DIR)/1_synth.key: force
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
 	RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
 
+# Signal pins stay at the shapes of the release 1.2 abstract, which the pin
+# table holds (make pin-table).
+PIN_TABLE := flow/$(DESIGN)/pins.tsv
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/1_synth.v force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl,$(SLOW_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) $(PIN_TABLE) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl,$(SLOW_LIBS))
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 	$(PNR_RUN) flow/$(DESIGN)/floorplan.tcl > $(BUILD_DIR)/2_floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
 
@@ -280,18 +283,32 @@ signoff: $(BUILD_DIR)/9_final.gds views
 # Floorplan and scan targets on the placed design
 check: $(BUILD_DIR)/5_place.def
 	CHECK_DEF=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E '^(MISS|Utilization|Die area|Chain|check_floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
+		status=$$?; grep -E '^(MISS|Utilization|Die area|Chain|Pins|check_floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
 
 # The check must fail on a copy of the placed DEF with brick_in_valid moved
-# to the east edge, and on one whose die is 0.54 um wider than the frozen.
+# to the east edge, on one with proj_out_valid one M4 track (0.048 um) north
+# of its table shape, and on one whose die is 0.54 um wider than the frozen.
+# Pins placed from the table are FIXED in the DEF.
 check-fails: $(BUILD_DIR)/5_place.def
 	awk '/^DIEAREA/ { east = $$7 - 42 } /^ *- brick_in_valid / { moved = 1 } \
-		moved && /PLACED/ { sub(/\( [0-9]+ /, "( " east " "); moved = 0 } { print }' $< > $(BUILD_DIR)/check_moved_pin.def
+		moved && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " east " "); moved = 0 } { print }' $< > $(BUILD_DIR)/check_moved_pin.def
 	CHECK_DEF=$(BUILD_DIR)/check_moved_pin.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_moved_pin.log 2>&1; \
 		test $$? -eq 1 && grep 'MISS: brick_in_valid on the east edge' $(BUILD_DIR)/check_moved_pin.log
+	awk '/^ *- proj_out_valid / { moved = 1 } moved && /PLACED|FIXED/ { $$5 = $$5 + 48; moved = 0 } { print }' \
+		$< > $(BUILD_DIR)/check_pin_track.def
+	CHECK_DEF=$(BUILD_DIR)/check_pin_track.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_pin_track.log 2>&1; \
+		test $$? -eq 1 && grep 'MISS: proj_out_valid is M4 .* as in the pin table' $(BUILD_DIR)/check_pin_track.log
 	awk '/^DIEAREA/ { $$7 = $$7 + 540 } { print }' $< > $(BUILD_DIR)/check_wide_die.def
 	CHECK_DEF=$(BUILD_DIR)/check_wide_die.def $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_wide_die.log 2>&1; \
 		test $$? -eq 1 && grep 'MISS: die .* not the frozen' $(BUILD_DIR)/check_wide_die.log
+
+# Pin table from the LEF as commit PIN_COMMIT holds it. With PIN_COMMIT= the
+# file is read from the work tree.
+PIN_LEF ?= views/$(DESIGN).lef
+PIN_COMMIT ?= 657250d
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(PIN_LEF) $(DESIGN) $(if $(PIN_COMMIT),--commit $(PIN_COMMIT)) --output $(PIN_TABLE)
 
 # The Vt recovery stage must stop, writing nothing, when its swaps cost
 # slack: here every SLVT cell is swapped, whatever its slack.

@@ -57,6 +57,12 @@ along their edges against release 1.0, the farthest being ``proj_in_data[33]`` (
 839 against the layout of run f8, the farthest being ``brick_in_data[94]``. A top built on an earlier
 abstract must route its channels again.
 
+The floorplan now places every signal pin at its shape in the release 1.2 abstract (commit 657250d),
+so a change of the netlist no longer moves a pin. The shapes are read from ``flow/groundsel/pins.tsv``,
+which ``make pin-table`` writes from that LEF, and the floorplan stage stops when the netlist has a
+signal port that the table lacks, or the table a pin that the netlist lacks. ``make check`` compares the
+layer and rectangle of every placed signal pin with the table, to the database unit.
+
 The tables between the two comment lines below are generated from ``views/groundsel.lef`` by
 ``scripts/pin_map.py`` (``python3 scripts/pin_map.py views/groundsel.lef --update doc/integration.rst``),
 so they are rebuilt, not edited.

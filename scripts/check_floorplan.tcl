@@ -186,6 +186,58 @@ foreach term [$block getBTerms] {
     }
 }
 
+# Pins against the pin table, layer and rectangle to the database unit.
+# Every pin miss is printed, even past the limit of 40 that the other checks keep.
+proc pin_miss {text} {
+    global misses
+    puts "MISS: $text"
+    incr misses
+}
+proc shape_text {layer box} {
+    return [format "%s (%.3f %.3f %.3f %.3f)" $layer {*}[lmap value $box { um $value }]]
+}
+set pin_table flow/groundsel/pins.tsv
+set pins {}
+set channel [open $pin_table]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 7} { error "$pin_table: line '$line' has [llength $fields] fields, not 7" }
+    dict set pins [lindex $fields 0] [lrange $fields 1 end]
+}
+close $channel
+set compared 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![dict exists $pins $name]} {
+        pin_miss "$name is not in the pin table"
+        continue
+    }
+    lassign [dict get $pins $name] direction layer llx lly urx ury
+    set expected [list $layer [list [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]]
+    set shapes {}
+    foreach pin [$term getBPins] {
+        if {[$pin getPlacementStatus] eq "NONE"} continue
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+    if {[llength $shapes] == 0} {
+        pin_miss "$name is not placed"
+    } elseif {$shapes ne [list $expected]} {
+        pin_miss "$name is [join [lmap shape $shapes { shape_text {*}$shape }] {, }], not [shape_text {*}$expected] as in the pin table"
+    }
+    if {[$term getIoType] ne $direction} {
+        pin_miss "$name is [$term getIoType], not $direction as in the pin table"
+    }
+    incr compared
+}
+dict for {name shape} $pins {
+    if {[$block findBTerm $name] eq "NULL"} { pin_miss "$name of the pin table is not in the design" }
+}
+puts "Pins: $compared compared with $pin_table ([dict size $pins] in the table)"
+
 # Supply straps on M8 and M9, and no supply above them
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue

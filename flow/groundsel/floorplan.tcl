@@ -107,29 +107,70 @@ foreach inst [concat $banks [list $kernel $row0 $row1]] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by interface, in the band on the long edges
-set band_pins [format "%.2f-%.2f" $band_bottom $band_top]
-set west_pins {}
-set east_pins {}
-set south_pins {}
-foreach term [[ord::get_db_block] getBTerms] {
-    set name [$term getName]
+# Pin table
+set pin_table flow/groundsel/pins.tsv
+set pins {}
+set channel [open $pin_table]
+set number 0
+foreach line [split [read $channel] \n] {
+    incr number
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+        error "$pin_table:$number: [llength $fields] fields, not 7"
+    }
+    dict set pins [lindex $fields 0] [lrange $fields 1 end]
+}
+close $channel
+
+# The netlist's signal ports and the table must name the same pins, with the
+# same directions, or the footprint would differ from the release 1.2 LEF.
+set block [ord::get_db_block]
+set faults {}
+foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} continue
-    if {[string match brick_* $name]} {
-        lappend west_pins $name
-    } elseif {[string match proj_* $name]} {
-        lappend east_pins $name
-    } else {
-        lappend south_pins $name
+    set name [$term getName]
+    if {![dict exists $pins $name]} {
+        lappend faults "port $name is not in $pin_table"
+    } elseif {[$term getIoType] ne [lindex [dict get $pins $name] 0]} {
+        lappend faults "port $name is [$term getIoType], the table has [lindex [dict get $pins $name] 0]"
     }
 }
-set south_middle [expr {($core_llx + $core_urx) / 2}]
-set_io_pin_constraint -pin_names $west_pins -region left:$band_pins
-set_io_pin_constraint -pin_names $east_pins -region right:$band_pins
-set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[format "%.2f-%.2f" [expr {$south_middle - 4}] [expr {$south_middle + 4}]]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $south_pins {^(clk|rst_n)$}] -region bottom:*
+dict for {name shape} $pins {
+    if {[$block findBTerm $name] eq "NULL"} {
+        lappend faults "table pin $name is no port of the netlist"
+    }
+}
+if {[llength $faults]} {
+    error "[llength $faults] pin table faults:\n[join [lrange $faults 0 19] \n]"
+}
+
+# Every signal pin at its table shape, checked to the database unit
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+dict for {name shape} $pins {
+    lassign $shape direction layer llx lly urx ury
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($llx + $urx) / 2}] [expr {($lly + $ury) / 2}]] \
+        -pin_size [list [expr {$urx - $llx}] [expr {$ury - $lly}]]
+}
+dict for {name shape} $pins {
+    lassign $shape direction layer llx lly urx ury
+    set term [$block findBTerm $name]
+    set expected [list $layer [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]
+    set placed {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$placed ne [list $expected]} {
+        lappend faults "$name placed at $placed, not $expected"
+    }
+}
+if {[llength $faults]} {
+    error "[llength $faults] pins off their table shape:\n[join [lrange $faults 0 19] \n]"
+}
+puts "Placed [dict size $pins] signal pins from $pin_table"
 
 source flow/groundsel/pdn.tcl
 source flow/groundsel/scan.tcl
