@@ -79,14 +79,7 @@ $(BUILD_DIR)/3_place_global.key: $(BUILD_DIR)/2_floorplan.def force
 $(BUILD_DIR)/3_place_global.odb: $(BUILD_DIR)/3_place_global.key
 	STAGE=global $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/3_place_global.log 2>&1 || { tail -20 $(BUILD_DIR)/3_place_global.log; exit 1; }
 
-# Spare cell groups for metal-only fixes
-$(BUILD_DIR)/3_spares.key: $(BUILD_DIR)/3_place_global.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/scan.tcl)
-$(BUILD_DIR)/3_spares.odb: $(BUILD_DIR)/3_spares.key
-	$(PNR_RUN) flow/$(DESIGN)/spares.tcl > $(BUILD_DIR)/3_spares.log 2>&1 || { tail -20 $(BUILD_DIR)/3_spares.log; exit 1; }
-	@grep '^Spares' $(BUILD_DIR)/3_spares.log
-
-$(BUILD_DIR)/4_scan.key: $(BUILD_DIR)/3_spares.def force
+$(BUILD_DIR)/4_scan.key: $(BUILD_DIR)/3_place_global.def force
 	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl)
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.key
 	STAGE=stitch $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/4_scan.log 2>&1 || { tail -20 $(BUILD_DIR)/4_scan.log; exit 1; }
@@ -101,7 +94,16 @@ $(BUILD_DIR)/6_clock.key: $(BUILD_DIR)/5_place.def force
 $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
 	$(PNR_RUN) flow/$(DESIGN)/clock.tcl > $(BUILD_DIR)/6_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/6_clock.log; exit 1; }
 
-$(BUILD_DIR)/7_route.key: $(BUILD_DIR)/6_clock.def force
+# Spare cell groups for metal-only fixes, in row gaps after the tree.
+# SPARE_GROUPS=0 builds the same layout without them.
+SPARE_GROUPS ?=
+$(BUILD_DIR)/6_spares.key: $(BUILD_DIR)/6_clock.def force
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS) spares $(SPARE_GROUPS))
+$(BUILD_DIR)/6_spares.odb: $(BUILD_DIR)/6_spares.key
+	SPARE_GROUPS=$(SPARE_GROUPS) $(PNR_RUN) flow/$(DESIGN)/spares.tcl > $(BUILD_DIR)/6_spares.log 2>&1 || { tail -20 $(BUILD_DIR)/6_spares.log; exit 1; }
+	@grep '^Spares' $(BUILD_DIR)/6_spares.log
+
+$(BUILD_DIR)/7_route.key: $(BUILD_DIR)/6_spares.def force
 	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/route.tcl,$(FAST_LIBS))
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.key
 	$(PNR_RUN) flow/$(DESIGN)/route.tcl > $(BUILD_DIR)/7_route.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route.log; exit 1; }

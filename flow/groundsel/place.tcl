@@ -13,7 +13,7 @@ switch $::env(STAGE) {
         save_stage 3_place_global
     }
     stitch {
-        load_stage 3_spares
+        load_stage 3_place_global
         source flow/groundsel/scan.tcl
         stitch_scan_chains
         save_stage 4_scan

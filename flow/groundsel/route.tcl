@@ -4,7 +4,7 @@
 set with_fast_corner 1
 set ::clock_tree_built 1
 source flow/groundsel/setup.tcl
-load_stage 6_clock
+load_stage 6_spares
 set_propagated_clock [all_clocks]
 
 # Global route, which stops on any overflow

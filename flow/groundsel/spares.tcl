@@ -1,7 +1,10 @@
-# Spare cell groups for metal-only fixes, placed after global placement
+# Spare cell groups for metal-only fixes, placed after the clock tree in row
+# gaps, so that no cell of the design moves and the tree keeps its shape
 
+set with_fast_corner 1
+set ::clock_tree_built 1
 source flow/groundsel/setup.tcl
-load_stage 3_place_global
+load_stage 6_clock
 source flow/groundsel/scan.tcl
 
 set block [ord::get_db_block]
@@ -39,24 +42,64 @@ foreach {kind master count} $group_cells {
 }
 set group_area [expr {$group_area + [master_area [[ord::get_db] findMaster $tie_master]]}]
 set group_count [expr {int(round($spare_area / $group_area))}]
+# SPARE_GROUPS=0 gives the same flow without spares, for comparison
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+    set group_count $::env(SPARE_GROUPS)
+}
 puts [format "Spares: %d groups of %.3f um2" $group_count $group_area]
 
-# Standard cells and served registers by bin
+# Driver of a net, or NULL
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return $pin }
+    }
+    return NULL
+}
+
+# Clock port of a net fed through buffers and inverters alone, else empty
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach term [$net getBTerms] { return [$term getName] }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Standard cells and served registers by bin, and the chain links that a
+# spare flop can be put into: a flop whose QN drives the next flop's SI
+# directly, on an ungated leaf of its clock
 set core [$block getCoreArea]
 set core_llx [$core xMin]
 set core_lly [$core yMin]
 set pitch [expr {int($spare_pitch * $scale)}]
 set bins [dict create]
 set served [dict create]
+set links {}
+set roots [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     lassign [$inst getLocation] x y
     set bin [list [expr {($x - $core_llx) / $pitch}] [expr {($y - $core_lly) / $pitch}]]
     dict lappend bins $bin [list $x $y $inst]
-    if {[$inst findITerm CLK] ne "NULL" && [string match SDFH* [$master getName]] \
-            && [regexp $served_pattern [$inst getName]]} {
+    if {![string match SDFH* [$master getName]]} continue
+    if {[regexp $served_pattern [$inst getName]]} {
         dict lappend served $bin [list $x $y $inst]
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots $leaf]} { dict set roots $leaf [ungated_root $leaf] }
+    set domain [dict get $roots $leaf]
+    set shift [[$inst findITerm QN] getNet]
+    if {$domain eq "" || $shift eq "NULL" || [llength [$shift getBTerms]]} continue
+    foreach pin [$shift getITerms] {
+        if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+            lappend links [list $x $y $inst $pin $domain]
+            break
+        }
     }
 }
 
@@ -67,7 +110,10 @@ dict for {bin cells} $bins {
     if {[llength $cells] >= 50} { lappend occupied $bin }
 }
 set extra [expr {$group_count - [llength $occupied]}]
-if {$extra < 0} {
+if {$group_count == 0} {
+    set occupied {}
+    set extra 0
+} elseif {$extra < 0} {
     error "spare area allows $group_count groups for [llength $occupied] bins"
 }
 set served_total 0
@@ -97,7 +143,6 @@ proc slice_centroids {members count} {
     set columns [expr {int(ceil(sqrt($count)))}]
     set members [lsort -integer -index 0 $members]
     set centroids {}
-    set placed 0
     for {set column 0} {$column < $columns} {incr column} {
         set in_column [expr {($column + 1) * $count / $columns - $column * $count / $columns}]
         set part [lrange $members [expr {$column * [llength $members] / $columns}] \
@@ -128,8 +173,37 @@ proc slice_centroid {members} {
     return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $domain]
 }
 
+# Nearest free chain link of a domain
+proc nearest_link {x y domain} {
+    global links taken
+    set best ""
+    set index 0
+    foreach link $links {
+        lassign $link link_x link_y inst pin link_domain
+        if {$link_domain eq $domain && ![dict exists $taken $index]} {
+            set distance [expr {abs($link_x - $x) + abs($link_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+        }
+        incr index
+    }
+    if {$best eq ""} { error "no free scan link on $domain near $x $y" }
+    dict set taken [lindex $best 1] 1
+    return [lindex $links [lindex $best 1]]
+}
+
+# Every cell of the design is locked while the spares are legalized, so
+# that only the spares move into the row gaps
+set statuses [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    dict set locations $inst [$inst getLocation]
+    if {[$inst isPlaced]} { $inst setPlacementStatus LOCKED }
+}
+
 set tie_low [[ord::get_db] findMaster $tie_master]
-set scan_enable [$block findNet scan_en]
+set taken [dict create]
+set targets [dict create]
 set group 0
 set cells 0
 set flops [dict create clk 0 pclk 0]
@@ -148,24 +222,32 @@ foreach bin [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $groups
         foreach {kind master count} $group_cells {
             for {set index 0} {$index < $count} {incr index} {
                 set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_${kind}_$index]
-                foreach term [$inst getITerms] {
-                    set mterm [$term getMTerm]
-                    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-                    switch [$mterm getName] {
-                        CLK { $term connect [$block findNet $domain] }
-                        SE { $term connect $scan_enable }
-                        SI {}
-                        default { $term connect $tie_net }
-                    }
-                }
-                # Flops stay free for the tree builder and repair
                 if {$kind eq "flop"} {
+                    # Into the chain after the nearest linked flop, on that
+                    # flop's leaf and scan enable
+                    lassign [nearest_link $x $y $domain] link_x link_y link_flop next_si
+                    set shift [[$link_flop findITerm QN] getNet]
+                    set spare_shift [odb::dbNet_create $block ${prefix}_${kind}_${index}_scan]
+                    [$inst findITerm CLK] connect [[$link_flop findITerm CLK] getNet]
+                    [$inst findITerm SE] connect [[$link_flop findITerm SE] getNet]
+                    [$inst findITerm D] connect $tie_net
+                    [$inst findITerm SI] connect $shift
+                    [$inst findITerm QN] connect $spare_shift
+                    $next_si disconnect
+                    $next_si connect $spare_shift
                     dict incr flops $domain
                 } else {
+                    foreach term [$inst getITerms] {
+                        set mterm [$term getMTerm]
+                        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                            $term connect $tie_net
+                        }
+                    }
                     $inst setDoNotTouch 1
                 }
                 $inst setLocation [expr {$x + $offset}] $y
                 $inst setPlacementStatus PLACED
+                dict set targets $inst [list [expr {$x + $offset}] $y]
                 set offset [expr {$offset + [[$inst getMaster] getWidth]}]
                 incr cells
             }
@@ -177,4 +259,28 @@ foreach bin [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $groups
 puts [format "Spares: %d groups, %d cells and %d tie cells; flops on clk %d, on pclk %d" \
     $group $cells $group [dict get $flops clk] [dict get $flops pclk]]
 
-save_stage 3_spares
+detailed_placement -max_displacement {40 20}
+set moved 0
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne [dict get $locations $inst]} { incr moved }
+}
+if {$moved} { error "spare placement moved $moved cells of the design" }
+global_connect
+check_placement -verbose
+
+# How far the legalizer took the spares from their targets
+set displacement 0
+dict for {inst target} $targets {
+    lassign [$inst getLocation] x y
+    set displacement [expr {max($displacement, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
+}
+puts [format "Spares: %d cells of the design moved, spares at most %.2f um from their targets" \
+    $moved [expr {double($displacement) / $scale}]]
+
+# Clock wires estimated as the tree stage does, so that the timing compares
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing 6_spares
+save_stage 6_spares
