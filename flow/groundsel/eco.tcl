@@ -12,29 +12,31 @@ set_propagated_clock [all_clocks]
 read_stage_spef 7_recover
 report_stage_timing 8_eco_before
 
-# Clock gates that end failing setup paths take their SLVT twin, which
+# Clock gates that end setup paths under the margin take their SLVT twin, which
 # has the same footprint and pins, so no wire changes. Repair may not size
 # the gates, and a gate sits high in the tree, so a port path into its
 # enable has the least time of any (run f7).
 set swapped 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {1e-12 * $setup_margin}]] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     if {[regexp {^(ICGx\d+)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} {
         replace_cell $cell ${base}_ASAP7_75t_SL
         incr swapped
     }
 }
-puts "ECO: $swapped clock gates on failing setup paths swapped to SLVT"
+puts "ECO: $swapped clock gates on setup paths under the margin swapped to SLVT"
 
 # Hold margin on the extracted design (ps). Sign-off times the port
-# budgets from a reference pin of its own choice, and a scan_in path that
-# had 2.3 ps here missed by 0.5 ps there (run f9).
-set eco_hold_margin 5
+# budgets from a reference pin of its own choice, one corner at a time, and
+# read the worst port path's hold at FF 3.4 ps under this stage's figure in
+# run g1 (a scan_in path 2.8 ps under it in run f9). 7 ps here aims at about
+# 3.5 ps there.
+set eco_hold_margin 7
 
 # Nothing left to mend: the routed database goes through with the swaps alone
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 1e-12 * $eco_hold_margin} {
+if {$setup_slack >= 1e-12 * $setup_margin && $hold_slack >= 1e-12 * $eco_hold_margin} {
     puts [format "ECO: nothing to route, setup WNS %.1f ps, hold WNS %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
     if {$swapped} {
         save_stage 8_eco
@@ -57,9 +59,9 @@ remove_fillers
 global_route -start_incremental
 # Hold repair only on the ends under the margin, and only up to it. Padding
 # every end to the margin added some 1,900 hold cells beyond it.
-if {$setup_slack < 0} { repair_timing -setup }
+if {$setup_slack < 1e-12 * $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
 if {[sta::worst_slack_cmd min] < 1e-12 * $eco_hold_margin} {
-    repair_hold -hold_margin $eco_hold_margin
+    repair_hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_eco_congestion rpt]

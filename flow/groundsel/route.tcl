@@ -17,8 +17,8 @@ report_stage_timing 7_route_global
 # Repair on global-route wires, then an incremental global route
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 7_route_congestion_repair rpt]
 estimate_parasitics -global_routing

@@ -61,8 +61,11 @@ set macro_halo 1.0
 # min-area patches wider than the V0 below them (V0.M1.AUX.3, runs f1, f2).
 set signal_layers M2-M7
 set clock_layers M4-M7
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+
+# Setup margin of every repair (ps). Sign-off has read setup about 4.5 ps
+# above the flow's last figure (runs f9 and b1), so 8 ps here aims at 12 ps
+# there.
+set setup_margin 8
 
 # Hold margin of repair after the clock tree and at global route. Only the
 # ends under it are padded, and the ECO stage mends what extraction moves.
