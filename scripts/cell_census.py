@@ -20,8 +20,8 @@ A hold buffer that feeds endpoints of several classes counts for the class
 of most of them. The script stops on a missing section, a name it cannot
 class or a net line it cannot read; it never reports an empty table.
 
-Spare cells (spare_NNN_KIND_I and spare_NNN_tie) are counted on their own,
-in the final DEF: logic, flops by clock and tie cells, with their area and
+Spare cells (spare_NNN_KIND_I and spare_NNN_tie), which the spare stage
+places after the clock tree, are counted on their own, in the final DEF: logic, flops by clock and tie cells, with their area and
 how many a metal-only fix has used. A logic spare is used when one of its
 inputs has left the tie net (spare_NNN_low), a flop when its D pin has, and
 a tie cell when its net reaches a used spare or any other cell.
@@ -193,7 +193,8 @@ def main(argv):
     spares = spare_classes(final)
     placed_spares = spare_classes(placed)
 
-    added = [name for name in final if name not in placed]
+    # Spares are placed after the clock tree and have a table of their own
+    added = [name for name in final if name not in placed and name not in spares]
     removed = [name for name in placed if name not in final]
 
     # Drivers and loads of each net
