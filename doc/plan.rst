@@ -480,8 +480,8 @@ characterized view, so every static drop reported for the block is an estimate t
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 the base layout carries spare cells, so that a fix found after the base layers are
-committed costs only metal masks. A stage after global placement places 80 groups of them, about 1% of
+From release 1.2 the layout carries spare cells, so that a fix found after the base layers are
+committed costs only metal masks. A stage after the clock tree places 80 groups of them, about 1% of
 the routed standard-cell area (130.7 um2 and 1,200 cells in all). The mix follows the fixes that this
 block would need:
 
@@ -504,12 +504,18 @@ SS, and a signal wire takes 0.17 fF and 32 Ohm per um, so 40 um of wire costs it
 is cut into bins of 40 um, and every bin with logic gets one group, so that a fix of two hops (fan-in to
 spare, spare to fan-out) costs under about 80 ps of wire, a ninth of the period. The other groups go to
 the bins by the registers of the blur, the APB and command control, the arbiter, the port registers and
-the queues, where late fixes are most likely, and each sits at the centroid of a slice of those
-registers. A group's flop takes the clock of most registers in its slice: 77 flops are on clk and 3 on
-pclk, beside the APB registers. The flops are scan flops on a leaf of their tree, stitched into their
-domain's chains with D tied, and carry no dont_touch, so that the tree builder and the chain stitch treat
-them like any other register. The logic spares and ties are dont_touch, so that repair and Vt recovery
-leave them alone; their outputs are open.
+the queues, where late fixes are most likely, and each group is aimed at the centroid of a slice of
+those registers. A group's flop takes the clock of most registers in its slice (75 flops on clk and 5 on
+pclk in run c1's layout).
+
+In release 1.2 the groups went in after global placement, so the legalizer pushed logic aside around
+them and the tree grew by their flops, which cost 7.7 ps of setup at SS (run b1). Since revision 3 the
+stage runs after the tree and its repair. Every cell of the design is locked while the legalizer moves
+the spares into the nearest row gaps, within 5.55 um of their targets in run g1, and the stage stops if
+any other cell moved. Each spare flop is a scan flop with D tied, put into a chain after the nearest flop
+whose QN drives the next SI directly, and clocked from that flop's leaf with its scan enable. So the tree
+gets no new branch, only one more load on 80 of its leaves. The flops carry no dont_touch, and the logic
+spares and ties are dont_touch, so that repair and Vt recovery leave them alone; their outputs are open.
 
 Clock tree, scan and Vt
 -----------------------
@@ -623,6 +629,28 @@ brick port                  709 - 284 - 21 = 404 ps inside, two pipeline stages 
 descriptor port             709 - 320 - 21 = 368 ps inside
 =========================== =====================================================================
 
+Setup and hold margins
+----------------------
+
+The block aims at +12 ps of setup at SS and +2.8 ps of hold at FF in sign-off, the margins of release
+1.1. They come after the goals for cells, area and power, so no cell beyond the placed-cell goal is spent
+on them.
+
+Setup is targeted by a margin in repair. Every setup repair (after the tree, at global route and in the
+timing ECO stage) aims at 8 ps, and hold repair keeps that setup margin. Sign-off has read setup 1.5 to
+4.5 ps above the flow's last figure (runs f9, b1, g1 and m1), so 8 ps in the flow lands near 12 ps
+there.
+
+Hold is targeted by the timing ECO stage on the extracted design, which pads the ends under 7 ps at FF up
+to 7 ps. Sign-off times the port budgets one corner at a time from a reference pin of its own choice,
+and read the worst port path's hold at FF 3.4 ps under the flow's figure in run g1. Between registers the
+two agree within 0.1 ps (run f8), so the ports set this margin.
+
+The projection port binds both. ``proj_out_ready`` has 461 ps of the 709 outside the block, and inside it
+reaches the blur output queue's head clock gate, which sits high in the tree and is clocked about 90 ps
+ahead of the port's reference, and the queue's read pointer, whose short branch needs hold cells that the
+long one then carries too.
+
 Sizes and margins
 -----------------
 
@@ -642,9 +670,11 @@ Revision 2
 ----------
 
 Revision 2 adds ``STATUS.SATURATED``, a sticky flag that tells the reconstruction software that the blur
-clipped an output to 24 bits, and ID reads 0x4753_0002. Release 1.1 is frozen, so the RTL change is a
-patch that ``make rev2-src`` applies to a copy of the sources, and the layout takes it as a metal-only ECO
-on spare cells. That keeps it to three flops and 20 gates.
+clipped an output to 24 bits, and ID reads 0x4753_0002. Release 1.1 was frozen when it came, so in release
+1.2 the RTL change was a patch that ``make rev2-src`` applied to a copy of the sources, and the layout
+took it as a metal-only ECO on spare cells, three flops and 20 gates (run e1). The patches, the ECO script
+and its make targets stay at commit 657250d, which still builds release 1.2. Revision 3 carries the same
+change in the RTL (see Revision 3).
 
 The event comes from blur_mac, which already forms ``overflow`` to pick the clamped value and now also
 gives it out as ``sample_saturated``, valid with ``sample_valid``. Every ``sample_valid`` of the MAC
@@ -677,7 +707,8 @@ them. A crossing of its own for a one-cycle pulse would need a toggle flop, a sy
 detector in the other domain, that is more spare flops than the change has, and one more crossing to
 constrain and check.
 
-The ECO (``flow/groundsel/rev2_eco.tcl``) maps the change onto spares as follows. Each spare is the
+The ECO of release 1.2 (``flow/groundsel/rev2_eco.tcl`` at 657250d) mapped the change onto spares as
+follows. Each spare is the
 nearest unused one of its kind to the drivers of its inputs.
 
 =================================== ======================================================================
@@ -711,6 +742,27 @@ keep the RTL registers' polarity, but not their names.
 The event path runs in one core cycle from the blur's total register to the pending flop and the held
 word's flop, which the ECO found beside the blur's sample-valid register, 20 to 30 um from both. It has
 the clamp select and three gates of logic, and 274.2 ps of setup slack at SS in run e1's layout (``make
-rev2-paths``). The new paths' least hold slack at FF is 54.4 ps, from ``apb_pwdata[6]`` to
+rev2-paths`` at 657250d). The new paths' least hold slack at FF is 54.4 ps, from ``apb_pwdata[6]`` to
 ``saturated``.
 
+Revision 3
+----------
+
+Revision 3 is a full-layer revision that takes revision 2's RTL change into ``rtl/`` as it was reviewed
+(Groundsel design review, section Revision 2), with ID 0x4753_0003 and no other change of function.
+Because the change is now in the RTL, the register names are those of the RTL (``u_ctrl.saturation_pending``,
+``u_apb.saturated`` and bit 71 of the status held word on the word's gated clock), and the flow's own
+equivalence checker proves the netlists against the RTL as it did before revision 2.
+
+The layout is built again from synthesis, with release 1.2's frozen outline, macro placement, power grid
+and clock structure. The footprint stays release 1.2's: every signal pin is placed at its shape in the
+release 1.2 abstract, from a pin table generated from that LEF (``flow/groundsel/pins.tsv``), and ``make
+check`` compares the placed pins with it. The spares are placed after the clock tree, in row gaps, so
+they move no cell of the design and leave the tree as built (see Spare cells).
+
+A later metal-only fix on revision 3 goes as revision 2's did in run e1. The RTL change is a patch
+applied to a copy of the sources, which is synthesized, and the changed registers' fan-in cones are
+mapped onto the nearest unused spares of each kind, found by query on the final database. Only the
+touched nets are routed again, and a sign-off configuration with a ``[frozen]`` table names the final
+database as its start and the layers that must not change (M8, M9, V7 and V8, with the ports, pins,
+outline and base layers). The scripts of that ECO are at commit 657250d.

@@ -3,7 +3,7 @@ b1: the release 1.2 base with spare cells
 
 Run b1 is ``signoff run signoff/groundsel.toml --record`` on the layout of commit 38e4e73, which adds
 the spare-cell stage (``flow/groundsel/spares.tcl``) to the flow of release 1.1. The RTL, the
-constraints and every other stage are release 1.1's, and the tool options that laypnr has beyond
+constraints and every other stage are release 1.1's, and the options that the layout tool has beyond
 OpenROAD now sit behind the hooks of ``tools/layout_hooks.tcl`` (commits f4908d7 and d6adf7b).
 
 Before the spares went in, the hooks alone were checked: the layout rebuilt from the floorplan on
