@@ -76,7 +76,8 @@
       "+test=live",
       "+test=resets",
       "+test=reset_min",
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

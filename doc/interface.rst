@@ -6,7 +6,8 @@ the bank map and the arithmetic are in the specification (Groundsel projector sl
 
 It covers revisions 1 to 3 of the block. Revision 2 adds one STATUS bit, SATURATED, and reads a new ID
 value. Its ports and everything else are those of revision 1, and the text marks what revision 2 adds.
-Revision 3 has revision 2's function exactly and differs from it only in the ID value.
+Revision 3 has revision 2's function and its own ID value, and sets DROPPED only for a command whose
+acknowledge has not yet reached the APB side (see STATUS).
 
 Ports
 -----
@@ -124,14 +125,21 @@ STATUS bits:
 bit          meaning
 ============ ============================================================================================
 CORE_RESET   the core domain is in reset (seen through its synchronizer)
-BUSY         a command is crossing to the core and has not been taken
-DROPPED      a command was dropped because the core was reset while it crossed (sticky)
+BUSY         a command is crossing to the core; it stays set until the crossing's handshake is idle
+             again, a few pclk cycles after the core took the command
+DROPPED      a command was dropped because the core was reset while it crossed (sticky); see below
 IDLE         the core was idle at its latest status snapshot, and that snapshot reflects every command
              taken so far
 MODE         the mode that the core is using
 OP           a fill, drain or clear is running or a command is pending in the core
 SATURATED    revisions 2 and 3, see Saturation flag
 ============ ============================================================================================
+
+DROPPED is set when the core reset meets a command between the CMD write and the second pclk edge after
+the core takes the command, when the acknowledge has crossed back to the APB side. Up to that edge the
+APB side cannot know whether the core took the command, so a command that the core took in the last two
+pclk cycles before ``rst_n`` was asserted has taken effect although DROPPED is set. A core reset later in
+the handshake leaves DROPPED clear, and the command has taken effect.
 
 IDLE, MODE, OP, STEPS and CONFLICTS come from the latest status snapshot, which trails the core by at
 most 12 pclk cycles. So IDLE reflects a descriptor or fill beat only when it is read 12 pclk cycles or

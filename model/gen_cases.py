@@ -24,6 +24,7 @@ SEQUENCES = [
     ["small_views_fwd", "small_views_tr"],
     ["live_fwd", "live_tr"],
     ["workload_fwd", "workload_tr"],
+    ["saturation_high_fwd", "saturation_low_fwd", "saturation_high_tr", "saturation_low_tr", "saturation_pad_tr"],
 ]
 
 DEFAULT_WEIGHTS = [1100, 950, 1000, 1046]
@@ -573,6 +574,69 @@ def case_workload_tr():
         desc=descs, corr=corrections_for(descs, rng, 1 << 22), apb_post=DRAIN)
 
 
+# Saturation cases
+# Each case clips the blur at one end of the 24-bit range only, so that a design that flags one sign
+# alone fails the other case. The forward brick is bright for y < 16 and dark above, and the
+# weights are at their maximum, so a straight bright ray of 32 steps gives a channel value near 2^31.
+
+SATURATION_WEIGHTS = [4095] * 4
+SATURATION_KERNEL = crosstalk_kernel(2047, 700, 150, skew=40)
+
+
+def split_brick(rng):
+    volume = rng.integers(0, 64, size=(32, 32, 16))
+    volume[:, :16, :] = 0xF000 | rng.integers(0, 1 << 12, size=(32, 16, 16))
+    return volume
+
+
+def split_rays(rng, pattern):
+    """Straight x-dominant rays through every slice, bright (1) or dark (0) as the pattern says."""
+    rays = []
+    for bright in pattern:
+        low, high = (1.0, 13.5) if bright else (17.0, 29.5)
+        rays.append(ray(0, rng.uniform(low, high), rng.uniform(1.0, 13.5), 0.0, 0.0,
+                        int(rng.integers(0x20, 0xE0)), int(rng.integers(0x20, 0xE0)), s0=0, n=32))
+    return rays
+
+
+SATURATION_PATTERN = [0, 0, 0, 1, 0, 0, 1, 1, 0, 0, 0, 0, 1, 0]
+
+
+def case_saturation_fwd(seed, kernel, clips):
+    rng = np.random.default_rng(seed)
+    descs = mark_views([(50, split_rays(rng, SATURATION_PATTERN))])
+    return dict(
+        relies="nothing: fills the brick and loads its kernel",
+        apb_pre=apb_config(0, 0, 4, SATURATION_WEIGHTS, [(50, kernel)]),
+        fill=gm.volume_beats(split_brick(rng)), desc=descs, clips=clips)
+
+
+def case_saturation_tr(seed, extreme, clips):
+    rng = np.random.default_rng(seed)
+    descs = mark_views([(51, face_rays()[:11])])
+    corr = corrections_for(descs, rng, 1 << 24)
+    for index in (4, 5, 9):
+        corr[index] = (extreme & gm.MASK32) | (corr[index] & (1 << 32))
+    return dict(
+        relies="nothing: loads its kernel and clears the brick",
+        apb_pre=apb_config(1, 0, 3, SATURATION_WEIGHTS, [(51, SATURATION_KERNEL)]),
+        desc=descs, corr=corr, apb_post=DRAIN, clips=clips)
+
+
+def case_saturation_pad_tr():
+    """Only the padding output of view 53 clips: its one tap k(0, 1) = -2048 meets -2^31 there."""
+    rng = np.random.default_rng(1005)
+    first = face_rays()[12:18]
+    second = split_rays(rng, [1, 0, 1])
+    descs = mark_views([(52, first), (53, second)])
+    corr = corrections_for(descs[:6], rng, 1 << 24) + [0, 0, 0x8000_0000 | 1 << 32]
+    pad_kernel = gm.kernel_word([[0, 0, 0], [0, 0, -2048], [0, 0, 0]])
+    return dict(
+        relies="nothing: loads its kernels and clears the brick",
+        apb_pre=apb_config(1, 0, 2, DEFAULT_WEIGHTS, [(52, SATURATION_KERNEL), (53, pad_kernel)]),
+        desc=descs, corr=corr, apb_post=DRAIN, clips={"high"})
+
+
 BUILDERS = {
     "fwd_brick": case_fwd_brick,
     "tr_pass": case_tr_pass,
@@ -591,6 +655,13 @@ BUILDERS = {
     "live_tr": case_live_tr,
     "workload_fwd": case_workload_fwd,
     "workload_tr": case_workload_tr,
+    "saturation_high_fwd": lambda: case_saturation_fwd(1001, SATURATION_KERNEL, {"high"}),
+    "saturation_low_fwd": lambda: case_saturation_fwd(1002, gm.kernel_word([[-2048, -600, -100],
+                                                                             [-900, -2048, -700],
+                                                                             [-50, -800, -300]]), {"low"}),
+    "saturation_high_tr": lambda: case_saturation_tr(1003, 0x7FFF_FFFF, {"high"}),
+    "saturation_low_tr": lambda: case_saturation_tr(1004, -(1 << 31), {"low"}),
+    "saturation_pad_tr": case_saturation_pad_tr,
 }
 
 
@@ -607,7 +678,7 @@ def apb(writes):
     return [(addr & 0xFFF) << 32 | (data & gm.MASK32) for addr, data in writes]
 
 
-def write_case(directory, name, case, outputs, drain, mode, det_cols):
+def write_case(directory, name, case, outputs, drain, mode, det_cols, saturated):
     folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
     descs = [desc.encode() for desc in case["desc"]]
@@ -624,6 +695,7 @@ def write_case(directory, name, case, outputs, drain, mode, det_cols):
         len(case.get("apb_mid", [])),
         case.get("mid_index", 0),
         det_cols,
+        saturated,
     ]
     with open(os.path.join(folder, "count.hex"), "w") as handle:
         handle.write(HEADER + "\n")
@@ -650,14 +722,17 @@ def generate(directory, verbose=True):
             outputs, drain = gm.play_case(model, case)
             mode = model.config.mode
             det_cols = gm.effective_det_cols(dict(case["apb_pre"]).get(gm.REG_DET_COLS, 512))
-            counts = write_case(directory, name, case, outputs, drain, mode, det_cols)
+            if "clips" in case and model.clips != case["clips"]:
+                sys.exit(f"{name}: the blur clips {sorted(model.clips)}, the case is built for {sorted(case['clips'])}")
+            saturated = (model.read_register(gm.REG_STATUS) & gm.STATUS_SATURATED) >> 6
+            counts = write_case(directory, name, case, outputs, drain, mode, det_cols, saturated)
             summary.append((name, counts))
     if verbose:
-        print(f"{'case':14s} {'apb':>4s} {'fill':>5s} {'desc':>5s} {'corr':>5s} {'out':>5s} {'drain':>5s} "
-              f"{'steps':>6s} mode cols")
+        print(f"{'case':19s} {'apb':>4s} {'fill':>5s} {'desc':>5s} {'corr':>5s} {'out':>5s} {'drain':>5s} "
+              f"{'steps':>6s} mode cols sat")
         for name, c in summary:
-            print(f"{name:14s} {c[0] + c[5] + c[9]:4d} {c[1]:5d} {c[2]:5d} {c[3]:5d} {c[4]:5d} {c[6]:5d} "
-                  f"{c[7]:6d} {c[8]:4d} {c[11]:4d}")
+            print(f"{name:19s} {c[0] + c[5] + c[9]:4d} {c[1]:5d} {c[2]:5d} {c[3]:5d} {c[4]:5d} {c[6]:5d} "
+                  f"{c[7]:6d} {c[8]:4d} {c[11]:4d} {c[12]:3d}")
     return summary
 
 

@@ -30,6 +30,9 @@ CMD_KERNEL = 2
 CMD_CLEAR = 3
 CMD_DRAIN = 4
 
+ID_VALUE = 0x4753_0003
+STATUS_SATURATED = 1 << 6
+
 APB_RESET = {
     REG_CTRL: 0,
     REG_DET_COLS: 512,
@@ -259,7 +262,21 @@ def corner_weights(lane):
 
 # Detector blur
 
-def blur_view(samples, det_cols, kernel, transpose, exact=False):
+def round_saturate(acc, clips=None):
+    """Kernel output rounded half up to 24 bits and saturated; clips collects "high" or "low"."""
+    value = (acc + (1 << 18)) >> 19
+    if value > (1 << 23) - 1:
+        if clips is not None:
+            clips.add("high")
+        return (1 << 23) - 1
+    if value < -(1 << 23):
+        if clips is not None:
+            clips.add("low")
+        return -(1 << 23)
+    return value
+
+
+def blur_view(samples, det_cols, kernel, transpose, exact=False, clips=None):
     rows = max(1, -(-len(samples) // det_cols))
     grid = [[0] * det_cols for _ in range(rows)]
     for index, value in enumerate(samples):
@@ -281,7 +298,7 @@ def blur_view(samples, det_cols, kernel, transpose, exact=False):
             if exact:
                 result.append(acc)
             else:
-                result.append(max(-(1 << 23), min((1 << 23) - 1, (acc + (1 << 18)) >> 19)))
+                result.append(round_saturate(acc, clips))
     return result
 
 
@@ -326,6 +343,7 @@ class Groundsel:
         self.view_open = False
         self.view_kernel = 0
         self.view_descriptors = []
+        self.clips = set()
 
     # APB side
 
@@ -334,6 +352,9 @@ class Groundsel:
         data &= MASK32
         if addr == REG_CMD:
             self.command(data & 0x7)
+        elif addr == REG_STATUS:
+            if data & STATUS_SATURATED:
+                self.clips.clear()
         elif addr in self.registers:
             self.registers[addr] = data
 
@@ -481,7 +502,7 @@ class Groundsel:
         mode = self.config.mode
         channel = []
         if mode == 1:
-            blurred = blur_view(corrections, det_cols, kernel, transpose=True, exact=self.exact)
+            blurred = blur_view(corrections, det_cols, kernel, transpose=True, exact=self.exact, clips=self.clips)
         index = 0
         while index < len(descs):
             pair = descs[index:index + 1] if descs[index].last or self.groups == 1 else descs[index:index + 2]
@@ -493,7 +514,7 @@ class Groundsel:
             index += len(pair)
         if mode == 1:
             return []
-        samples = blur_view(channel, det_cols, kernel, transpose=False, exact=self.exact)
+        samples = blur_view(channel, det_cols, kernel, transpose=False, exact=self.exact, clips=self.clips)
         if self.exact:
             return samples
         return [output_beat(sample, index == len(samples) - 1) for index, sample in enumerate(samples)]
@@ -538,13 +559,13 @@ class Groundsel:
     def read_register(self, addr):
         addr &= 0xFFC
         if addr == REG_ID:
-            return 0x4753_0001
+            return ID_VALUE
         if addr == REG_STEPS:
             return self.steps
         if addr == REG_CONFLICTS:
             return self.conflicts
         if addr == REG_STATUS:
-            return (1 << 3) | (self.config.mode << 4)
+            return (1 << 3) | (self.config.mode << 4) | (STATUS_SATURATED if self.clips else 0)
         if addr == REG_CMD:
             return 0
         return self.registers.get(addr, 0)
@@ -557,6 +578,8 @@ def play_case(model, case):
     model.drain_beats = []
     for addr, data in case.get("apb_pre", []):
         model.apb_write(addr, data)
+    # The testbench clears SATURATED before each case's traffic
+    model.apb_write(REG_STATUS, STATUS_SATURATED)
     if case.get("fill"):
         model.fill(case["fill"])
     model.push_corrections(case.get("corr", []))

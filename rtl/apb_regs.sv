@@ -19,6 +19,7 @@ module apb_regs
   output logic                   apb_pslverr,
   output logic                   cmd_valid,
   input  logic                   cmd_ready,
+  input  logic                   cmd_acked,
   output logic [CmdWidth-1:0]    cmd_data,
   input  logic                   st_valid,
   output logic                   st_ready,
@@ -98,11 +99,28 @@ module apb_regs
     end
   end
 
+  // Command acknowledged by the core
+  // Once the crossing has seen the core's acknowledge, the command has taken effect, and a core reset
+  // in the rest of the handshake drops nothing. The core reset asserts at once and clears the
+  // acknowledge's synchronizer at the next edge, so the flag takes over from the synchronizer and holds
+  // until the crossing is idle.
+  logic cmd_taken;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n || core_in_reset) begin
+      cmd_taken <= 1'b0;
+    end else if (cmd_crossing && cmd_acked) begin
+      cmd_taken <= 1'b1;
+    end else if (!cmd_crossing) begin
+      cmd_taken <= 1'b0;
+    end
+  end
+
   // DROPPED, write 1 to clear
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       dropped <= 1'b0;
-    end else if (core_in_reset && busy) begin
+    end else if (core_in_reset && (cmd_pending || (cmd_crossing && !cmd_taken && !cmd_acked))) begin
       dropped <= 1'b1;
     end else if (write && (index == RegStatus) && apb_pwdata[2]) begin
       dropped <= 1'b0;

@@ -10,6 +10,7 @@ module cdc_handshake #(
   input  logic             src_rst_n,
   input  logic             src_valid,
   output logic             src_ready,
+  output logic             src_acked,
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
@@ -42,6 +43,7 @@ module cdc_handshake #(
   );
 
   assign src_ready = src_rst_n & ~src_req & ~src_ack_seen;
+  assign src_acked = src_ack_seen;
 
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin

@@ -104,6 +104,7 @@ module groundsel
   // APB registers and crossings
   logic                   apb_cmd_valid;
   logic                   apb_cmd_ready;
+  logic                   apb_cmd_acked;
   logic [CmdWidth-1:0]    apb_cmd_data;
   logic                   apb_st_valid;
   logic                   apb_st_ready;
@@ -130,6 +131,7 @@ module groundsel
     .apb_pslverr   (apb_pslverr),
     .cmd_valid     (apb_cmd_valid),
     .cmd_ready     (apb_cmd_ready),
+    .cmd_acked     (apb_cmd_acked),
     .cmd_data      (apb_cmd_data),
     .st_valid      (apb_st_valid),
     .st_ready      (apb_st_ready),
@@ -144,6 +146,7 @@ module groundsel
     .src_rst_n (pclk_end_rst_n),
     .src_valid (apb_cmd_valid),
     .src_ready (apb_cmd_ready),
+    .src_acked (apb_cmd_acked),
     .src_data  (apb_cmd_data),
     .dst_clk   (clk),
     .dst_rst_n (clk_end_rst_n),
@@ -160,6 +163,7 @@ module groundsel
     .src_rst_n (clk_end_rst_n),
     .src_valid (core_st_valid),
     .src_ready (core_st_ready),
+    .src_acked (),
     .src_data  (core_st_data),
     .dst_clk   (pclk),
     .dst_rst_n (pclk_end_rst_n),
