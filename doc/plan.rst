@@ -749,7 +749,10 @@ Revision 3
 ----------
 
 Revision 3 is a full-layer revision that takes revision 2's RTL change into ``rtl/`` as it was reviewed
-(Groundsel design review, section Revision 2), with ID 0x4753_0003 and no other change of function.
+(Groundsel design review, section Revision 2), with ID 0x4753_0003. Its one other change is a fix that
+a new check of the testbench asked for: a core reset no longer sets DROPPED for a command whose
+acknowledge the APB side has already seen (``cmd_taken`` in apb_regs, fed by the command crossing's new
+``src_acked``), since that command has taken effect (Groundsel interface, STATUS).
 Because the change is now in the RTL, the register names are those of the RTL (``u_ctrl.saturation_pending``,
 ``u_apb.saturated`` and bit 71 of the status held word on the word's gated clock), and the flow's own
 equivalence checker proves the netlists against the RTL as it did before revision 2.
