@@ -8,10 +8,11 @@ edge. The hand-off views are described in ``views/README.rst``: the abstract (``
 models at SS, TT and FF, and the functional constraints written out in full. What the block does at its
 ports is specified in Groundsel interface, and the design in Groundsel projector slice.
 
-Figures that depend on the layout (clock insertion, slack, power and drop) come from run f9, the whole
-sign-off (``signoff run --record``) of the release 1.1 layout at commit 4b28fc6, whose views are the
-ones in ``views/``. It ended ``SIGNOFF PASS`` with 29 groups. Each figure names its run. A few need a
-timing run of their own that was not repeated on this layout, and they keep the run that made them. The
+Figures that depend on the layout (clock insertion, slack, power and drop) come from the run that each
+names. The views in ``views/`` are those of run c1, revision 3's layout (``signoff run --record`` on
+commit 3386eaf's layout, ``SIGNOFF PASS`` with 29 groups), and section Targets and results gives its
+figures. Several sections still give figures of run f9, the release 1.1 layout, where a timing run of
+their own was not repeated on the later layouts, and they say so. The
 outline, supply shapes and scan chain structure do not depend on closing the layout further.
 
 Outline and orientation
@@ -303,24 +304,45 @@ south on the east half, so both ends lie near the south edge. Once the clock tre
 is put in an order in which the flops of one clock leaf follow each other, with the same members and
 ends. No chain crosses a clock domain.
 
-=========================================== ======= ============== ===================================
-chains                                      clock   flops a chain  scan_out against the bit at scan_in
-=========================================== ======= ============== ===================================
-0, 1, 3, 5, 6, 8, 10, 11, 13                clk     970            true
-2, 4, 7, 9, 12, 14                          clk     971            inverted
-15                                          pclk    521            inverted
-=========================================== ======= ============== ===================================
+The spare flops are on the chains too. The spares go in after the clock tree, and each spare flop is
+put into a chain right after the nearest flop whose QN drives the next SI directly, on that flop's clock
+leaf, so the chains on clk no longer have equal lengths. The table gives the chains of revision 3's
+final netlist (run c1), traced with ``scripts/scan_chains.py``. They hold all 80 spare flops (75 on
+clk, 5 on pclk).
 
-Since release 1.2 the chains also hold the 80 spare flops (77 on clk, 3 on pclk). The lengths and
-polarities were traced with ``scripts/scan_chains.py`` on the revision 2 netlist, whose chains are the
-base's (run b1, commit 38e4e73), and no step from one flop to the next there passes an odd number of
-inverters, so the polarity of every bit follows from its position alone. ``make scan-shift`` and ``make
-rev2-scan-shift`` shift a pattern through every chain of the base and the revision 2 netlists. In
-release 1.1 (run f9) the chains held 965 or 966 flops on clk and 518 on pclk.
+===== ===== ============= =========== ===================================
+chain clock flops a chain spare flops scan_out against the bit at scan_in
+===== ===== ============= =========== ===================================
+0     clk   965           0           inverted
+1     clk   972           7           true
+2     clk   976           10          true
+3     clk   966           1           true
+4     clk   966           0           true
+5     clk   967           2           inverted
+6     clk   967           2           inverted
+7     clk   967           1           inverted
+8     clk   966           1           true
+9     clk   969           3           inverted
+10    clk   980           15          true
+11    clk   972           7           true
+12    clk   980           14          true
+13    clk   977           12          inverted
+14    clk   966           0           true
+15    pclk  525           5           inverted
+===== ===== ============= =========== ===================================
+
+Some steps from one flop to the next pass inverters (28 in all on chain 3, the most on any chain), but
+none passes an odd number of them, so the polarity of every bit follows from its position alone, and
+``scan_out`` is inverted exactly when the chain's length is odd. The D input of every spare flop is
+tied low, so a capture loads 0 into it. ``make scan-shift`` shifts a pattern through every chain of the
+final netlist, and it passed on c1's. In release 1.2 (runs b1 and e1) the chains held 970 or 971 flops
+on clk and 521 on pclk, and in release 1.1 (run f9) 965 or 966 on clk and 518 on pclk, so patterns made
+for an earlier release don't fit revision 3.
 
 Shift runs both clocks at 10 ns (100 MHz) from the tester with ``scan_en`` high, which also opens every
-clock gate, so the longest chain loads in 9.71 us. The shift simulation held both resets inactive after
-an initial reset, and test patterns should do the same, because the synchronizer flops are on no chain.
+clock gate, so the longest chain (980 flops) loads in 9.80 us. The shift simulation held both resets
+inactive after an initial reset, and test patterns should do the same, because the synchronizer flops
+are on no chain.
 
 Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
 
@@ -329,10 +351,10 @@ Number the flops of a chain 1 to L from ``scan_in``. Since every flop inverts:
 - When unloading, ``scan_out`` shows the complement of flop L's captured value before the first shift
   edge, and after k shift edges it shows flop L - k's captured value, complemented when k is even.
 
-For example, on chain 15 (L = 521) the first bit out is the complement of flop 521, the second is flop
-520 as captured, and a bit shifted straight through comes out inverted after 521 edges.
+For example, on chain 15 (L = 525) the first bit out is the complement of flop 525, the second is flop
+524 as captured, and a bit shifted straight through comes out inverted after 525 edges.
 
-``scan_en`` reaches the scan enable of every flop and clock gate (15,198 pins in f9's final netlist)
+``scan_en`` reaches the scan enable of every flop and clock gate (15,282 pins in c1's final netlist)
 through a buffer tree. Neither sign-off mode times it, because both hold it by case analysis. The
 layout closed it against a maximum delay of 5 ns from the pin, and the table gives the delay to the
 farthest pin. So ``scan_en`` must change at least half a shift period before the next edge of clk and
@@ -343,13 +365,15 @@ figure (SS parasitics, flow constraints)                            value
 =================================================================== =======
 ``scan_en`` pin to the farthest scan enable, release 1.1 (r3)       1.51 ns
 the same, revision 2 of release 1.2 (15,278 pins)                   1.40 ns
+the same, revision 3 of release 1.3 (c1, 15,282 pins)               1.31 ns
 =================================================================== =======
 
 ``make scan-en-delay`` measured it on the release layout of run r3, which is f9's, with the layout
 tool's timing engine; OpenSTA, run on the same files, gave 1.51 ns too. The farthest pin was the scan
 enable of a clock gate in ray stepper 0. On the revision 2 layout (the ECO on run b1's base, measured
-with the same target in the revision 2 build) the farthest pin is a scatter-network register. On the
-layout of f6 (commit 3fceaf1) the same delay was 1.57 ns.
+with the same target in the revision 2 build of commit 657250d) and on revision 3's (run c1) the
+farthest pin is a register of the scatter network. On the layout of f6 (commit 3fceaf1) the same delay
+was 1.57 ns.
 
 Timing margins
 --------------
@@ -358,7 +382,8 @@ The table gives the worst slack through each interface at the corners that bind,
 timing reports (extracted parasitics, 5% derates, the specification's uncertainty, functional mode).
 Inputs are paths from the interface's pins to the block's registers and outputs paths from registers to
 the pins. The last rows count register and SRAM endpoints by their slack. A positive input slack is
-time that the top could have beyond its budget (setup) or earlier than the mean arrival (hold).
+time that the top could have beyond its budget (setup) or earlier than the mean arrival (hold). The
+table is release 1.1's (run f9), and the worst slacks of revision 3 are given in Targets and results.
 
 =============================== ================ ===============
 paths (f9)                      setup at SS (ps) hold at FF (ps)
@@ -384,8 +409,8 @@ The projection input is the block's worst setup path (``proj_out_ready`` into th
 read pointer), so a late ``proj_out_ready`` is the first thing to check at the top. Hold repair pads
 the ends under its margin only up to the margin, so many endpoints sit a few ps above it, and the
 worst hold slack between registers and SRAMs at FF is 2.8 ps (into the write data of bank 15's SRAM).
-On another design, timed flat, hold inside a block was 4 to 6 ps worse than in the block alone, so flat
-timing may show small misses on the 1,182 endpoints under 10 ps. Time each copy with the block's own
+With 1,182 endpoints under 10 ps of hold at FF in f9, a flat analysis at the top that times a copy
+differently from the block may show small hold misses there. Time each copy with the block's own
 parasitics (``read_spef -path``), the same derates and the top's real drivers on clk, and leave repairs
 inside a copy to the block's own flow, since every copy is the same abstract.
 
@@ -453,63 +478,64 @@ The locked testbench in the checkout has a fault that shows only under Verilator
 sign-off's bench. Its two ``always @(rst_n)`` and ``always @(presetn)`` blocks were seen not to run
 under Verilator 5.046, so the times they record stay 0: the CORE_RESET timing checks of ``resets`` and ``reset_min`` check less than
 they say, and in ``reset_min``'s trials of ``rst_n`` inside ``presetn``, ``presetn`` can be released
-before its minimum of three cycles. The testbench is locked, so release 1.1 and the base keep it; the
-revision 2 copy makes both blocks edge-sensitive (``eco/rev2_tb.patch``).
+before its minimum of three cycles. The testbench is locked, so release 1.1 and the base of release 1.2
+keep it. Revision 2's copy made both blocks edge-sensitive (``eco/rev2_tb.patch`` at commit 657250d).
 
 Targets and results
 -------------------
 
-The table gives the measured side of every target in full for release 1.1, from f9 unless a row names
-another run. Release 1.2's figures, for its base and for revision 2, are in the records of runs b1 and
-e1, and the README's table gives them in short.
-Power and static IR drop rest on the SRAMs' assumed power and are estimates.
+The table gives the measured side of every target in full for release 1.3, revision 3's layout, from
+run c1 (``signoff run --record`` on the layout of commit 3386eaf) unless a row names another run. The
+records of runs f9 (release 1.1), b1 and e1 (release 1.2) give the earlier figures. Power and static IR
+drop rest on the SRAMs' assumed power and are estimates.
 
 =========================== ===========================================================================
-target                      measured (f9)
+target                      measured (c1)
 =========================== ===========================================================================
-core clock, setup at SS     +12.3 ps (extracted, 5% OCV, 21 ps uncertainty), ``proj_out_ready`` into
-                            the blur output queue's read pointer; TT +74.9, FF +107.0 ps
-hold                        +2.8 ps at FF, +7.7 ps at TT, +13.2 ps at SS
-APB clock, modes            slack met in both modes at SS, TT and FF; shift setup +4.21 ns
-port budgets                from the mean clock arrival; port-register skew 9.6 ps (limit 35.45)
-clock tree                  29.0 ps; mean latency 277.1 ps at SS; skew 32.1 ps
+core clock, setup at SS     +13.0 ps (extracted, 5% OCV, 21 ps uncertainty), ``proj_out_ready`` into
+                            the blur output queue's ``transpose_valid``; TT +72.6, FF +103.5 ps
+hold                        +3.8 ps at FF (into bank 2's SRAM write data), +6.3 ps at TT, +3.3 ps at
+                            SS (``proj_out_ready`` into the queue's ``forward_valid``)
+APB clock, modes            slack met in both modes at SS, TT and FF; shift setup +4.30 ns
+port budgets                from the mean clock arrival; port-register skew 17.4 ps at SS (limit 35.45)
+clock tree                  clock-pin slew 50.7 ps at TT (limit 60); mean latency 293.1 ps at SS;
+                            skew 35.4 ps
 outline                     die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576
-                            x 270.81 um; 56.1% routed
-pin edges, layers           floorplan check passes; signals on M2 to M7; routing and grid pass; pins
-                            moved along their edges from release 1.0 and from f8
+                            x 270.81 um; 56.3% routed
+pin edges, layers           every signal pin at its release 1.2 shape (``make check`` against the pin
+                            table); the LEF equals release 1.2's; signals on M2 to M7; routing and grid
+                            pass
 static IR drop (estimate)   2.36% VDD (16.5 mV), 1.85% VSS (12.9 mV), with the M9 straps as ideal
                             sources
-DRC, LVS                    r3 (f9's layout): 0 markers beyond the stock rules on 333 of the 532
-                            windows over fifteen draws (runs, r3 DRC windows); r1's layout: 0 on 325
-                            over nine draws (runs, r1 DRC windows); LVS passes; 0 router violations
+DRC, LVS                    0 markers beyond the stock rules on the windows of seven draws (runs, c1
+                            DRC windows); LVS passes; 0 router violations
 electrical rules            every port buffered; no slew or capacitance miss
-Vt mix                      27.00% of the final netlist's 96,591 cells (``make vt-mix-final``)
-lanes                       4 lanes; 86,498 synthesized, 96,591 routed without fill and taps; 125,263
-                            synthesized at 8 lanes (s1)
+Vt mix                      28.58% of the final netlist's 96,587 cells (``make vt-mix-final``)
+lanes                       4 lanes; 86,280 synthesized, 96,587 routed with the 1,200 spares, without
+                            fill and taps; 125,263 synthesized at 8 lanes (s1)
 gather latency              4 cycles, held by an RTL assertion (``make gather-latency``)
 forward throughput          0.987 at 4 lanes, 1.974 scaled to 8
 transpose throughput        0.496 at 4 lanes, 0.992 scaled to 8
-bit-exact against the model 11 bench runs pass on RTL; gate simulation of both netlists passes
+bit-exact against the model 12 bench runs pass on RTL; gate simulation of both netlists passes
 equivalence                 the outputs (scan outputs aside) and macro input pins of the synthesized
                             and final netlists proved equal to the RTL's in every cycle with
-                            ``scan_en`` at 0, registers free (``make equiv-synth``,
-                            ``make equiv-final``, in CI, Tools notes); ``make equiv-fails`` sees both
-                            broken netlists not equivalent; sign-off equiv passes, and sign-off rtl
-                            passes with 1,349 of its 46,869 compare points tried only at random (see
-                            What sign-off did not judge)
-scan                        16 chains (15 on clk, 1 on pclk) in clock-leaf order; shift simulation of
-                            the final netlist passes
-coverage, mutants           99.2% lines, 98.5% branches; mutants 96.7% (29 of 30), control mutants 85%
-power (estimate)            120.6 mW at TT on the workload (127.9 in r1); 104.5 mW of it in the SRAMs,
-                            the fakeram views' power tables plus the specification's assumed 1.5 and
-                            2.5 mW a macro; 16.1 mW outside them (23.4 in r1); leakage 2.70 mW
+                            ``scan_en`` at 0, registers free (``make equiv-synth``, ``make
+                            equiv-final``, EQUIVALENT on c1's netlists, in CI); sign-off equiv
+                            passes, and sign-off rtl passes with 1,350 of its 46,961 compare points
+                            tried only at random (see What sign-off did not judge)
+scan                        16 chains (15 on clk, 1 on pclk) with the 80 spare flops; shift simulation
+                            of the final netlist passes (2,024 shifts)
+coverage, mutants           99.2% lines, 98.5% branches; mutants 96.7% (29 of 30), control mutants 90%
+                            (18 of 20)
+power (estimate)            120.8 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram
+                            views' power tables plus the specification's assumed 1.5 and 2.5 mW a
+                            macro; 16.3 mW outside them; leakage 2.72 mW
 hand-off views              Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in
-                            ``views/``, rebuilt equal; GDS (fixed header times), both netlists and SPEF
-                            per corner built by ``make handoff`` with a manifest, whose twelve hashes
-                            repeated in two builds of r3; models within 0.8 ps of the layout in every
-                            port group (``make liberty-check``, f9 and r3)
-full sign-off               SIGNOFF PASS with ``--record`` (f9) and in release mode from a clean clone
-                            (r3)
+                            ``views/``, rebuilt equal; GDS, both netlists and SPEF per corner built by
+                            ``make handoff`` with a manifest; models within 5 ps of the layout in every
+                            port group (``make liberty-check`` on c1)
+full sign-off               SIGNOFF PASS with ``--record`` (c1); release mode from a clean clone: see
+                            the README's release table
 =========================== ===========================================================================
 
 Releases
@@ -532,49 +558,67 @@ Release 1.2 is commit 657250d, signed off in release mode from a clean clone in 
 release 1.2). It carries two layouts. The base (run b1, flow of commit 38e4e73) is release 1.1's RTL with
 80 groups of spare cells placed after global placement (Groundsel projector slice, section Spare
 cells). Revision 2 (run e1) is the first functional change, made on that base as a metal-only ECO:
-``STATUS.SATURATED`` and the ID 0x4753_0002 (Groundsel interface, Saturation flag). The hand-off of
-release 1.2 is revision 2's layout.
+``STATUS.SATURATED`` and the ID 0x4753_0002 (Groundsel interface, section Saturation flag). The
+hand-off of release 1.2 is revision 2's layout.
 
-What changes for the top:
+Release 1.3 is revision 3, a full-layer revision built again from synthesis in run c1. The README's
+release table gives its release commit and release run. Revision 3 carries revision 2's function in
+the RTL (``STATUS.SATURATED``) with the ID 0x4753_0003, and one RTL fix to DROPPED (Groundsel
+interface, section Registers). The layout keeps release 1.2's outline, macro placement, power grid and
+clock structure. The spare stage now runs after the clock tree (``6_spares``), locks every other cell
+and places the 80 groups in row gaps (Groundsel projector slice, section Spare cells). Every setup
+repair aims at 8 ps and the timing ECO stage pads hold to 7 ps at FF (Groundsel projector slice,
+section Setup and hold margins). Revision 2's metal-only ECO, with its patches, scripts, sign-off
+configuration, views and make targets, is no longer in the checkout, and release 1.2 still builds from
+commit 657250d.
 
-- The ports, the pin shapes and the LEF are the base's, and the base's LEF is release 1.1's byte for
-  byte, so the top's floorplan and routing stay as they are.
-- The timing views of revision 2 stand in ``views/rev2/``; the base's stay in ``views/``. Their port
-  timing differs from release 1.1's by the layout around the spares (run b1).
-- The scan chains hold the spare flops too (section Scan).
-- Software reads the revision from ID and the saturation flag from STATUS bit 6.
+What changes for the top in release 1.3:
 
-Spares left for later fixes: revision 2 used 3 of the 80 spare flops (2 of 77 on clk, 1 of 3 on pclk)
-and 20 gates from 8 groups (``make census`` on the revision 2 layout lists them as used). A later change
-follows the same steps: a patch of the copied sources in ``eco/``, a script like
-``flow/groundsel/rev2_eco.tcl`` that finds spares by query near their inputs and stops on any base net
-it does not recognize, and a sign-off configuration with a ``[frozen]`` table against the released
-layout.
+- The ports and the LEF are release 1.2's. Every signal pin is placed at its shape in the release 1.2
+  abstract, read from the pin table (section Pin map), and revision 3's LEF equals release 1.2's byte
+  for byte, so the top's floorplan and routing stay as they are.
+- The timing views in ``views/`` are revision 3's, from the new layout of run c1, and there is no
+  ``views/rev2/`` any more. The top must take these models again, although the LEF is unchanged.
+- ID reads 0x4753_0003, and STATUS bit 6 is SATURATED as in revision 2 (Groundsel interface, section
+  Saturation flag).
+- DROPPED is no longer set for a command whose acknowledge the APB side has already seen, because that
+  command has taken effect (Groundsel interface, section Registers).
+- The scan chains are new, with other lengths and the spare flops in other places (section Scan).
+
+A later metal-only fix on revision 3 is made as revision 2's was in run e1. The RTL change is a patch
+applied to a copy of the sources, which is synthesized, and the changed registers' fan-in cones are
+mapped onto the nearest unused spares of each kind, found by query on the final database. Only the
+touched nets are routed again, and the fix gets a sign-off configuration whose ``[frozen]`` table names
+that database as its start and the layers that must not change (Groundsel projector slice, section
+Revision 3). Revision 2's scripts for these steps are at commit 657250d. None of the 80 groups is used
+in revision 3: ``make census`` on c1's layout lists all 1,200 spare cells as unused (1,040 logic cells,
+75 flops on clk, 5 on pclk and 80 tie cells).
 
 Building and testing
 --------------------
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant groups, the
 gather-latency and four-state reset checks, the flow at full size from synthesis through clock tree,
-routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the placed DEF, the
-floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the final
-netlist, a gate on the routed design's slack and router violations against ``signoff/pending``, the
-census of cells added after placement, the Liberty check of the views at SS, TT and FF, the hand-off
-views with their manifest, and the equivalence of the synthesized and final netlists with the RTL.
-Since release 1.2 it also builds revision 2 (``make rev2``: the patched copy, its synthesis, the ECO
-and its views) and runs its testbench (``rev2-bench``), the timing of its new paths (``rev2-paths``)
-and the scan shift of its netlist (``rev2-scan-shift``); that took 31 minutes on a clean clone of
-e0ce923, beside a sign-off run, and rebuilt the base's and revision 2's final DEFs of runs b1 and e1
-byte for byte. Before release 1.2 it
-took 20.8 minutes on 8 threads from a clean checkout of d86fbd0 with an empty HOME, with nothing else
-running (21.9 minutes on 743e53c beside two drc runs, 11.6 minutes on 55dad76 for the layout of f8),
-and its final DEF was byte for byte the one of runs f9 and r3. ``make signoff`` rebuilds to GDS, builds
-the views, runs the whole sign-off in release mode (about 35 minutes), then the own checks and the
-hand-off. It is not part of CI.
+spare cells, routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the placed
+DEF, the floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the
+final netlist, a gate on the routed design's slack and router violations against ``signoff/pending``,
+the census of cells added after placement, the Liberty check of the views at SS, TT and FF, the
+hand-off views with their manifest, and the equivalence of the synthesized and final netlists with the
+RTL. It covers the one design in the checkout, revision 3. Before release 1.2 it took 20.8 minutes on 8
+threads from a clean checkout of d86fbd0 with an empty HOME, with nothing else running (21.9 minutes on
+743e53c beside two drc runs, 11.6 minutes on 55dad76 for the layout of f8), and its final DEF was byte
+for byte the one of runs f9 and r3. In release 1.2, when it also built and checked revision 2, it took
+31 minutes on a clean clone of e0ce923, beside a sign-off run. ``make signoff`` rebuilds the layout to
+GDS, builds the views, runs the whole sign-off in release mode (about 35 minutes), then the own checks
+and the hand-off of that layout. It is not part of CI.
 
 ``make synth floorplan place report clock route recover eco vt finish``
     The flow, stage by stage, into ``build/groundsel/``. A stage reruns when the content of its inputs
-    changes.
+    changes. The spare cells go in between clock and route (``build/groundsel/6_spares.odb``), and
+    ``SPARE_GROUPS=0`` builds the same layout without them.
+``make pin-table``
+    The pin table (``flow/groundsel/pins.tsv``) from the LEF of commit 657250d, whose shapes the
+    floorplan gives the signal pins (section Pin map).
 ``make views``
     Hand-off views of the routed block: Liberty and SPEF at each corner, LEF, SDC of both modes
     (Hand-off views).
@@ -607,8 +651,8 @@ hand-off. It is not part of CI.
 ``make unit-picture``, ``make picture``
     The layout picture by unit, and a stage's picture, in ``runs/``.
 ``make census``, ``make sram-arrivals``, ``make scan-en-delay``
-    Cells added after placement by cause (``census-fails`` shows it stopping), SRAM clock arrivals at
-    SS and FF, delay from ``scan_en`` to its farthest pin at SS.
+    Cells added after placement by cause and the spare cells used and unused (``census-fails`` shows
+    it stopping), SRAM clock arrivals at SS and FF, delay from ``scan_en`` to its farthest pin at SS.
 ``make power-breakdown``
     Power of a sign-off run by cell class, leakage by Vt, clock-gate enable rates, register groups
     clocked without changing, cells by kind. ``SIGNOFF_DIR``, ``CENSUS_PLACED_DEF`` and

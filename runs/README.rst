@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's and r4's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's and c1's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -31,9 +31,18 @@ r3    c054cef  release PASS     +12.3      0           +2.8 FF   0        0 / 0 
 b1    38e4e73  sign-off PASS    +4.6       0           +1.3 FF   0        0 / 0 50,870         98,020
 e1    6bd3738  sign-off PASS    +4.3       0           +1.3 FF   0        0 / 0 50,870         98,020
 r4    657250d  release PASS     +4.3       0           +1.3 FF   0        0 / 0 50,870         98,020
+g0    64b10f4+ slack check      +7.7       0           +1.3 FF   0        -     50,870         -
+g1    64b10f4+ slack check      +9.9       0           +1.5 FF   0        -     50,870         -
+m1    f7d5eb3+ slack check      +10.9      0           +1.0 FF   0        -     50,870         -
+m2    f7d5eb3+ slack check      +9.8       0           +3.0 FF   0        -     50,870         -
+c1    3386eaf  sign-off PASS    +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
+
+\+ revision 3's RTL before the DROPPED fix (40b261f) with the flow named: g0 and g1 the flow of 64b10f4
+without and with spares, m1 with f7d5eb3's setup margin alone, m2 with f7d5eb3's ECO hold margin alone
+on g1's routed design. Their figures are sign-off's slack check alone.
 
 Records:
 
@@ -106,3 +115,7 @@ registers hold the complement of what they copy, which removed the inverters in 
 
 Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy of it through
 ``eco/rev2.patch``, and its layout is the base's with only metal changed (``e1-rev2-eco.rst``).
+- g0, g1, m1, m2 and c1, revision 3's layout: pins from release 1.2's LEF, spares after the tree (with
+  and without), the setup and hold margins in three attempts, the DROPPED fix and ``signoff run
+  --record`` on c1 (SIGNOFF PASS, 29 groups): ``c1-revision-3.rst``; c1's figures replace b1's in
+  ``signoff.csv``
