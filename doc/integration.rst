@@ -246,7 +246,7 @@ gets 461 ps for the wire from the pin and its own setup and uncertainty. Clocked
 5 ns each way against the 10 ns clocks.
 
 The block's own port timing credits a register-to-output path with the clock tree that its register
-shares with the reference pin of the budgets (up to 28.3 ps at SS in release 1.1, run f9), which no
+shares with the reference pin of the budgets (up to 18.8 ps at SS in revision 3, run c1, and 28.3 ps in release 1.1, run f9), which no
 register outside the block shares. The Liberty check compares without that credit and passes
 (``make liberty-check``, Hand-off views).
 
