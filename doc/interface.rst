@@ -135,6 +135,12 @@ OP           a fill, drain or clear is running or a command is pending in the co
 SATURATED    revisions 2 and 3, see Saturation flag
 ============ ============================================================================================
 
+CORE_RESET is set as soon as ``rst_n`` is asserted, so an access whose setup phase starts while
+``rst_n`` is low reads it as 1, even in the first pclk cycle of a reset of minimum length. It clears at
+the second pclk edge after ``rst_n`` rises, or at the third if the synchronizer resolves late, so an
+access that starts at the third edge or later reads 0. CMD, STEPS and CONFLICTS answer with ``pslverr``
+in the same window.
+
 DROPPED is set when the core reset meets a command between the CMD write and the second pclk edge after
 the core takes the command, when the acknowledge has crossed back to the APB side. Up to that edge the
 APB side cannot know whether the core took the command, so a command that the core took in the last two
