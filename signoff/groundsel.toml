@@ -98,3 +98,69 @@ max = 98700
 [[goal]]
 figure = "leakage_power_mw"
 max = 2.83
+
+# Faults that hold the testbench: revision 2's saturation faults, the port faults of the
+# testbench's table of caught faults, and CORE_RESET a pclk cycle late
+[[fault]]
+patch = "tests/faults/brick_in_ready_gap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflicts_one_higher.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_reset_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/desc_ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_beat_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_bit_wrong.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/negative_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/positive_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/proj_out_data_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/proj_out_word_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pslverr_never_raised.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sticky_never_set.patch"
+fails = "bench"
