@@ -273,7 +273,9 @@ early: $(BUILD_DIR)/5_place.def
 # after the run (SIGNOFF_RUN). Every part runs; the target fails if any part
 # failed.
 OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
-SIGNOFF_FLAGS ?= --release
+# Six checks at a time: the faults check builds a testbench for each planted
+# copy, about 4 GB each, and run r5 ran out of memory with all of them at once.
+SIGNOFF_FLAGS ?= --release -j 6
 signoff: $(BUILD_DIR)/9_final.gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
