@@ -36,6 +36,7 @@ g1    64b10f4+ slack check      +9.9       0           +1.5 FF   0        -     
 m1    f7d5eb3+ slack check      +10.9      0           +1.0 FF   0        -     50,870         -
 m2    f7d5eb3+ slack check      +9.8       0           +3.0 FF   0        -     50,870         -
 c1    3386eaf  sign-off PASS    +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
+r5    9e8772d  release stopped  +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -119,3 +120,10 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   and without), the setup and hold margins in three attempts, the DROPPED fix and ``signoff run
   --record`` on c1 (SIGNOFF PASS, 29 groups): ``c1-revision-3.rst``; c1's figures replace b1's in
   ``signoff.csv``
+- v1, the testbench's reset-time blocks made edge-sensitive, measured on release 1.2's RTL, and the
+  fault patches that hold the testbench: ``v1-reset-time-blocks.rst``
+- c1's layout through the drc check with seeds 1 to 6: 287 of the 532 windows in seven draws, no marker
+  beyond the stock rules: ``c1-drc-windows.rst``
+- r5, release 1.3: ``make signoff`` from a clean clone of 9e8772d rebuilt c1's layout and passed every
+  group it finished in release mode, but the out-of-memory killer stopped the sign-off in the faults
+  check, so there is no release verdict: ``r5-release-1.3.rst``

@@ -48,6 +48,6 @@ chains), ``vt-mix-final`` (28.58% SLVT), ``gather-latency``, ``scan-shift`` (16 
 and ``liberty-check`` (every group within 5 ps at SS, TT and FF). ``make handoff`` wrote the 12 files
 of commit 9e8772d (clean) with the manifest, run r5: GDS SHA-256 ``172d9db5...``.
 
-The run took 82.7 minutes of wall time, nothing else ran beside it apart from a faults-only sign-off of
-the testbench's fault patches in the checkout. What is left: a whole ``make signoff`` of the release
+The run took 82.7 minutes of wall time. Beside it ran the testbench builds of run v1, up to three at
+once, which took memory too. What is left: a whole ``make signoff`` of the release
 commit, whose faults and record checks must pass.

@@ -57,10 +57,11 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 | 1.0 | 30b165c | signed off in run r1 (`runs/r1-release-1.0.rst`) |
 | 1.1 | c054cef | power, area and cells taken back from 1.0, every release 1.1 goal met (runs f8 and f9). Signed off in release mode from a clean clone in run r3 (`runs/r3-release-1.1.rst`) |
 | 1.2 | 657250d | base with 80 spare-cell groups (run b1) and revision 2, STATUS.SATURATED and ID 0x4753_0002, as a metal-only ECO on it (run e1); the hand-off is revision 2's layout. Signed off in release mode from a clean clone in run r4, both layouts (`runs/r4-release-1.2.rst`). The ECO's scripts and targets are only at this commit |
+| 1.3 (not signed off in release mode) | 9e8772d | revision 3: revision 2's saturation flag in the RTL, ID 0x4753_0003, the DROPPED fix, a layout built again with release 1.2's LEF and the margins back (run c1, `runs/c1-revision-3.rst`). The release run r5 from a clean clone passed every group it finished, then the sign-off was killed for lack of memory in the faults check, so faults and record have no release verdict (`runs/r5-release-1.3.rst`) |
 
 ## What is open
 
-- Revision 3 is not yet signed off in release mode from a clean clone, and its fault entries that hold the testbench are judged first there.
+- Revision 3 is not signed off in release mode: run r5 on 9e8772d stopped in the faults check when memory ran out, after every other group passed. A whole `make signoff` (now six checks at a time) is still to run; until then the sixteen fault entries are judged only outside sign-off (run v1).
 - Three mutants survive (1, 92 and 101), which no port can show; mutant 106 is now caught (Groundsel top-level testbench, section Mutants).
 - The placed-cell goal is met by 2,113 cells, and the margins by 1.0 ps of setup and 1.0 ps of hold (c1).
 - Cells at 8 lanes are 1.5 to 2 times the plan's estimates, so 4 lanes are built (`runs/s1-first-synthesis.rst`).
