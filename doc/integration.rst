@@ -486,8 +486,10 @@ Targets and results
 
 The table gives the measured side of every target in full for release 1.3, revision 3's layout, from
 run c1 (``signoff run --record`` on the layout of commit 3386eaf) unless a row names another run. The
-records of runs f9 (release 1.1), b1 and e1 (release 1.2) give the earlier figures. Power and static IR
-drop rest on the SRAMs' assumed power and are estimates.
+release run r6 (``make signoff`` from a clean clone of commit f291aa2, in release mode) rebuilt c1's
+layout byte for byte, and its sign-off read the same figures (runs, r6 release 1.3). The records of
+runs f9 (release 1.1), b1 and e1 (release 1.2) give the earlier figures. Power and static IR drop rest
+on the SRAMs' assumed power and are estimates.
 
 =========================== ===========================================================================
 target                      measured (c1)
@@ -561,8 +563,8 @@ cells). Revision 2 (run e1) is the first functional change, made on that base as
 ``STATUS.SATURATED`` and the ID 0x4753_0002 (Groundsel interface, section Saturation flag). The
 hand-off of release 1.2 is revision 2's layout.
 
-Release 1.3 is revision 3, a full-layer revision built again from synthesis in run c1. The README's
-release table gives its release commit and release run. Revision 3 carries revision 2's function in
+Release 1.3 is revision 3, a full-layer revision built again from synthesis in run c1. It is commit
+f291aa2, signed off in release mode from a clean clone in run r6 (runs, r6 release 1.3). Revision 3 carries revision 2's function in
 the RTL (``STATUS.SATURATED``) with the ID 0x4753_0003, and one RTL fix to DROPPED (Groundsel
 interface, section Registers). The layout keeps release 1.2's outline, macro placement, power grid and
 clock structure. The spare stage now runs after the clock tree (``6_spares``), locks every other cell

@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's and c1's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's, c1's, r5's and r6's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -37,6 +37,7 @@ m1    f7d5eb3+ slack check      +10.9      0           +1.0 FF   0        -     
 m2    f7d5eb3+ slack check      +9.8       0           +3.0 FF   0        -     50,870         -
 c1    3386eaf  sign-off PASS    +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
 r5    9e8772d  release stopped  +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
+r6    f291aa2  release PASS     +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -127,3 +128,7 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
 - r5, release 1.3: ``make signoff`` from a clean clone of 9e8772d rebuilt c1's layout and passed every
   group it finished in release mode, but the out-of-memory killer stopped the sign-off in the faults
   check, so there is no release verdict: ``r5-release-1.3.rst``
+- r6, release 1.3: ``make signoff`` from a clean clone of f291aa2 rebuilt c1's layout and passed in
+  release mode, SIGNOFF PASS with 31 groups passed (the sixteen fault entries among them) and three not
+  applicable; every own check and
+  the hand-off passed: ``r6-release-1.3.rst``

@@ -17,12 +17,13 @@ detector blur magenta, brick fill and drain green, APB, control and crossings wh
 ## Targets and results
 
 The block is revision 3: revision 2's saturation flag in the RTL, ID 0x4753_0003 and a DROPPED fix, on a
-layout built again from synthesis with release 1.2's LEF. Figures come from run c1, `signoff run --record`
-on the layout of commit 3386eaf (`runs/c1-revision-3.rst`), or from the earlier run named. Power and IR
-drop rest on the SRAMs' assumed power and are estimates. Groundsel integration, section Targets and
-results, gives every figure in full.
+layout built again from synthesis with release 1.2's LEF. Figures come from the release run r6, `make
+signoff` from a clean clone of commit f291aa2 (`runs/r6-release-1.3.rst`), or from the run named. r6
+rebuilt the layout of run c1 byte for byte and read every figure of c1's `signoff run --record`
+(`runs/c1-revision-3.rst`) again. Power and IR drop rest on the SRAMs' assumed power and are estimates.
+Groundsel integration, section Targets and results, gives every figure in full.
 
-| target | specification | measured (c1) | status |
+| target | specification | measured (r6) | status |
 |---|---|---|---|
 | core clock, setup at SS | 709 ps | +13.0 ps (aim +12) | met |
 | hold | 8 ps uncertainty | +3.8 ps at FF (aim +2.8), +3.3 ps at SS | met |
@@ -46,7 +47,7 @@ results, gives every figure in full.
 | power (estimate) | reported | 120.8 mW at TT, 16.3 outside the SRAMs | reported |
 | goals of release 1.2 | power, outside the macros, leakage, area, placed cells | 120.8 mW, 16.3 mW, 2.72 mW, 13,263.8 um2, 96,587 (bars 126.7, 22.2, 2.83, 14,380.6, 98,700) | met |
 | hand-off views | GDS, LEF, netlist, timing models at SS and FF | built, models within 5 ps | met |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS (c1) | met |
+| full sign-off | SIGNOFF PASS in release mode | SIGNOFF PASS, 31 groups passed, 16 of 16 faults caught (r6) | met |
 
 ## Releases
 
@@ -57,13 +58,13 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 | 1.0 | 30b165c | signed off in run r1 (`runs/r1-release-1.0.rst`) |
 | 1.1 | c054cef | power, area and cells taken back from 1.0, every release 1.1 goal met (runs f8 and f9). Signed off in release mode from a clean clone in run r3 (`runs/r3-release-1.1.rst`) |
 | 1.2 | 657250d | base with 80 spare-cell groups (run b1) and revision 2, STATUS.SATURATED and ID 0x4753_0002, as a metal-only ECO on it (run e1); the hand-off is revision 2's layout. Signed off in release mode from a clean clone in run r4, both layouts (`runs/r4-release-1.2.rst`). The ECO's scripts and targets are only at this commit |
-| 1.3 (not signed off in release mode) | 9e8772d | revision 3: revision 2's saturation flag in the RTL, ID 0x4753_0003, the DROPPED fix, a layout built again with release 1.2's LEF and the margins back (run c1, `runs/c1-revision-3.rst`). The release run r5 from a clean clone passed every group it finished, then the sign-off was killed for lack of memory in the faults check, so faults and record have no release verdict (`runs/r5-release-1.3.rst`) |
+| 1.3 | f291aa2 | revision 3: revision 2's saturation flag in the RTL, ID 0x4753_0003, the DROPPED fix, a layout built again with release 1.2's LEF and the margins back (run c1, `runs/c1-revision-3.rst`). Signed off in release mode from a clean clone in run r6 (`runs/r6-release-1.3.rst`); r5, on 9e8772d with the same design, was stopped by lack of memory in the faults check (`runs/r5-release-1.3.rst`) |
 
 ## What is open
 
-- Revision 3 is not signed off in release mode: run r5 on 9e8772d stopped in the faults check when memory ran out, after every other group passed. A whole `make signoff` (now six checks at a time) is still to run; until then the sixteen fault entries are judged only outside sign-off (run v1).
 - Three mutants survive (1, 92 and 101), which no port can show; mutant 106 is now caught (Groundsel top-level testbench, section Mutants).
-- The placed-cell goal is met by 2,113 cells, and the margins by 1.0 ps of setup and 1.0 ps of hold (c1).
+- The placed-cell goal is met by 2,113 cells, and the margins by 1.0 ps of setup and 1.0 ps of hold (r6, as c1); the projection port binds both.
+- The late-CORE_RESET fault is caught by one trial of `reset_min` only (r6; Groundsel top-level testbench, section Faults the bench was seen to catch).
 - Cells at 8 lanes are 1.5 to 2 times the plan's estimates, so 4 lanes are built (`runs/s1-first-synthesis.rst`).
 - The pins moved along their edges from release 1.0 to 1.1, so the top needs the LEF of 1.1 or later (Groundsel integration, section Pin map).
 - Port timing credits up to 18.8 ps of shared clock tree (c1; Groundsel integration, section Port timing).
