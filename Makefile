@@ -2,6 +2,20 @@
 
 DESIGN := groundsel
 DESIGN_JSON ?= design.json
+
+# Speed grades: one layout, signed off under one configuration a grade. The
+# 1.41 GHz grade is signoff/groundsel.toml (709 ps), the 1.5 GHz grade
+# signoff/groundsel-1500.toml (666 ps). Each configuration sets the core
+# period in its functional mode (CORE_PERIOD_PS); the flow closes to the
+# period of FLOW_CONFIG, and every stage key holds that period.
+GRADES := $(DESIGN) $(DESIGN)-1500
+FLOW_CONFIG ?= $(DESIGN)-1500
+grade_period = $(shell python3 scripts/grade_design.py --period signoff/$(1).toml)
+CORE_PERIOD_PS := $(call grade_period,$(FLOW_CONFIG))
+ifeq ($(CORE_PERIOD_PS),)
+$(error no core period in signoff/$(FLOW_CONFIG).toml)
+endif
+export CORE_PERIOD_PS
 NUM_THREADS ?= 4
 BUILD_DIR := build/$(DESIGN)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -62,7 +76,7 @@ define content_key
 endef
 
 $(BUILD_DIR)/1_synth.key: force
-	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS),$(SYNTH_LIBS))
+	$(call content_key,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS),$(SYNTH_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
 	RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
 
@@ -70,27 +84,27 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
 # table holds (make pin-table).
 PIN_TABLE := flow/$(DESIGN)/pins.tsv
 $(BUILD_DIR)/2_floorplan.key: $(BUILD_DIR)/1_synth.v force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) $(PIN_TABLE) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl,$(SLOW_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) $(PIN_TABLE) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl,$(SLOW_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.key
 	$(PNR_RUN) flow/$(DESIGN)/floorplan.tcl > $(BUILD_DIR)/2_floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
 
 $(BUILD_DIR)/3_place_global.key: $(BUILD_DIR)/2_floorplan.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl)
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl,period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/3_place_global.odb: $(BUILD_DIR)/3_place_global.key
 	STAGE=global $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/3_place_global.log 2>&1 || { tail -20 $(BUILD_DIR)/3_place_global.log; exit 1; }
 
 $(BUILD_DIR)/4_scan.key: $(BUILD_DIR)/3_place_global.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl)
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl,period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.key
 	STAGE=stitch $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/4_scan.log 2>&1 || { tail -20 $(BUILD_DIR)/4_scan.log; exit 1; }
 
 $(BUILD_DIR)/5_place.key: $(BUILD_DIR)/4_scan.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl)
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/place.tcl,period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.key
 	STAGE=detail $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/5_place.log 2>&1 || { tail -20 $(BUILD_DIR)/5_place.log; exit 1; }
 
 $(BUILD_DIR)/6_clock.key: $(BUILD_DIR)/5_place.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/sram_clock.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/sram_clock.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
 	$(PNR_RUN) flow/$(DESIGN)/clock.tcl > $(BUILD_DIR)/6_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/6_clock.log; exit 1; }
 
@@ -98,33 +112,33 @@ $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
 # SPARE_GROUPS=0 builds the same layout without them.
 SPARE_GROUPS ?=
 $(BUILD_DIR)/6_spares.key: $(BUILD_DIR)/6_clock.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS) spares $(SPARE_GROUPS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS) spares $(SPARE_GROUPS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/6_spares.odb: $(BUILD_DIR)/6_spares.key
 	SPARE_GROUPS=$(SPARE_GROUPS) $(PNR_RUN) flow/$(DESIGN)/spares.tcl > $(BUILD_DIR)/6_spares.log 2>&1 || { tail -20 $(BUILD_DIR)/6_spares.log; exit 1; }
 	@grep '^Spares' $(BUILD_DIR)/6_spares.log
 
 $(BUILD_DIR)/7_route.key: $(BUILD_DIR)/6_spares.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/route.tcl,$(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/route.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.key
 	$(PNR_RUN) flow/$(DESIGN)/route.tcl > $(BUILD_DIR)/7_route.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route.log; exit 1; }
 
 # Each stage after routing first extracts its input in a session of its own
 # and then times on that SPEF.
 $(BUILD_DIR)/7_recover.key: $(BUILD_DIR)/7_route.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/recover.tcl,$(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/recover.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/7_recover.odb: $(BUILD_DIR)/7_recover.key
 	EXTRACT_STAGE=7_route $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/7_route_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route_extract.log; exit 1; }
 	$(PNR_RUN) flow/$(DESIGN)/recover.tcl > $(BUILD_DIR)/7_recover.log 2>&1 || { tail -20 $(BUILD_DIR)/7_recover.log; exit 1; }
 	@grep '^Recovery' $(BUILD_DIR)/7_recover.log
 
 $(BUILD_DIR)/8_eco.key: $(BUILD_DIR)/7_recover.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl,$(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.key
 	EXTRACT_STAGE=7_recover $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/7_recover_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/7_recover_extract.log; exit 1; }
 	$(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco.log; exit 1; }
 
 $(BUILD_DIR)/8_vt.key: $(BUILD_DIR)/8_eco.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/vt.tcl,$(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/extract.tcl flow/$(DESIGN)/vt.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.key
 	EXTRACT_STAGE=8_eco $(PNR_RUN) flow/lib/extract.tcl > $(BUILD_DIR)/8_eco_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco_extract.log; exit 1; }
 	$(PNR_RUN) flow/$(DESIGN)/vt.tcl > $(BUILD_DIR)/8_vt.log 2>&1 || { tail -20 $(BUILD_DIR)/8_vt.log; exit 1; }
@@ -151,8 +165,11 @@ $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.v: $(BUILD_DIR)/9_final.gds ;
 # Hand-off views of the routed block, one corner a session: Liberty timing
 # models and SPEF at each corner and the abstract LEF (flow/lib/views.tcl),
 # then the SDC of each mode written out in full, one mode a session
-# (flow/lib/view_sdc.tcl). The Liberty, LEF and SDC files are committed under
-# views/ and sign-off compares them with these.
+# (flow/lib/view_sdc.tcl): the functional mode once for each speed grade at
+# its own period, named after its configuration, and the shift mode. The
+# timing models are the same for both grades (they are timed at the flow's
+# period, which no arc depends on). The Liberty, LEF and SDC files are
+# committed under views/ and sign-off compares them with these.
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_LIBS)
@@ -160,25 +177,27 @@ VIEW_LIBS_fast = $(FAST_LIBS)
 view_header = Generated by make views ($(1)) from the routed database; do not edit.
 $(VIEW_DIR)/views.key: $(BUILD_DIR)/8_vt.def force
 	@mkdir -p $(VIEW_DIR)
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/views.tcl flow/lib/view_sdc.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) $(foreach grade,$(GRADES),signoff/$(grade).toml) flow/lib/views.tcl flow/lib/view_sdc.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) period $(CORE_PERIOD_PS))
 define view_corner
 VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=constraints/$(DESIGN)_views.sdc \
 	VIEW_LIBS="$(VIEW_LIBS_$(1))" $(PNR_RUN) flow/lib/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
 sed -i -e '1i /* $(call view_header,flow/lib/views.tcl) */' -e '/generated-by: /d' $(VIEW_DIR)/$(DESIGN)_$(1).lib
 grep '^Views at' $(VIEW_DIR)/$(1).log
 endef
+# $(1) mode, $(2) file name, $(3) core period in ps
 define view_mode
-VIEW_MODE=$(1) VIEW_DIR=$(VIEW_DIR) MODE_SDC=constraints/$(DESIGN)_$(1).sdc VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef \
-	VIEW_LIBS="$(SLOW_LIBS)" $(PNR_RUN) flow/lib/view_sdc.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
-sed -i -e '1i # $(call view_header,flow/lib/view_sdc.tcl)' -e '/generated-by: /d' $(VIEW_DIR)/$(DESIGN)_$(1).sdc
-grep '^Views of mode' $(VIEW_DIR)/$(1).log
+VIEW_MODE=$(1) VIEW_NAME=$(2) CORE_PERIOD_PS=$(3) VIEW_DIR=$(VIEW_DIR) MODE_SDC=constraints/$(DESIGN)_$(1).sdc \
+	VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef VIEW_LIBS="$(SLOW_LIBS)" $(PNR_RUN) flow/lib/view_sdc.tcl > $(VIEW_DIR)/$(2).log 2>&1 \
+	|| { tail -20 $(VIEW_DIR)/$(2).log; exit 1; }
+sed -i -e '1i # $(call view_header,flow/lib/view_sdc.tcl)' -e '/generated-by: /d' $(VIEW_DIR)/$(2).sdc
+grep '^Views of mode' $(VIEW_DIR)/$(2).log
 endef
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.key
 	$(call view_corner,slow)
 	$(call view_corner,typical)
 	$(call view_corner,fast)
-	$(call view_mode,func)
-	$(call view_mode,shift)
+	$(foreach grade,$(GRADES),$(call view_mode,func,$(grade)_func,$(call grade_period,$(grade)))
+	)$(call view_mode,shift,$(DESIGN)_shift,$(CORE_PERIOD_PS))
 	sed -i -e '1i # $(call view_header,flow/lib/views.tcl)' -e '/generated-by: /d' $@
 views: $(VIEW_DIR)/$(DESIGN).lef
 
@@ -190,7 +209,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 SIGNOFF_RUN ?= unnamed
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pv.v \
 	$(foreach corner,slow typical fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+	$(foreach grade,$(GRADES),$(grade)_func.sdc) $(DESIGN)_shift.sdc
 handoff: $(BUILD_DIR)/9_final.gds views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
@@ -252,7 +271,7 @@ liberty-check-slower-arcs:
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 
 $(BUILD_DIR)/5_place_timing.key: $(BUILD_DIR)/5_place.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/report.tcl)
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/lib/report.tcl,period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/5_place_timing.rpt: $(BUILD_DIR)/5_place_timing.key
 	@rm -f $@.new
 	for mode in $(MODES); do \
@@ -265,19 +284,24 @@ force: ;
 
 # Constraints and taps of the placed design against the specification's limits
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),signoff/$(grade).toml)
 early: $(BUILD_DIR)/5_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config --early $< --out build/signoff/early-$$(basename $$config .toml) || status=1; \
+	done; exit $$status
 
 # The whole sign-off in release mode, where nothing may be open: the layout
-# (SIGNOFF_CONFIG), the project's own checks on it, and the hand-off named
-# after the run (SIGNOFF_RUN). Every part runs; the target fails if any part
-# failed.
+# under each grade's configuration (SIGNOFF_CONFIGS), one after the other,
+# the project's own checks on it, and the hand-off named after the run
+# (SIGNOFF_RUN). Every part runs; the target fails if any part failed.
 OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
 # Six checks at a time: the faults check builds a testbench for each planted
 # copy, about 4 GB each, and run r5 ran out of memory with all of them at once.
 SIGNOFF_FLAGS ?= --release -j 6
 signoff: $(BUILD_DIR)/9_final.gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config $(SIGNOFF_FLAGS) || { echo "FAILED: signoff run $$config"; status=1; }; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED: make $$check"; status=1; }; \
 	done; \
@@ -357,14 +381,31 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
+# The speed grade's design file is design.json with the grade's core period
+# (scripts/grade_design.py); grades checks that both design files follow
+# their configurations, and runs the lock check under the speed grade's.
+.PHONY: grade-design grades grades-fails
+grade-design:
+	python3 scripts/grade_design.py design.json signoff/$(DESIGN)-1500.toml design-1500.json
+grades:
+	python3 scripts/grade_design.py --check design.json signoff/$(DESIGN).toml design.json
+	python3 scripts/grade_design.py --check design.json signoff/$(DESIGN)-1500.toml design-1500.json
+	signoff run signoff/$(DESIGN)-1500.toml --only lock --out build/signoff/lock-1500
+
+# The check must fail on the speed grade's design file against the base grade's period
+grades-fails:
+	python3 scripts/grade_design.py --check design.json signoff/$(DESIGN).toml design-1500.json \
+		> build/grades_fails.log 2>&1; test $$? -eq 1 && grep '^FAIL: design-1500.json differs' build/grades_fails.log
+
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
+ci: function grades gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
 .PHONY: unit-picture picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it
+# under the name of the configuration whose period the flow closes to
 route-gate: $(BUILD_DIR)/8_vt.odb
-	python3 scripts/route_gate.py $(DESIGN) $(BUILD_DIR)/8_vt_timing.rpt $(BUILD_DIR)/8_eco_drc.rpt signoff/pending
+	python3 scripts/route_gate.py $(FLOW_CONFIG) $(BUILD_DIR)/8_vt_timing.rpt $(BUILD_DIR)/8_eco_drc.rpt signoff/pending
 
 # The gate must fail on a summary with a setup miss that no pending row lists
 route-gate-fails: $(BUILD_DIR)/8_vt.odb
@@ -403,7 +444,7 @@ census-fails: $(BUILD_DIR)/8_vt.def $(BUILD_DIR)/5_place.def
 
 # Power of a sign-off run by class, leakage by Vt, clock gating and cells by
 # kind. The census DEFs must be of the layout that SIGNOFF_DIR signed off.
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_DIR ?= build/signoff/$(FLOW_CONFIG)
 POWER_DIR := $(BUILD_DIR)/power
 power-census: $(CENSUS_FINAL_DEF) $(CENSUS_PLACED_DEF)
 	@mkdir -p $(POWER_DIR)
@@ -460,3 +501,15 @@ hold-list: views
 	grep '^hold_list:' $(BUILD_DIR)/hold_list.log
 
 .PHONY: hold-list
+
+# Setup by class of path, the worst paths, the clock tree, hold cells on
+# near-critical paths and the SLVT share of one stage (CLASSES_STAGE), on a
+# global route made in the session or on CLASSES_SPEF
+CLASSES_STAGE ?= 6_spares
+CLASSES_SPEF ?=
+path-classes: $(BUILD_DIR)/$(CLASSES_STAGE).odb
+	CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_REPORT=$(BUILD_DIR)/$(CLASSES_STAGE)_classes.txt \
+		$(PNR_RUN) scripts/path_classes.tcl > $(BUILD_DIR)/$(CLASSES_STAGE)_classes.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/$(CLASSES_STAGE)_classes.log; exit 1; }
+	@cat $(BUILD_DIR)/$(CLASSES_STAGE)_classes.txt
+.PHONY: path-classes

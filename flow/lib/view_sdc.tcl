@@ -9,5 +9,5 @@ read_db [stage_path 8_vt odb]
 read_spef $::env(VIEW_SPEF)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(VIEW_DIR)/$::env(DESIGN_TOP)_$::env(VIEW_MODE).sdc
-puts "Views of mode $::env(VIEW_MODE): [llength [all_clocks]] clocks"
+write_sdc -no_timestamp $::env(VIEW_DIR)/$::env(VIEW_NAME).sdc
+puts "Views of mode $::env(VIEW_MODE) ($::env(VIEW_NAME), $::env(CORE_PERIOD_PS) ps): [llength [all_clocks]] clocks"
