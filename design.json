@@ -23,6 +23,7 @@
     "rtl/brick_buffer.sv",
     "rtl/blur_input_fifo.sv",
     "rtl/blur_mac.sv",
+    "rtl/proj_out_stage.sv",
     "rtl/blur_output_queue.sv",
     "rtl/detector_blur.sv",
     "rtl/groundsel.sv"

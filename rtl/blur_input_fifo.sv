@@ -58,12 +58,14 @@ module blur_input_fifo (
     end
   end
 
-  // The FIFO takes the correction only in the cycle after its take
+  // The FIFO takes the correction only in the cycle after its take, so the register may load
+  // in every cycle that could be a take: its gate is enabled by the registered room and mode,
+  // and proj_in_valid reaches no clock gate.
   logic correction_clk;
 
   clock_gate u_correction_gate (
     .clk         (clk),
-    .enable      (correction_take | ~rst_n),
+    .enable      ((room & cfg_mode) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (correction_clk)
   );

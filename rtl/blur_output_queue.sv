@@ -1,5 +1,6 @@
-// Blur output queue at the east edge. The head entry is the port register, so proj_out and tq
-// come straight from flops, and the body holds the rest. A write goes to the head when the head
+// Blur output queue at the east edge. The head entry feeds the projection output stage
+// (proj_out_stage), whose entry 0 is the port register, and the transpose queue (tq) straight
+// from flops; the body holds the rest. A write goes to the head when the head
 // is free, or when the head leaves and the body is empty. A write that meets a valid head is
 // also put in the body, and in the second case that entry is taken straight back, so the write
 // pointer never waits for the late pop from the port. The blur reserves a place for every
@@ -36,6 +37,8 @@ module blur_output_queue #(
   logic [24:0] head_next;
   logic        head_next_valid;
   logic        head_clk;
+  logic        stage_ready;
+  logic        stage_empty;
 
   logic [24:0]             body [BodyDepth];
   logic [24:0]             body_head;
@@ -48,7 +51,9 @@ module blur_output_queue #(
   logic                    body_read;
   logic                    body_write;
 
-  assign pop        = (proj_out_valid & proj_out_ready) | (tq_valid & tq_pop);
+  // The forward head leaves into the output stage when its entry 1 is free, a flop, so the
+  // port's ready reaches no register here.
+  assign pop        = (forward_valid & stage_ready) | (tq_valid & tq_pop);
   assign head_valid = forward_valid | transpose_valid;
   assign head_load  = pop | ~head_valid;
   assign body_empty = (write_pointer == read_pointer) & (write_lap == read_lap);
@@ -91,10 +96,28 @@ module blur_output_queue #(
   end
 
   // The reset asserts without waiting for an edge, so the valids are masked at once.
-  assign proj_out_valid = forward_valid & rst_n;
   assign tq_valid       = transpose_valid & rst_n;
 
-  assign proj_out_data = {31'd0, head[24], {8{head[23]}}, head[23:0]};
+  logic        stage_valid;
+  logic [24:0] stage_data;
+
+  proj_out_stage u_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (forward_valid),
+    .in_data   (head),
+    .in_ready  (stage_ready),
+    .out_valid (stage_valid),
+    .out_ready (proj_out_ready),
+    .out_data  (stage_data),
+    .empty     (stage_empty)
+  );
+
+  // The top masks the port with its own copy of the reset, which asserts with this one, so the
+  // core's reset tree stays off the port path.
+  assign proj_out_valid = stage_valid;
+  assign proj_out_data  = {31'd0, stage_data[24], {8{stage_data[23]}}, stage_data[23:0]};
   assign tq_data       = head[23:0];
   assign tq_last       = head[24];
 
@@ -149,7 +172,7 @@ module blur_output_queue #(
     end
   end
 
-  assign empty = ~head_valid & body_empty;
+  assign empty = ~head_valid & body_empty & stage_empty;
 
   // A write into a full queue would overwrite an entry that has not left.
   always_ff @(posedge clk) begin
