@@ -104,7 +104,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.key
 	STAGE=detail $(PNR_RUN) flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/5_place.log 2>&1 || { tail -20 $(BUILD_DIR)/5_place.log; exit 1; }
 
 $(BUILD_DIR)/6_clock.key: $(BUILD_DIR)/5_place.def force
-	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/sram_clock.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
+	$(call content_key,$< $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/sram_clock.tcl flow/$(DESIGN)/port_clock.tcl flow/$(DESIGN)/scan.tcl,$(FAST_LIBS) period $(CORE_PERIOD_PS))
 $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/6_clock.key
 	$(PNR_RUN) flow/$(DESIGN)/clock.tcl > $(BUILD_DIR)/6_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/6_clock.log; exit 1; }
 
@@ -285,10 +285,16 @@ force: ;
 # Constraints and taps of the placed design against the specification's limits
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),signoff/$(grade).toml)
+# Both configurations at once, each in a folder of its own (about 3 cores each)
 early: $(BUILD_DIR)/5_place.def
-	status=0; for config in $(SIGNOFF_CONFIGS); do \
-		signoff run $$config --early $< --out build/signoff/early-$$(basename $$config .toml) || status=1; \
-	done; exit $$status
+	status=0; pids=""; for config in $(SIGNOFF_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config --early $< --out build/signoff/early-$$name > build/signoff-early-$$name.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -3 build/signoff-early-$$(basename $$config .toml).log; done; \
+	exit $$status
 
 # The whole sign-off in release mode, where nothing may be open: the layout
 # under each grade's configuration (SIGNOFF_CONFIGS), one after the other,
@@ -392,6 +398,12 @@ grades:
 	python3 scripts/grade_design.py --check design.json signoff/$(DESIGN)-1500.toml design-1500.json
 	signoff run signoff/$(DESIGN)-1500.toml --only lock --out build/signoff/lock-1500
 
+# The testbench at the speed grade's period (sign-off's function group in CI runs it at the base's)
+GRADE_PERIOD_NS = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design-1500.json"))["clocks"] if c["port"] == "clk"][0])')
+.PHONY: bench-grade
+bench-grade:
+	$(MAKE) --no-print-directory bench TB_PERIOD_NS=$(GRADE_PERIOD_NS)
+
 # The check must fail on the speed grade's design file against the base grade's period
 grades-fails:
 	python3 scripts/grade_design.py --check design.json signoff/$(DESIGN).toml design-1500.json \
@@ -399,7 +411,7 @@ grades-fails:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function grades gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
+ci: function grades bench-grade gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
 .PHONY: unit-picture picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it

@@ -5,7 +5,8 @@ Reads the placed DEF, the final DEF and the cell LEFs, and sorts every
 cell of the final DEF that the placed one does not hold (fill and taps left
 out) into the class of the flow step that made it:
 
-  clock tree     clkbuf*, clkload* and the tree's other buffers
+  clock tree     clkbuf*, clkload* and the tree's other buffers, the SRAM
+                 buffers and the projection port's branch buffer
   hold           hold* buffers, each counted once, by the endpoint class at
                  the end of its buffer chain: SRAM address, data, enables;
                  scan shift (SI pins); scan enable; port registers (a D pin
@@ -134,7 +135,8 @@ def read_def(path, with_nets):
 
 def cell_class(name):
     base = name.split('.')[-1]
-    for prefix, label in (('hold', 'hold'), ('sram_clkbuf', 'clock tree: SRAM buffers'), ('clkbuf', 'clock tree'), ('clkload', 'clock tree'),
+    for prefix, label in (('hold', 'hold'), ('sram_clkbuf', 'clock tree: SRAM buffers'),
+                          ('port_clkbuf', 'clock tree: port branch'), ('clkbuf', 'clock tree'), ('clkload', 'clock tree'),
                           ('cts', 'clock tree'), ('rebuffer', 'setup'), ('split', 'setup'),
                           ('remap', 'setup'), ('gate_clone', 'setup'), ('clone', 'setup'),
                           ('wire', 'slew, length'), ('max_', 'slew, length'),

@@ -60,7 +60,7 @@ proc path_class {path} {
 set worst [dict create]
 set count [dict create]
 set near [dict create]
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 60e-12]
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 60]
 foreach path $paths {
     set class [path_class $path]
     set slack [get_property $path slack]
@@ -76,17 +76,16 @@ foreach class [lsort [dict keys $worst]] {
     say [format "class: %-40s worst %7.1f ps  failing %5d  under %.0f ps %5d" $class [dict get $worst $class] \
         [dict get $count $class] $near_ps [dict get $near $class]]
 }
-# Classes with no endpoint under 60 ps: their worst slack
-foreach {class from to} [list \
-    "port in brick" [get_ports brick_*] {} "port in desc" [get_ports desc_*] {} "port in proj" [get_ports proj_*] {} \
-    "port out brick" {} [get_ports brick_*] "port out desc" {} [get_ports desc_*] "port out proj" {} [get_ports proj_*]] {
-    if {[dict exists $worst $class]} continue
-    set args {}
-    if {$from ne ""} { lappend args -from [all_inputs] -through $from }
-    if {$to ne ""} { lappend args -to [get_ports -quiet [lmap p $to { if {[get_property $p direction] eq "output"} { get_full_name $p } else continue }]] }
-    set found [find_timing_paths -path_delay max {*}$args -group_path_count 1]
-    if {[llength $found]} {
-        say [format "class: %-40s worst %7.1f ps  (no endpoint under 60 ps)" $class [get_property [lindex $found 0] slack]]
+# Port classes with no endpoint under 60 ps: their worst slack
+foreach prefix {brick desc proj apb} {
+    set inputs [get_ports -quiet -filter "direction == input" ${prefix}_*]
+    set outputs [get_ports -quiet -filter "direction == output" ${prefix}_*]
+    foreach {class ports side} [list "port in $prefix" $inputs -from "port out $prefix" $outputs -to] {
+        if {[dict exists $worst $class] || ![llength $ports]} continue
+        set found [find_timing_paths -path_delay max $side $ports -group_path_count 1]
+        if {[llength $found]} {
+            say [format "class: %-40s worst %7.1f ps  (no endpoint under 60 ps)" $class [get_property [lindex $found 0] slack]]
+        }
     }
 }
 

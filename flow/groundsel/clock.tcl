@@ -109,7 +109,7 @@ estimate_parasitics -placement
 # of hold at every input and corner, which a balanced tree pays for with
 # hold buffers on every address and data input. Each macro moves to an
 # ungated tree net that reaches it earlier, by as much as the setup slack
-# into it allows (doc/plan.rst, Clocking). The read paths gain the same.
+# into it allows (the plan, section SRAM clock arrival). The read paths gain the same.
 # Times are at the slow corner, in ps.
 set sram_advance_max 65
 set sram_setup_reserve 25
@@ -117,6 +117,24 @@ set sram_slew_max 40
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 source flow/groundsel/sram_clock.tcl
 advance_sram_clocks
+
+# Projection port registers on branches of their own, each group at its
+# offset from the register mean at SS (the plan, section 1.5 GHz speed
+# grade). The valids and the correction register, whose port paths are
+# short, go 10 ps ahead for hold; entry 0, which both takes proj_out_ready
+# and drives proj_out_data, stays at the mean. The correction register
+# moves with its gate.
+set port_clock_groups {
+    {-10.0 {u_blur.u_queue.u_stage.valid* u_blur.u_input.correction_valid* u_blur.u_input.room*}}
+    {0.0 {u_blur.u_queue.u_stage.entry0*}}
+    {-10.0 {u_blur.u_input.u_correction_gate.u_icg}}
+}
+set port_clock_tolerance 8.0
+set port_clock_bound 30.0
+set port_clock_buffer BUFx16f_ASAP7_75t_L
+set port_clock_slew_max 40.0
+source flow/groundsel/port_clock.tcl
+clock_port_registers
 
 # Scan chains in tree order, so that most shift paths stay on one leaf
 source flow/groundsel/scan.tcl

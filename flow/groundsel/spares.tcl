@@ -95,6 +95,8 @@ foreach inst [$block getInsts] {
     set domain [dict get $roots $leaf]
     set shift [[$inst findITerm QN] getNet]
     if {$domain eq "" || $shift eq "NULL" || [llength [$shift getBTerms]]} continue
+    # The projection port's branch keeps the load it was timed with
+    if {[string match port_clknet* [$leaf getName]]} continue
     foreach pin [$shift getITerms] {
         if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
             lappend links [list $x $y $inst $pin $domain]
