@@ -198,3 +198,103 @@ the ECO's logic equals the RTL's, so the rows below concern how the ECO is built
      - ``flow/groundsel/rev2_eco.tcl`` now evaluates both decodes at all 1,024 indices from the cells'
        Liberty functions; pointed at WEIGHT01's decode it stops ("does not decode index 0x0B"), and on
        the right nets it gives the same DEF byte for byte; sign-off's equivalence check (run e1)
+
+1.5 GHz speed grade
+-------------------
+
+The plan's section 1.5 GHz speed grade (the projection output stage, the correction register's gate,
+the port branches of the tree, the tree plan and the budgets at 666 ps) was reviewed before its RTL
+was committed, by working cases through it. The output stage was run in a harness of its own against a
+FIFO model (eight seeds of 200,000 cycles in two-state simulation and 20,000 in four-state, with long
+stalls, ready while not valid and resets), the queue and stage under the blur's credit rule (nine runs),
+and the two reset synchronizers with pulses shorter than a cycle and releases one cycle apart (368
+resets). None of these found a fault: no sample was lost, repeated or reordered, data held in every
+stalled cycle, ``in_ready`` changes only at an edge, and ``proj_out_valid`` was never high at an edge
+with ``rst_n`` low. A broken copy of the stage was caught at cycle 15. The locked testbench passed eight
+of its runs at 0.666 ns in four-state simulation. The rows below are what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The window table added the 10 ps by which the port registers were to be clocked ahead to the
+       setup side of the input paths. A register clocked earlier gets less time, so the setup side
+       from ``proj_out_ready`` to entry 0 was about 114 ps, not 134, against a path of 60 to 110 ps.
+     - The table now gives both sides at SS and FF with the right sign. Only the registers whose port
+       paths are short (the valids, ``room``, ``correction_valid`` and the correction register) are
+       clocked 10 ps ahead, for hold. Entry 0, which takes ``proj_out_ready`` and drives
+       ``proj_out_data``, stays at the mean, and it holds the complement so that its QN drives the
+       port without an inverter.
+     - runs k3 (all at -10 ps: -1.7 ps of setup into entry 0) and k7 (entry 0 at the mean: +2.6 ps)
+   * - S2
+     - serious
+     - No run had built the port branch, the first script read a property that the timer does not
+       have, and it took the free flops and the registers behind the correction gate into one mean.
+       The tolerance was checked on each group's mean only.
+     - The registers behind a gate form a group of their own with its own buffer. The clock stage
+       now checks every register of each group, late at SS and early at FF, and stops if one lies more
+       than 6 ps beyond the group's tolerance from its offset or more than 30 ps from the mean.
+     - the clock stage's ``Port clock`` lines in runs k7 and later
+   * - S3
+     - minor
+     - The plan, the flow and the sign-off rule gave the port-register bound as 35, 33.3 and "5% or
+       30" ps, and the branch tolerance as 5 or 8 ps with one buffer or two.
+     - One figure each: port registers within 30 ps of the mean at every corner (the stricter reading
+       of sign-off's rule), a group's mean within 8 ps of its offset, one buffer a group.
+     - the plan (Clock tree, scan and Vt, and 1.5 GHz speed grade); the clock stage's check (S2)
+   * - S4
+     - minor
+     - Hold was argued at SS only, but the FF corner binds, and the ECO stage pads every end under 7 ps
+       at FF, so hold cells could land on the stage's setup-critical paths.
+     - The window table gives FF, and the run records give hold at FF from each projection input.
+     - the final run's record (port paths at SS and FF); the census's hold cells at port registers
+   * - S5
+     - minor
+     - ``proj_out_valid`` is still masked with the port's reset copy, and ``proj_in_ready`` comes from
+       ``cfg_mode``, two registers that sit about 70 um from the east edge and are not on the branch.
+     - Their paths are reported with the other port paths. No east-edge copy of the reset was added,
+       since both paths meet with room in the runs below.
+     - runs k3 and k7: ``proj_out_valid`` +10.7 ps and ``proj_in_ready`` +6.1 ps at SS in k3, on the
+       flow's extracted figures; the final run's record
+   * - S6
+     - minor
+     - Nothing places the stage at the east edge. In c1 the port registers sat 47 to 63 um inside it,
+       and in run k7 entry 0 sits 58 to 63 um inside.
+     - Not changed: wire is 4 to 10 ps of each projection port path in these runs, and the paths meet.
+       A placement region stays the next step if they do not.
+     - open; the final run's record gives the port paths
+   * - S7
+     - minor
+     - The Clocks table still said that the correction register loads only on a take. Entry 0 and
+       entry 1 and the correction register are clocked on most edges, with no power figure, and the
+       stage needs more than the 30 gates the plan counted.
+     - The Clocks table gives the new gates. The stage's cells are counted from the final netlist, and
+       the grade's power is read from its sign-off run.
+     - the plan (Clocks); the final run's record (power, cells)
+   * - S8
+     - minor
+     - The baseline was named g0, a name already used, and had no record.
+     - The baseline is run k0, with its record.
+     - runs, k0 speed grade baseline
+   * - S9
+     - minor
+     - The bench's cycle count grows from 22,111 to 22,456 with the period alone, with release 1.3's RTL
+       too, so the stage does not cause it. The stage moves the last forward output by one cycle
+       (8,160 to 8,161 at 666 ps), which the wait for IDLE takes up.
+     - The plan says so.
+     - the bench's workload run at both periods
+   * - S10
+     - minor
+     - Every bench run of the project used 0.709 ns, so nothing simulated the speed grade's ratio of clk
+       to pclk, and the stage has no check of its own beyond one assertion.
+     - ``make bench-grade`` runs the twelve runs at the speed grade's period, in CI, and the speed
+       grade's sign-off configuration runs the bench at 666 ps. The block-level harness was not taken
+       into the project: the top-level bench exercises the stage in every forward run.
+     - ``make bench-grade``; sign-off's bench under ``signoff/groundsel-1500.toml``

@@ -587,6 +587,17 @@ What changes for the top in release 1.3:
   command has taken effect (Groundsel interface, section Registers).
 - The scan chains are new, with other lengths and the spare flops in other places (section Scan).
 
+Release 1.4, in work, adds a 1.5 GHz grade: the same block with ``clk`` at 666 ps, on one layout
+with the 1.41 GHz grade at 709 ps. Each grade has its sign-off configuration (``signoff/groundsel.toml``
+and ``signoff/groundsel-1500.toml``) and its functional constraints among the views:
+``groundsel_func.sdc`` for 709 ps and ``groundsel-1500_func.sdc`` for 666 ps. The LEF, the Liberty
+models at SS, TT and FF, the SPEF, both netlists, the GDS and the shift constraints are one set for
+both grades, since the layout is one. The outside delays of the ports stay the same in picoseconds,
+so at 666 ps the inside shares are 361 ps (brick), 325 ps (descriptors) and 184 ps (projection). For
+the top, release 1.4 changes one thing at the ports: a forward sample leaves ``proj_out`` one clk
+cycle later, through a two-entry output stage (Groundsel interface, Projection port). Release 1.4 is
+not signed off, and the views in ``views/`` are still release 1.3's (README, Release 1.4).
+
 A later metal-only fix on revision 3 is made as revision 2's was in run e1. The RTL change is a patch
 applied to a copy of the sources, which is synthesized, and the changed registers' fan-in cones are
 mapped onto the nearest unused spares of each kind, found by query on the final database. Only the

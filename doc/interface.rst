@@ -19,7 +19,7 @@ transfer. An input's data is read only in a transfer cycle.
 ========================= ===== ====== =================================================================
 port                      dir   width  use
 ========================= ===== ====== =================================================================
-``clk``                   in    1      core clock, 709 ps
+``clk``                   in    1      core clock, 709 ps (1.41 GHz grade) or 666 ps (1.5 GHz)
 ``rst_n``                 in    1      core reset, active low, asynchronous assertion
 ``pclk``                  in    1      APB clock, 10 ns, asynchronous to clk
 ``presetn``               in    1      APB reset, active low, asynchronous assertion
@@ -77,6 +77,9 @@ In forward mode each view gives ``R * DET_COLS`` samples in raster order, R bein
 the view's channel values fill (a short last row is padded with zero channel values). ``proj_out_valid``
 may stay low for long stretches, because each channel takes its steps first. ``proj_out_ready`` may be
 low for any time, in mid-view and in the flush, with no loss. ``proj_in_ready`` is low in forward mode.
+From release 1.4 a sample passes a two-entry output stage at the port, so it is offered one clk cycle
+later than in release 1.3, and the stage holds up to two samples while ``proj_out_ready`` is low. The
+rate of samples and the order are unchanged.
 
 In transpose mode the corrections of each view arrive on ``proj_in`` in raster order, and the last one
 carries the last flag. A view's pairs wait for their blurred corrections, so corrections must run ahead of
@@ -177,7 +180,7 @@ The event reaches pclk with the status snapshot. The core holds a saturation unt
 status word, and the APB side takes the word three pclk edges after the load, once the request has
 passed its two-flop synchronizer. While the crossing runs, the core loads a word every six pclk cycles
 (three edges until the take and three until the acknowledge is seen falling, with a few clk cycles in
-between that fit within one pclk cycle at 709 ps and 10 ns), so a saturation waits at most six pclk
+between that fit within one pclk cycle at either grade's period and 10 ns), so a saturation waits at most six pclk
 cycles for a load and three more for the take. After a reset of either domain the first round trip can
 start two pclk cycles late, because the APB end of the crossing leaves reset two pclk edges after the
 core end, and a synchronizer that resolves late adds one more. That gives the worst case of 12 pclk

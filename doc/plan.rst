@@ -203,6 +203,9 @@ G3           window register: each group's nine voxels, each loaded in its slot 
 G4           lane operand register: each lane's four voxels from its group's window
 L1 to L5     corner weights, products, sample, sub-ray weight, line-integral accumulation
 B1, B2       bundle sum of each group and the push into the blur's input FIFO
+Q            head of the blur's output queue, after the blur's own stages (Detector blur)
+P            projection output stage: entry 0 is the port register, entry 1 takes a sample that
+             comes while entry 0 is stalled (1.5 GHz speed grade)
 ============ ================================================================================
 
 The gather, from the bank address register (G0) to the lane operand register (G4), takes four cycles.
@@ -294,7 +297,9 @@ output queue does. The column stage uses them only in the next cycle, with ``col
 Every blur step that can produce an output, flush steps included, issues only when the output queue has
 room for every output already in the blur pipeline plus this one. So a long ``proj_out_ready`` low stops
 the blur without loss, in mid-view and during the flush alike. The output queue sits at the east edge and
-is as deep as the blur pipeline plus two. In transpose mode the blur's outputs go to the dispatcher
+is as deep as the blur pipeline plus two. From release 1.4 the queue's head leaves into a two-entry
+output stage at the port whenever the stage's second entry is free, and the stage's first entry is the
+port register (see 1.5 GHz speed grade). In transpose mode the blur's outputs go to the dispatcher
 instead, under the same rule.
 
 In transpose mode the j-th descriptor of a view uses the view's j-th blurred sample. When the view's last
@@ -354,14 +359,15 @@ Clocks
 ============ =========== ================================== ========================================
 clock        port        period                             use
 ============ =========== ================================== ========================================
-``clk``      clk         709 ps in func, 10 ns in shift     core
+``clk``      clk         709 or 666 ps in func (by          core
+                         grade), 10 ns in shift
 ``pclk``     pclk        10 ns                              APB registers, asynchronous to clk
 ============ =========== ================================== ========================================
 
 ================ =============== =====================================================
 mode             case analysis   clocks
 ================ =============== =====================================================
-``func``         scan_en = 0     clk 709 ps, pclk 10 ns
+``func``         scan_en = 0     clk 709 or 666 ps, pclk 10 ns
 ``shift``        scan_en = 1     clk and pclk 10 ns from the tester
 ================ =============== =====================================================
 
@@ -379,7 +385,9 @@ register                         its gate opens for
 bank read word G2                the edge after a read of its bank's SRAM
 row read words                   the edge after an even blur step's access, which covers every read
 kernel read word                 the edge after a kernel fetch read
-correction port register         the edge of a correction take
+correction port register         every edge of transpose mode with room in the input FIFO
+                                 (``room & cfg_mode``), from release 1.4
+output stage, entry 1            every edge at which entry 1 is free
 STEPS and CONFLICTS counters     the edge at which each counts
 crossing held words              the edge of the source's take
 ================================ ==================================================================
@@ -402,7 +410,7 @@ and the source drops ``req`` when it sees ``ack``. Both ends and both level sign
 domain's reset, so after any reset both are idle; a command in flight is dropped, never replayed or half
 applied, and ``STATUS.DROPPED`` records it when the core reset alone dropped it. The core takes a command
 only when it has room for it (one pending command and one pending kernel write), and acknowledges it in
-the cycle in which it takes it. A crossing path is bounded by one core period (709 ps) in the
+the cycle in which it takes it. A crossing path is bounded by one core period (709 or 666 ps) in the
 constraints, which is far below the synchronizer's margin.
 
 From revision 2 on, the status snapshot also carries the blur's saturation event, as bit 71 of a 72-bit
@@ -521,8 +529,10 @@ Clock tree, scan and Vt
 -----------------------
 
 The clk tree is built from the south edge toward the centre of the band and balanced at the registers.
-Port registers lie within 35 ps of the mean arrival at every corner. The SRAMs are clocked ahead of
-the registers, as derived below.
+Port registers lie within 30 ps of the mean arrival at every corner, the stricter reading of
+sign-off's limit for ASAP7 (5% of the period or 30 ps). The projection port's registers have
+branches of their own (1.5 GHz speed grade). The SRAMs are clocked ahead of the registers, as derived
+below.
 
 Every register but the reset synchronizers is a muxed-D scan flop (SDFH, whose only output is QN, so
 chains invert). There are 16 chains: 0 to 14 on clk and 15 on pclk, balanced within each domain and
@@ -661,6 +671,7 @@ descriptor queue         8       covers the dispatch loop and a kernel fetch wit
 blur input FIFO          16      credits for eight pairs, the forward pipeline's depth of short pairs
 blur output queue        depth   blur pipeline plus two, so a one-cycle-late stop loses nothing
                          + 2
+projection output stage  2       entry 0 holds while stalled, entry 1 takes the sample in flight
 transpose slot           2       a bank reads on odd and writes on even edges
 drain output buffer      4       the three-cycle bank read latency plus one registered credit
 window                   3 x 3   a spread below one voxel keeps four footprints in it
@@ -769,3 +780,218 @@ mapped onto the nearest unused spares of each kind, found by query on the final 
 touched nets are routed again, and a sign-off configuration with a ``[frozen]`` table names the final
 database as its start and the layers that must not change (M8, M9, V7 and V8, with the ports, pins,
 outline and base layers). The scripts of that ECO are at commit 657250d.
+
+1.5 GHz speed grade
+-------------------
+
+Release 1.4 adds a speed grade with ``clk`` at 666 ps (1.5 GHz) at SS, 0.63 V and 100 C, on the same
+layout as the 1.41 GHz grade at 709 ps. Function, register map, ID, outline, macros, pins and every other
+target stay as they are, so one layout is closed at 666 ps and signed off under both grades'
+configurations. The core period comes from one variable, ``CORE_PERIOD_PS``, which each configuration
+sets for the functional mode and which the flow takes from the configuration it closes to.
+
+The outside delays of the ports stay those of the base grade in picoseconds, because the wires and
+registers outside the block do not get faster. The inside shares therefore shrink by the whole 43 ps:
+
+=========================== ============ ============ =================================================
+path                        709 ps       666 ps       what sits there
+=========================== ============ ============ =================================================
+register to register        688 ps       645 ps       the period less 21 ps of setup uncertainty
+brick port                  404 ps       361 ps       two pipeline stages to the farthest bank
+descriptor port             368 ps       325 ps       the descriptor queue's input register
+projection port             227 ps       184 ps       the output stage and the correction register
+APB                         unchanged    unchanged    pclk stays at 10 ns
+=========================== ============ ============ =================================================
+
+A port path is timed from a reference register near the tree's mean arrival to the port register, and
+the 5% derate applies to both whole clock paths, since they share no credited part. For setup the
+reference is taken late and the port register early, for hold the other way round. With both near
+300 ps at SS that takes about 30 ps from each side of the projection port's window, and the arrival of
+the port register against the reference moves the window as a whole.
+
+Baseline
+~~~~~~~~
+
+Run k0 is release 1.3's RTL and flow with only the core period set to 666 ps (its record is in the
+runs). At global route, before the route stage's repair, setup at SS is -48.7 ps. By class:
+
+=================================== =========== ======== =====================================================
+class of path                       worst (ps)  failing  cause
+=================================== =========== ======== =====================================================
+projection inputs                   -48.7       15       ``proj_out_ready`` through two gates to the enable of
+                                                         the queue head's clock gate, which is clocked 60 ps
+                                                         ahead of the queue's flops; ``proj_in_valid`` through
+                                                         three gates to the correction register's gate
+projection outputs                  -15.7       7        ``proj_out_valid`` masked with the core reset, whose
+                                                         synchronizer sits far from the east edge
+brick outputs                       -15.6       1        repaired at global route
+lanes (u_proj)                      -34.6       345      repaired at global route
+brick buffer (u_buffer)             -37.9       66       repaired at global route
+blur (u_blur)                       -26.1       170      repaired at global route
+=================================== =========== ======== =====================================================
+
+After the route stage's repair only three ends fail, all from the projection port: the head gate
+(-44.1 ps), the correction gate (-29.1 ps) and the queue's ``transpose_valid`` (-14.5 ps), the last from
+``proj_out_ready``. After the ECO and Vt stages the flow reads -19.5 ps at SS and +4.2 ps of hold at FF.
+On global-route estimates the clock reaches 14,579 register pins at a mean of 319 ps, and 40 of 1,381
+hold cells sit on paths within 30 ps of setup. Read on c1's extracted layout at 666 ps, the same two
+port classes bind (-33.8 ps and -15.6 ps), and 57 of c1's 1,507 hold cells sit on paths within 30 ps of
+setup.
+
+Projection output stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``proj_out_ready`` now drives only a two-entry output stage at the port (``proj_out_stage``), whose
+state is flops. Entry 0 is the port register and drives ``proj_out_data`` and ``proj_out_valid``;
+entry 1 takes the sample that comes while entry 0 is stalled::
+
+    in_ready  = ~valid1                                   (a flop, to the queue)
+    valid0   <= ready ? valid1 | in_valid : valid0 | valid1 | in_valid
+    valid1   <= ready ? 0 : valid0 & (valid1 | in_valid)
+    entry0_n <= ~(ready ? fill0 : hold0),  fill0 = valid1 ? entry1 : in_data,  hold0 = valid0 ? entry0 : fill0
+    entry1   <= in_data while ~valid1, through a clock gate enabled by ~valid1
+
+So the port's ready selects between two values formed from flops, through one gate and its fan-out
+buffers. No clock gate is on the path, because a gate's enable is timed at the gate's own clock, which
+comes ahead of its registers by the gate and its subtree. Run k4 tried one on entry 0 and lost 41 ps
+there: the gate took 43 ps of setup and was clocked about 100 ps ahead of its flops. Entry 0 holds the
+complement of the sample (``entry0_n``), so the flop's QN drives the port's buffer with no inverter
+between, as the copies in Register polarity do.
+
+The queue's head leaves into the stage when entry 1 is free, so the blur's credit returns as before,
+and the stage adds two places behind the queue. The queue's ``empty`` includes the stage, so IDLE waits
+for a sample still at the port. Entry 0 holds while ``proj_out_ready`` is low, and with entry 1 both
+hold, so a sample that arrives in the cycle the port stops is kept. A forward sample reaches
+``proj_out`` one clk cycle later than in release 1.3, since it passes the queue head and then entry 0.
+Throughput is unchanged: the workload run gives 0.987 forward and 0.496 transpose channel steps a
+cycle, as before. The bench's cycle count grows from 22,111 at 709 ps to 22,456 at 666 ps with the
+period alone, with release 1.3's RTL as well; the stage moves the view's last forward output by one
+cycle (8,160 to 8,161 at 666 ps), which the wait for IDLE takes up.
+
+``proj_out_valid`` is no longer masked with the core's synchronized reset inside the queue. The top
+masks it with the port's own copy of the reset, which asserts at the same moment from the same pin,
+and the stage's valids are cleared at the first edge of the reset.
+
+The correction register at the input port keeps its clock gate, whose enable is now ``room &
+cfg_mode``, two flops, instead of the take. The register then loads in every cycle that could be a
+take, and the FIFO reads it only in the cycle after a take, as before, so ``proj_in_valid`` reaches
+only ``correction_valid`` and ``room``, one or two gates from the port.
+
+The stage has 52 flops (25 data bits in each entry and two valids), one clock gate, and for each of
+the 25 bits of entry 0 a fill select and a load select, since the kit has no 2:1 multiplexer, so about
+60 gates with fan-out buffers. Entry 0 is clocked on every edge, entry 1 whenever it is free, and the
+correction register on most edges of transpose mode; their power is read from the grade's sign-off
+run.
+
+Port branches of the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree is built, the projection port's registers are moved to branches of their own, one
+buffer (BUFx16f) a group, fed from the ungated tree net that brings the group's mean arrival nearest
+its offset from the register mean at SS, within 8 ps. The registers behind the correction register's
+gate arrive one gate and its subtree after the gate, so the gate is a group of its own. The clock stage
+stops if no net fits, or if any register of a group lies more than 14 ps from its offset at SS or more
+than 30 ps from the register mean at SS or FF.
+
+=========================== ========= ====================================================================
+group                       offset    why
+=========================== ========= ====================================================================
+``valid0``, ``valid1``,     -10 ps    short paths from ``proj_out_ready`` and ``proj_in_valid``, one or
+``room``,                             two gates, so hold is the side at risk
+``correction_valid``
+entry 0                     0         takes ``proj_out_ready`` through its fan-out and select, and drives
+                                      ``proj_out_data``, so both its input and its output need setup
+correction register (gate)  -10 ps    ``proj_in_data`` reaches it through the input buffer alone
+=========================== ========= ====================================================================
+
+The window of a port path, with both clock paths near 300 ps at SS and 155 ps at FF, 21 ps of setup
+and 8 ps of hold uncertainty, and a register clocked d ahead of the mean:
+
+============ ============================================================================================
+check        window for the data path from the port to the register
+============ ============================================================================================
+setup, SS    184 ps, less about 30 ps of derate, less the setup time (15 to 30 ps), less d: about 124 to
+             139 ps for entry 0 (d = 0), 114 to 129 ps for the valids (d = 10 ps)
+hold, SS     at least 30 ps of derate, 8 ps and the hold time (5 to 10 ps), less d: about 48 ps for
+             entry 0 and 38 ps for the valids
+hold, FF     at least 15.5 ps of derate, 8 ps and the hold time, less d at FF (about half): about 30 ps
+             for entry 0 and 25 ps for the valids
+============ ============================================================================================
+
+The path from ``proj_out_ready`` to entry 0 takes about 60 to 120 ps at SS and 30 to 60 ps at FF, and
+the valids' paths are shorter, so both sides keep room, narrowly for entry 0's setup. For an output,
+a register clocked ahead gains what an input loses: d comes on top of the setup side of
+``proj_out_valid``, and entry 0's outputs have the time that its QN saves.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps release 1.3's structure, and the aims below are read at SS on global-route estimates and
+on the extracted layout:
+
+==================================== ===================================================================
+item                                 plan at 666 ps
+==================================== ===================================================================
+levels                               the clk port, five buffer levels (BUFx12f at the root and trunks,
+                                     BUFx6f to BUFx12f below), leaves at level 9 for free registers
+clock gates                          on leaf nets of the fifth level, each with a subtree of two or three
+                                     levels of its own, so gated and free registers end at equal depth
+latency                              mean at most 320 ps at SS (c1: 314.0 ps on its extracted layout)
+skew                                 builder's bound 25 ps; 1st to 99th percentile of arrivals within
+                                     25 ps (c1: 306.0 to 325.5 ps)
+port registers                       within 30 ps of the mean at every corner; the projection port's on
+                                     their branches, at the offsets above within 8 ps, at SS
+SRAM clock pins                      ahead of the registers as in SRAM clock arrival
+clock-pin slew                       at most 60 ps at TT
+==================================== ===================================================================
+
+A shorter tree was considered and not built. The derate costs each side of a port path about 5% of the
+two clock paths, so one level less (about 35 ps) would give about 3.5 ps a side. Between registers the
+paths part at the fourth or fifth level (c1's worst blur path gets 25.2 ps of reconvergence credit),
+so the derate there is on the last 120 to 150 ps alone. Neither is worth rebuilding the gates'
+balance, which sets the hold cell count.
+
+The builder's tree is not the same from one placement to the next. On the placements of runs k0 to
+k7 it took 1,046 to 1,684 buffers for clk with the same settings. Capping its
+leaves at 20 registers (run k8) gave more of them, not fewer. A limit on skew on purpose (run k14) left
+the tree as it was, since the 25 ps bound was already taken up by the builder's reserve for routing.
+
+The blur multiply, whose capture register was clocked 42 ps ahead of its launch in run f7, no longer is:
+in c1 the window registers arrive at 307.6 ps on average and the products at 310.1 ps, both gates
+hanging from the same leaf, so neither the cut nor the gate moves.
+
+Hold cells
+~~~~~~~~~~
+
+Of c1's 1,507 hold cells, 57 sit on paths within 30 ps of setup at 666 ps. In release 1.3 the queue's
+``forward_valid`` and read pointer were clocked 15 ps after the mean (329 ps against 314 ps), so the
+paths from ``proj_out_ready`` into them needed hold cells that the long path through the head gate then
+carried too. The output stage and its branches take that cause away: in run k7 the census counts 1,599
+hold cells, 842 at register D pins, 383 on scan shift, 182 at port registers, 165 at SRAM write data and
+27 elsewhere. Leaving hold to the route stage alone (run k28) left the cell count after routing where it was
+(99,565 cells against 99,550 in run k18, the same but for that).
+
+Cells at 666 ps
+~~~~~~~~~~~~~~~
+
+Both grades share the placed-cell bar of 98,700, set as release 1.3's 96,587 plus room. At 666 ps the
+flow's runs end between 99,550 and 101,996 cells (runs k3 to k28), and the same RTL closed to 709 ps
+ended at 99,427 (run k20). The flow meets 666 ps itself (run k7, +2.6 ps at SS in the flow's own
+timing, hold +6.9 ps at FF), so the cells, not the period, are what is missed. Two things move the
+count by more than any setting tried. Synthesis finds 666 ps out of reach by its estimate and then
+builds for what it can reach, so the netlist moves by up to 1,800 cells with the seed or any small
+change. The tree builder, whose 25 ps skew bound is taken up by its own reserve for routing, made
+1,046 to 1,684 clock buffers on different placements. Setup margins of 3, 0, -10 and -30 ps, repair
+that gives slack to area, synthesis at 709 ps or with SLVT, another seed, a looser skew bound or skew on
+purpose, and hold left to the route stage each moved the count by less than that spread (the runs'
+record). So the 1.5 GHz grade is not closed within the bar, and the one run of this RTL closed to 709
+ps did not meet it either (run k20), so release 1.3's layout stays the one signed off. The cells that
+the 666 ps repair adds go to the lanes, the brick buffer's scatter and gather networks and the blur
+(1,428 endpoints within 30 ps of setup at global route in run k0), which is where a cut in the logic
+would have to come from.
+
+Vt
+~~
+
+SLVT stays at most 32% of the final netlist's cells (``make vt-mix-final``), and the Vt recovery stage
+aims at 27%.

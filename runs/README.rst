@@ -38,6 +38,10 @@ m2    f7d5eb3+ slack check      +9.8       0           +3.0 FF   0        -     
 c1    3386eaf  sign-off PASS    +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
 r5    9e8772d  release stopped  +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
 r6    f291aa2  release PASS     +13.0      0           +3.3 SS   0        0 / 0 50,870         96,587
+k0    2ad1a18# Vt stage         -19.5      -145.3      +4.2 FF   0        0 / -  50,870         102,813
+k7    e9368c4# Vt stage         +2.6       0           +6.9 FF   0        0 / -  50,870         100,710
+k18   e9368c4# ECO stage        -10.1      -101.7      +17.4 SS  0        0 / -  50,870         99,958
+k20   e9368c4# ECO stage, 709ps +22.3      0           +15.0 SS  0        0 / -  50,870         99,427
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -45,6 +49,11 @@ r6    f291aa2  release PASS     +13.0      0           +3.3 SS   0        0 / 0 
 \+ revision 3's RTL before the DROPPED fix (40b261f) with the flow named: g0 and g1 the flow of 64b10f4
 without and with spares, m1 with f7d5eb3's setup margin alone, m2 with f7d5eb3's ECO hold margin alone
 on g1's routed design. Their figures are sign-off's slack check alone.
+
+\# the 1.5 GHz grade's runs, at 666 ps unless the row says otherwise, with the flow's own figures on
+extracted parasitics (the ECO and Vt stages): k0 is release 1.3's RTL and flow with only the period
+changed; k7 the output stage and the port branches; k18 k7 with a setup margin of -10 ps; k20 k7 closed
+to 709 ps. The other k runs are in their record.
 
 Records:
 
@@ -117,6 +126,7 @@ registers hold the complement of what they copy, which removed the inverters in 
 
 Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy of it through
 ``eco/rev2.patch``, and its layout is the base's with only metal changed (``e1-rev2-eco.rst``).
+
 - g0, g1, m1, m2 and c1, revision 3's layout: pins from release 1.2's LEF, spares after the tree (with
   and without), the setup and hold margins in three attempts, the DROPPED fix and ``signoff run
   --record`` on c1 (SIGNOFF PASS, 29 groups): ``c1-revision-3.rst``; c1's figures replace b1's in
@@ -132,3 +142,8 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   release mode, SIGNOFF PASS with 31 groups passed (the sixteen fault entries among them) and three not
   applicable; every own check and
   the hand-off passed: ``r6-release-1.3.rst``
+- k0, release 1.3 at 666 ps: setup by class of path, the worst paths, the tree, hold cells near setup
+  and the SLVT share (``make path-classes``): ``k0-speed-grade-baseline.rst``
+- k1 to k28, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
+  synthesis and tree settings, and where the cells go; the fault patches at both periods:
+  ``k1-closing-666.rst``

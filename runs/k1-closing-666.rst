@@ -1,0 +1,76 @@
+Runs k1 to k25: closing at 666 ps within the base grade's bars
+==============================================================
+
+Each run is the full flow from synthesis (or from the first stage that changed) to the Vt stage with
+``make vt``, on commit 73e6a08's RTL from k7 on, at 666 ps unless a row says otherwise. Timing is the
+flow's own last figure at SS on extracted parasitics (the ECO and Vt stages), hold at FF. Cells are the
+final DEF's, fill and taps left out, spares counted. Runs that were stopped early give the last stage
+they reached. The bar is the placed-cell goal of both grades, 98,700.
+
+======= =============================================== ============ ========== ========== ============
+run     what changed                                    setup SS     hold FF    cells      stage
+======= =============================================== ============ ========== ========== ============
+k0      release 1.3 at 666 ps                           -19.5        +4.2       102,813    Vt
+k1      output stage, entry 0 loaded by an enable       +7.2         +1.6       100,733    Vt
+                                                        (hold SS -2.2)
+k2      entry 0 by a select from flops                  -0.4         -8.8       101,792    Vt
+                                                        (stage clocked 25 ps late: hold SS -12.5)
+k3      one port branch at -10 ps, then two groups      -1.7         +6.1       101,847    Vt
+k4      clock gate on entry 0                           -41.2 (GRT)  -          -          route
+k5      k3 with a setup margin of 3 ps                  -1.6         +6.2       100,993    Vt
+k6      k5 with repair giving spare slack to area       -6.4         +7.1       99,870     Vt
+k7      entry 0 holds the complement, entry 0 at the    +2.6         +6.9       100,710    Vt
+        mean and the valids at -10 ps, BUFx16f branches
+k8      k7, leaves capped at 20 registers               -            -          -          clock
+k10     k7, margin 3 ps, slack to area                  -13.9 (GRT)  -          100,915    route
+k11     k10, synthesis at 709 ps                        -17.8 (GRT)  -          99,979     route
+k12     k7, synthesis with LVT and SLVT                 -26.9 (tree) -          100,053    spares
+k13     k7, another synthesis seed                      -8.5 (GRT)   -          101,408    route
+k14     k7, tree with skew on purpose                   -20.2 (tree) -          100,156    spares
+k16     k7, margin 3 ps, slack to area, price of        -17.4 (GRT)  -          101,996    route
+        speed 1%
+k17     k16, margin 0, ECO hold margin 4 ps             -19.8 (GRT)  -          100,782    route
+k18     k7, margin -10 ps                               -10.1        +17.4 SS   99,958     ECO
+k20     k7's RTL and flow closed to 709 ps              +22.3 at     +15.0 SS   99,427     ECO
+                                                        709 ps
+k24     k13's synthesis, margin -10 ps                  -13.9 (tree) -          98,831     spares
+k26     k7, skew bound 50 ps                            -5.4 (GRT)   +0.7       101,650    route
+k27     k26, margin -10 ps                              -5.5 (GRT)   +3.2       100,721    route
+k28     k27, no hold repair at the clock stage          -8.0 (GRT)   +3.1       99,565     route
+======= =============================================== ============ ========== ========== ============
+
+Where the cells go
+------------------
+
+The same RTL gives 86,727 to 88,565 cells from synthesis by the seed and the trade-off alone, because
+synthesis finds 666 ps out of reach by its own estimate (it misses by 240 to 330 ps with LVT cells) and
+then aims at what is in reach, so the netlist moves with any small change. The tree builder made 1,046
+to 1,684 buffers for clk with the same settings on different placements: with the 25 ps skew bound
+already taken by its reserve for routing, it sometimes buys a tighter skew (12 ps) with 1,300 small
+leaves, and sometimes stops at 21 ps with 880. Against release 1.3 (run c1, 96,587 cells at 709 ps),
+k7's 100,710 cells come from synthesis (+2,266), placement repair (+341), the clock stage's setup and
+hold repair (+1,195) and the route stage (+439).
+
+============================== ========= ========= ========= =========
+cells added by stage           c1        k7        k13       k18
+============================== ========= ========= ========= =========
+synthesis                      86,280    88,546    86,727    88,546
+placement (ports, repair)      +6,037    +6,378    +7,007    +6,378
+clock stage (tree, repair)     +2,435    +3,630    +4,983    +2,349
+spares                         +1,200    +1,200    +1,200    +1,200
+route stage                    +115      +554      +1,491    +1,077
+ECO stage                      +520      +402      -         +408
+============================== ========= ========= ========= =========
+
+Faults
+------
+
+Every patch of the sixteen fault entries applies unchanged to commit 73e6a08's RTL, since none touches
+the files that changed. Each was applied to a copy of the working tree and the twelve bench runs were
+run at 0.709 and at 0.666 ns (outside sign-off): every patch fails the bench at both periods, with the
+same number of failing runs and the same first failing run at both (first failing run: brick_in_ready_gap fwd_brick, clear_ignored saturation,
+core_reset_late reset_min, desc_ready_in_reset fwd_brick, proj_out_data_unheld views, and so on).
+``core_reset_late`` is still caught by one run, ``reset_min``, at both periods.
+
+Not run in any of these: sign-off. The flow's figures have read 1.5 to 4.5 ps under sign-off's in
+earlier runs (the plan, Setup and hold margins).

@@ -5,7 +5,8 @@ with focal-spot and detector-crosstalk modeling. It holds one brick of the volum
 and traces four sub-rays per detector channel through it with bilinear interpolation. Forward, it sums
 them into line integrals and blurs the detector image with each view's 3x3 kernel. In transpose it blurs corrections
 with the flipped kernel and scatter-adds them into 32-bit voxel accumulators. It is one flat ASAP7 block
-at 709 ps with 19 SRAM macros. The documents in `doc/` are the specification (Groundsel projector
+at 709 ps (the 1.41 GHz grade) with 19 SRAM macros; a 1.5 GHz grade at 666 ps on the same layout is
+in work and not signed off (see Release 1.4 below). The documents in `doc/` are the specification (Groundsel projector
 slice), Groundsel interface, Groundsel design review and Groundsel integration.
 
 ![Layout by unit](runs/groundsel_units.png)
@@ -21,7 +22,9 @@ layout built again from synthesis with release 1.2's LEF. Figures come from the 
 signoff` from a clean clone of commit f291aa2 (`runs/r6-release-1.3.rst`), or from the run named. r6
 rebuilt the layout of run c1 byte for byte and read every figure of c1's `signoff run --record`
 (`runs/c1-revision-3.rst`) again. Power and IR drop rest on the SRAMs' assumed power and are estimates.
-Groundsel integration, section Targets and results, gives every figure in full.
+Groundsel integration, section Targets and results, gives every figure in full. The table is release
+1.3's: the head of main has release 1.4's RTL and flow, whose layout is not signed off yet (section
+Release 1.4).
 
 | target | specification | measured (r6) | status |
 |---|---|---|---|
@@ -49,6 +52,29 @@ Groundsel integration, section Targets and results, gives every figure in full.
 | hand-off views | GDS, LEF, netlist, timing models at SS and FF | built, models within 5 ps | met |
 | full sign-off | SIGNOFF PASS in release mode | SIGNOFF PASS, 31 groups passed, 16 of 16 faults caught (r6) | met |
 
+## Release 1.4: the 1.5 GHz grade, in work
+
+Release 1.4 is to be one layout signed off at 709 ps (`signoff/groundsel.toml`) and at 666 ps
+(`signoff/groundsel-1500.toml`, whose limits are in the lock). It is not released, and the 1.5 GHz grade
+is not signed off. The figures below are the flow's own (not sign-off's) and name their runs; the RTL
+and flow are those of commits 73e6a08 and e9368c4.
+
+- The baseline at 666 ps (run k0, `runs/k0-speed-grade-baseline.rst`) failed at the projection port:
+  -48.7 ps at global route from `proj_out_ready` into a clock-gate enable, -19.5 ps after the ECO stage.
+- The RTL now has a two-entry output stage at the projection port, the correction register's gate off
+  the port path and `proj_out_valid` off the core reset (73e6a08), and the flow puts the projection
+  port's registers on clock branches of their own (e9368c4). With them the flow meets 666 ps: +2.6 ps
+  of setup at SS and +6.9 ps of hold at FF (run k7).
+- **Open: placed cells.** Run k7 has 100,710 cells against the bar of 98,700 that both grades share.
+  The other runs at 666 ps that reached routing ended between 99,550 and 101,996, and the one run closed
+  to 709 ps on this RTL at 99,427 (`runs/k1-closing-666.rst`). So neither grade is closed within the bar on this RTL, and
+  release 1.3 (f291aa2) stays the signed-off release.
+- The plan's section 1.5 GHz speed grade was reviewed before the RTL change, and Groundsel design review
+  lists the ten findings (S1 to S10) with what covers each.
+- The sixteen fault patches apply unchanged, and each fails the bench at both periods (outside sign-off).
+- No sign-off run and no record has been made on the new RTL yet, the committed views are still
+  release 1.3's, and `make views` now also writes the 1.5 GHz grade's functional SDC.
+
 ## Releases
 
 Tags are not part of what lands, so the commits are the names. Each release still builds from its commit.
@@ -62,6 +88,8 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 
 ## What is open
 
+- Release 1.4: the placed-cell bar at 666 ps (and at 709 ps on the new RTL), sign-off under both
+  configurations, views of the new layout (section Release 1.4 above).
 - Three mutants survive (1, 92 and 101), which no port can show; mutant 106 is now caught (Groundsel top-level testbench, section Mutants).
 - The placed-cell goal is met by 2,113 cells, and the margins by 1.0 ps of setup and 1.0 ps of hold (r6, as c1); the projection port binds both.
 - The late-CORE_RESET fault is caught by one trial of `reset_min` only (r6; Groundsel top-level testbench, section Faults the bench was seen to catch).
@@ -75,8 +103,10 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 ## Building and testing
 
 The test command is `make ci NUM_THREADS=8`, which `.ci/run` calls. It runs the sign-off command's
-function groups, builds the layout through GDS, and runs the project's own checks and the equivalence of
-both netlists with the RTL. `make signoff` rebuilds to GDS, runs the sign-off in release mode, the
+function groups, the lock check and the design files of both grades (`make grades`), the testbench at
+the 1.5 GHz grade's period (`make bench-grade`), builds the layout through GDS at the period of
+`FLOW_CONFIG` (666 ps), runs the early sign-off under both configurations, and runs the project's own
+checks and the equivalence of both netlists with the RTL. `make signoff` rebuilds to GDS, runs the sign-off in release mode, the
 project's own checks and the hand-off. It runs outside CI.
 Groundsel integration, section Building and testing, lists every target.
 
