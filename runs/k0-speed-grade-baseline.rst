@@ -30,18 +30,29 @@ blur (u_blur)                -26.1           -17.5            170 (304), 145 (31
 control and brick I/O        +18.9           +10.0            0 (12), 0 (11)
 ============================ =============== ================ ===========================================
 
-The worst paths of k0 at global route (cells are the data path's, with the launch flop)::
+The twenty worst paths of k0 at global route, from ``make path-classes`` (cells are the data path's,
+with the launch flop; wire is the time spent on nets)::
 
-    worst  1:   -48.7 ps  port in proj    2 cells   58.4 ps  proj_out_ready -> u_blur.u_queue.u_head_gate.u_icg/ENA
-    worst  2:   -37.9 ps  u_buffer       17 cells  530.1 ps  u_arbiter.w2_fields_n[130] -> u_scatter.h_sum[190]
-    worst  3:   -34.6 ps  u_proj         19 cells  494.9 ps  g_lane[1].corner_sample[12] -> g_lane[1].scaled[18]
-    worst  4:   -34.3 ps  u_buffer        9 cells  535.3 ps  u_gather.bank_q[24] -> u_gather.window[96]
-    worst  5:   -34.3 ps  port in proj    3 cells   44.8 ps  proj_in_valid -> u_blur.u_input.u_correction_gate.u_icg/ENA
-    worst  6:   -34.1 ps  u_proj         18 cells  530.9 ps  g_lane[2].along_u[3] -> g_lane[2].corner_rest[2][18]
-    worst 13:   -30.1 ps  port in proj    6 cells  129.8 ps  proj_out_ready -> u_blur.u_queue.transpose_valid
-
-Wire is 4 to 16 ps of each path. The other thirteen of the twenty are lane and brick-buffer paths
-between -33.7 and -27.5 ps, 15 to 23 cells each.
+    worst 1: -48.7 ps port in proj 2 cells 58.4 ps, wire 9.8 ps proj_out_ready -> u_blur.u_queue.u_head_gate.u_icg/ENA
+    worst 2: -37.9 ps reg to reg u_buffer 17 cells 530.1 ps, wire 15.4 ps u_buffer.u_arbiter.w2_fields_n[130]/QN -> u_buffer.u_scatter.h_sum[190]/D
+    worst 3: -34.6 ps reg to reg u_proj 19 cells 494.9 ps, wire 9.0 ps u_proj.g_lane[1].u_lane.corner_sample[12]/QN -> u_proj.g_lane[1].u_lane.scaled[18]/D
+    worst 4: -34.3 ps reg to reg u_buffer 9 cells 535.3 ps, wire 13.3 ps u_buffer.u_gather.g_entry_stage[2].g_plain.bank_q[24]/QN -> u_buffer.u_gather.window[96]/D
+    worst 5: -34.3 ps port in proj 3 cells 44.8 ps, wire 4.3 ps proj_in_valid -> u_blur.u_input.u_correction_gate.u_icg/ENA
+    worst 6: -34.1 ps reg to reg u_proj 18 cells 530.9 ps, wire 8.0 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][18]/D
+    worst 7: -33.7 ps reg to reg u_proj 16 cells 531.4 ps, wire 8.2 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][26]/D
+    worst 8: -32.6 ps reg to reg u_proj 16 cells 500.2 ps, wire 8.6 ps u_proj.g_lane[1].u_lane.corner_sample[12]/QN -> u_proj.g_lane[1].u_lane.scaled[14]/D
+    worst 9: -32.3 ps reg to reg u_proj 18 cells 529.7 ps, wire 8.3 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][24]/D
+    worst 10: -30.7 ps reg to reg u_proj 16 cells 533.9 ps, wire 7.6 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][10]/D
+    worst 11: -30.4 ps reg to reg u_buffer 17 cells 525.7 ps, wire 15.5 ps u_buffer.u_arbiter.w2_fields_n[130]/QN -> u_buffer.u_scatter.h_sum[191]/D
+    worst 12: -30.3 ps reg to reg u_proj 23 cells 532.8 ps, wire 7.5 ps u_proj.g_lane[2].u_lane.along_u[10]/QN -> u_proj.g_lane[2].u_lane.corner_rest[0][21]/D
+    worst 13: -30.1 ps port in proj 6 cells 129.8 ps, wire 9.5 ps proj_out_ready -> u_blur.u_queue.transpose_valid/D
+    worst 14: -29.4 ps reg to reg u_buffer 15 cells 523.0 ps, wire 15.1 ps u_buffer.u_arbiter.w2_fields_n[130]/QN -> u_buffer.u_scatter.h_sum[185]/D
+    worst 15: -29.0 ps reg to reg u_proj 22 cells 531.1 ps, wire 7.5 ps u_proj.g_lane[2].u_lane.along_u[10]/QN -> u_proj.g_lane[2].u_lane.corner_rest[0][17]/D
+    worst 16: -28.9 ps reg to reg u_proj 16 cells 527.2 ps, wire 7.0 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][4]/D
+    worst 17: -28.7 ps reg to reg u_proj 19 cells 495.8 ps, wire 9.0 ps u_proj.g_lane[1].u_lane.corner_sample[12]/QN -> u_proj.g_lane[1].u_lane.scaled[19]/D
+    worst 18: -28.2 ps reg to reg u_proj 18 cells 525.1 ps, wire 8.6 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][31]/D
+    worst 19: -27.8 ps reg to reg u_proj 16 cells 524.2 ps, wire 8.0 ps u_proj.g_lane[2].u_lane.along_u[3]/QN -> u_proj.g_lane[2].u_lane.corner_rest[2][14]/D
+    worst 20: -27.5 ps reg to reg u_proj 22 cells 528.7 ps, wire 8.6 ps u_proj.g_lane[2].u_lane.along_u[10]/QN -> u_proj.g_lane[2].u_lane.corner_rest[0][15]/D
 
 After the route stage's repair only three ends fail, all at the projection port (-44.1 ps at the head
 gate, -29.1 ps at the correction gate, -14.5 ps at ``transpose_valid``). The flow's figures by stage:
