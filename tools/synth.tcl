@@ -33,10 +33,13 @@ link_design $::env(DESIGN_TOP)
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The stages guide the equivalence check and leave the netlist as it is
+# The stages guide the equivalence check and leave the netlist as it is.
+# At 666 ps synthesis finds the clock out of reach and builds for what it
+# can reach, so the netlist moves with the seed by up to 1,800 cells; seed 1
+# gave the fewest cells after layout (runs k13, k30).
 set stages [file rootname $::env(SYNTH_NETLIST)]_stages
 file delete -force $stages
-synthesize -effort medium -stages $stages
+synthesize -effort medium -seed 1 -stages $stages
 
 report_design_area
 report_cell_usage
