@@ -141,10 +141,10 @@ source flow/groundsel/scan.tcl
 order_chains_by_leaf
 estimate_parasitics -placement
 
-# Setup at the slow corner up to its margin, then hold at both with a small
-# margin. Only the ends under the hold margin are padded, and only up to it.
+# Setup at the slow corner up to its margin. Hold waits for global route,
+# whose wires it pads against: padding here as well left the cell count
+# after routing where it was (runs k18 and k28).
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -12,12 +12,17 @@ set_propagated_clock [all_clocks]
 read_stage_spef 7_recover
 report_stage_timing 8_eco_before
 
+# Setup margin of this stage (ps). The earlier repairs stop at their own
+# margin, which may lie below 0; the ECO closes what is left on extracted
+# wires, where few ends remain (two in run k30).
+set eco_setup_margin [expr {max($setup_margin, 2)}]
+
 # Clock gates that end setup paths under the margin take their SLVT twin, which
 # has the same footprint and pins, so no wire changes. Repair may not size
 # the gates, and a gate sits high in the tree, so a port path into its
 # enable has the least time of any (run f7).
 set swapped 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {1e-12 * $setup_margin}]] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $eco_setup_margin] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     if {[regexp {^(ICGx\d+)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} {
         replace_cell $cell ${base}_ASAP7_75t_SL
@@ -33,10 +38,11 @@ puts "ECO: $swapped clock gates on setup paths under the margin swapped to SLVT"
 # 3.5 ps there.
 set eco_hold_margin 7
 
+
 # Nothing left to mend: the routed database goes through with the swaps alone
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 1e-12 * $setup_margin && $hold_slack >= 1e-12 * $eco_hold_margin} {
+if {$setup_slack >= 1e-12 * $eco_setup_margin && $hold_slack >= 1e-12 * $eco_hold_margin} {
     puts [format "ECO: nothing to route, setup WNS %.1f ps, hold WNS %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
     if {$swapped} {
         save_stage 8_eco
@@ -59,9 +65,9 @@ remove_fillers
 global_route -start_incremental
 # Hold repair only on the ends under the margin, and only up to it. Padding
 # every end to the margin added some 1,900 hold cells beyond it.
-if {$setup_slack < 1e-12 * $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+if {$setup_slack < 1e-12 * $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
 if {[sta::worst_slack_cmd min] < 1e-12 * $eco_hold_margin} {
-    repair_hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+    repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_eco_congestion rpt]

@@ -62,13 +62,14 @@ set macro_halo 1.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Setup margin of every repair (ps). Sign-off has read setup about 4.5 ps
-# above the flow's last figure (runs f9 and b1), so 8 ps here aims at 12 ps
-# there.
-set setup_margin 8
+# Setup margin of every repair (ps). Below 0 a repair stops there and gives
+# no slack away. At 666 ps a margin of 8 ps bought no slack at the end, which
+# the projection port sets (-1.4 ps against -1.3 ps here), and cost 2,200
+# cells against the placed-cell bar (runs k7, k30 and a CI run of e9368c4).
+set setup_margin -10
 
-# Hold margin of repair after the clock tree and at global route. Only the
-# ends under it are padded, and the ECO stage mends what extraction moves.
+# Hold margin of repair at global route. Only the ends under it are padded,
+# and the ECO stage mends what extraction moves.
 set hold_margin 3
 
 # Row fill
