@@ -196,8 +196,9 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.key
 	$(call view_corner,slow)
 	$(call view_corner,typical)
 	$(call view_corner,fast)
-	$(foreach grade,$(GRADES),$(call view_mode,func,$(grade)_func,$(call grade_period,$(grade)))
-	)$(call view_mode,shift,$(DESIGN)_shift,$(CORE_PERIOD_PS))
+	$(call view_mode,func,$(DESIGN)_func,$(call grade_period,$(DESIGN)))
+	$(call view_mode,func,$(DESIGN)-1500_func,$(call grade_period,$(DESIGN)-1500))
+	$(call view_mode,shift,$(DESIGN)_shift,$(CORE_PERIOD_PS))
 	sed -i -e '1i # $(call view_header,flow/lib/views.tcl)' -e '/generated-by: /d' $@
 views: $(VIEW_DIR)/$(DESIGN).lef
 
