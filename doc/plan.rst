@@ -555,8 +555,8 @@ HB4xp67), and one of them replaces a chain of two to five BUFx2. Hold misses bet
 mostly from the 5% derate on clock paths that part near the root, since the gated branches arrive
 within about 16 ps of each other at SS.
 
-Hold repair after the tree and at global route pads only the ends under a 3 ps margin, and only up
-to it. The ECO stage then pads the ends under 5 ps on the extracted design, again only up to the
+Hold repair at global route pads only the ends under a 3 ps margin, and only up
+to it (up to release 1.3 it ran after the tree as well). The ECO stage then pads the ends under 5 ps on the extracted design, again only up to the
 margin. Between registers the flow's extracted hold at FF is within 0.1 ps of sign-off's, but
 sign-off times the port budgets from a reference pin of its own choice, and a ``scan_in`` path with
 2.3 ps in the flow missed by 0.5 ps there. The layout of run f8 padded every end to a 5 ps margin and
@@ -660,6 +660,12 @@ The projection port binds both. ``proj_out_ready`` has 461 ps of the 709 outside
 reaches the blur output queue's head clock gate, which sits high in the tree and is clocked about 90 ps
 ahead of the port's reference, and the queue's read pointer, whose short branch needs hold cells that the
 long one then carries too.
+
+At 666 ps (release 1.4's flow) the repairs before the ECO stage stop at -10 ps instead, since a
+margin of 8 ps there bought no slack at the end, which the projection port sets, and cost about 2,200
+cells against the placed-cell bar (runs k7 and k30). The ECO stage then closes setup to 2 ps on the
+extracted design, where few ends are left (two in run k30), and pads hold to 7 ps at FF as before.
+The aims of +10 ps of setup at SS and +2.8 ps of hold at FF in sign-off yield to the goals.
 
 Sizes and margins
 -----------------
@@ -974,21 +980,25 @@ hold cells, 842 at register D pins, 383 on scan shift, 182 at port registers, 16
 Cells at 666 ps
 ~~~~~~~~~~~~~~~
 
-Both grades share the placed-cell bar of 98,700, set as release 1.3's 96,587 plus room. At 666 ps the
-flow's runs end between 99,550 and 101,996 cells (runs k3 to k28), and the same RTL closed to 709 ps
-ended at 99,427 (run k20). The flow meets 666 ps itself (run k7, +2.6 ps at SS in the flow's own
-timing, hold +6.9 ps at FF), so the cells, not the period, are what is missed. Two things move the
-count by more than any setting tried. Synthesis finds 666 ps out of reach by its estimate and then
-builds for what it can reach, so the netlist moves by up to 1,800 cells with the seed or any small
-change. The tree builder, whose 25 ps skew bound is taken up by its own reserve for routing, made
-1,046 to 1,684 clock buffers on different placements. Setup margins of 3, 0, -10 and -30 ps, repair
-that gives slack to area, synthesis at 709 ps or with SLVT, another seed, a looser skew bound or skew on
-purpose, and hold left to the route stage each moved the count by less than that spread (the runs'
-record). So the 1.5 GHz grade is not closed within the bar, and the one run of this RTL closed to 709
-ps did not meet it either (run k20), so release 1.3's layout stays the one signed off. The cells that
-the 666 ps repair adds go to the lanes, the brick buffer's scatter and gather networks and the blur
-(1,428 endpoints within 30 ps of setup at global route in run k0), which is where a cut in the logic
-would have to come from.
+Both grades share the placed-cell bar of 98,700, set as release 1.3's 96,587 plus room. The flow as
+committed meets 666 ps in its own timing (run k30: +0.3 ps of setup at SS, +5.6 ps of hold at FF,
+SLVT 27.00%) with 99,342 placed cells, 642 over the bar. The other runs at 666 ps ended between 99,006
+and 102,813 cells (runs k0 to k32), and the one run closed to 709 ps on this RTL at 99,427 (run k20),
+against release 1.3's 96,587. So the 1.5 GHz grade is not closed within the bar, and release 1.3's
+layout stays the one signed off.
+
+Two things move the count by more than most settings. Synthesis finds 666 ps out of reach by its
+estimate and then builds for what it can reach, so the netlist moves by up to 1,800 cells with the seed
+or any small change (seed 1 gave the fewest cells after layout, runs k13 and k30). The tree builder,
+whose 25 ps skew bound is taken up by its own reserve for routing, made 979 to 1,684 clock buffers on
+different placements. Margins of 8 ps against -10 ps in the repairs before the ECO stage moved the
+count by about 2,200 cells, and an ECO hold margin of 4 ps instead of 7 would save 336 more at the cost
+of the hold aim (run k32). Repair that gives slack to area, a price on speed, synthesis at 709 ps or
+with SLVT, a looser skew bound, skew on purpose and capped leaves did not help (the runs' record).
+The cells that the 666 ps repair adds go to the lanes, the brick buffer's scatter and gather networks
+and the blur (1,428 endpoints within 30 ps of setup at global route in run k0), which is where a cut
+in the logic would have to come from, and the hold cells (1,921 in k30) to register D pins, scan
+shift, SRAM write data and port registers.
 
 Vt
 ~~

@@ -42,6 +42,7 @@ k0    2ad1a18# Vt stage         -19.5      -145.3      +4.2 FF   0        0 / - 
 k7    e9368c4# Vt stage         +2.6       0           +6.9 FF   0        0 / -  50,870         100,710
 k18   e9368c4# ECO stage        -10.1      -101.7      +17.4 SS  0        0 / -  50,870         99,958
 k20   e9368c4# ECO stage, 709ps +22.3      0           +15.0 SS  0        0 / -  50,870         99,427
+k30   e82b793  Vt stage         +0.3       0           +5.6 FF   0        0 / -  50,870         99,342
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -53,7 +54,8 @@ on g1's routed design. Their figures are sign-off's slack check alone.
 \# the 1.5 GHz grade's runs, at 666 ps unless the row says otherwise, with the flow's own figures on
 extracted parasitics (the ECO and Vt stages): k0 is release 1.3's RTL and flow with only the period
 changed; k7 the output stage and the port branches; k18 k7 with a setup margin of -10 ps; k20 k7 closed
-to 709 ps. The other k runs are in their record.
+to 709 ps; k30 the flow of e82b793 (synthesis seed 1, repairs stopping at -10 ps, the ECO stage
+closing setup to 2 ps). The other k runs are in their record.
 
 Records:
 

@@ -1,4 +1,4 @@
-Runs k1 to k25: closing at 666 ps within the base grade's bars
+Runs k1 to k30: closing at 666 ps within the base grade's bars
 ==============================================================
 
 Each run is the full flow from synthesis (or from the first stage that changed) to the Vt stage with
@@ -12,9 +12,9 @@ run     what changed                                    setup SS     hold FF    
 ======= =============================================== ============ ========== ========== ============
 k0      release 1.3 at 666 ps                           -19.5        +4.2       102,813    Vt
 k1      output stage, entry 0 loaded by an enable       +7.2         +1.6       100,733    Vt
-                                                        (hold SS -2.2)
-k2      entry 0 by a select from flops                  -0.4         -8.8       101,792    Vt
-                                                        (stage clocked 25 ps late: hold SS -12.5)
+        (hold at SS -2.2 ps)
+k2      entry 0 by a select from flops (the stage       -0.4         -8.8       101,792    Vt
+        clocked 25 ps late)
 k3      one port branch at -10 ps, then two groups      -1.7         +6.1       101,847    Vt
 k4      clock gate on entry 0                           -41.2 (GRT)  -          -          route
 k5      k3 with a setup margin of 3 ps                  -1.6         +6.2       100,993    Vt
@@ -31,13 +31,29 @@ k16     k7, margin 3 ps, slack to area, price of        -17.4 (GRT)  -          
         speed 1%
 k17     k16, margin 0, ECO hold margin 4 ps             -19.8 (GRT)  -          100,782    route
 k18     k7, margin -10 ps                               -10.1        +17.4 SS   99,958     ECO
-k20     k7's RTL and flow closed to 709 ps              +22.3 at     +15.0 SS   99,427     ECO
-                                                        709 ps
+k20     k7's RTL and flow closed to 709 ps (setup at    +22.3        +15.0 SS   99,427     ECO
+        709 ps)
 k24     k13's synthesis, margin -10 ps                  -13.9 (tree) -          98,831     spares
 k26     k7, skew bound 50 ps                            -5.4 (GRT)   +0.7       101,650    route
 k27     k26, margin -10 ps                              -5.5 (GRT)   +3.2       100,721    route
 k28     k27, no hold repair at the clock stage          -8.0 (GRT)   +3.1       99,565     route
+k29     k18 with synthesis at high effort, no hold      -9.5         +12.6 SS   99,349     ECO
+        repair at the clock stage
+k30     k13's synthesis (seed 1), margin -10 ps, no     +0.3         +5.6       99,342     Vt
+        hold repair at the clock stage, the ECO stage
+        closing setup to 2 ps (commit e82b793)
+k31     k30 with margin -15 ps, ECO hold margin 4 ps    -1.2 (ECO)   -          99,974     route
+k32     k30 before the ECO change, ECO hold 4 ps        -1.3         +3.9       99,006     Vt
 ======= =============================================== ============ ========== ========== ============
+
+Run k30 is the flow as committed in e82b793 (synthesis seed 1 in fb8bb49). Before the ECO stage
+closed setup to 2 ps, the same run read -1.3 ps and +5.1 ps at FF, and its only failing ends were ``proj_out_ready`` into entry 0 (bits 23 and
+22, -1.3 and -0.1 ps); the ECO stage resized cells on them and added none. The census of k30 counts
+7,518 cells added after placement and 3,110 removed: 1,168 in the tree, 1,921 hold cells (947 at
+register D pins, 372 on scan shift, 329 at SRAM write data, 205 at port registers, 68 elsewhere) and
+4,427 setup cells. Leaving hold to the route stage raised the hold cells (1,599 in k7) while the setup
+cells fell. k32 shows what an ECO hold margin of 4 ps would save (336 cells), at the cost of the hold
+aim at FF; it was not taken.
 
 Where the cells go
 ------------------

@@ -57,18 +57,20 @@ Release 1.4).
 Release 1.4 is to be one layout signed off at 709 ps (`signoff/groundsel.toml`) and at 666 ps
 (`signoff/groundsel-1500.toml`, whose limits are in the lock). It is not released, and the 1.5 GHz grade
 is not signed off. The figures below are the flow's own (not sign-off's) and name their runs; the RTL
-and flow are those of commits 73e6a08 and e9368c4.
+is commit 73e6a08's and the flow e82b793's (synthesis seed in fb8bb49).
 
 - The baseline at 666 ps (run k0, `runs/k0-speed-grade-baseline.rst`) failed at the projection port:
   -48.7 ps at global route from `proj_out_ready` into a clock-gate enable, -19.5 ps after the ECO stage.
 - The RTL now has a two-entry output stage at the projection port, the correction register's gate off
   the port path and `proj_out_valid` off the core reset (73e6a08), and the flow puts the projection
-  port's registers on clock branches of their own (e9368c4). With them the flow meets 666 ps: +2.6 ps
-  of setup at SS and +6.9 ps of hold at FF (run k7).
-- **Open: placed cells.** Run k7 has 100,710 cells against the bar of 98,700 that both grades share.
-  The other runs at 666 ps that reached routing ended between 99,550 and 101,996, and the one run closed
-  to 709 ps on this RTL at 99,427 (`runs/k1-closing-666.rst`). So neither grade is closed within the bar on this RTL, and
-  release 1.3 (f291aa2) stays the signed-off release.
+  port's registers on clock branches of their own (e9368c4). With them and the repair margins of
+  e82b793 the flow meets 666 ps: +0.3 ps of setup at SS and +5.6 ps of hold at FF, SLVT 27.00% (run
+  k30).
+- **Open: placed cells.** Run k30 has 99,342 placed cells against the bar of 98,700 that both grades
+  share, so `signoff/pending` lists the goal under the 1.5 GHz grade. The other runs at 666 ps ended
+  between 99,006 and 102,813, and the one run closed to 709 ps on this RTL at 99,427
+  (`runs/k1-closing-666.rst`). Neither grade is closed within the bar on this RTL, and release 1.3
+  (f291aa2) stays the signed-off release.
 - The plan's section 1.5 GHz speed grade was reviewed before the RTL change, and Groundsel design review
   lists the ten findings (S1 to S10) with what covers each.
 - The sixteen fault patches apply unchanged, and each fails the bench at both periods (outside sign-off).
