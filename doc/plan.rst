@@ -982,7 +982,8 @@ Cells at 666 ps
 
 Both grades share the placed-cell bar of 98,700, set as release 1.3's 96,587 plus room. The flow as
 committed meets 666 ps in its own timing (run k30: +0.3 ps of setup at SS, +5.6 ps of hold at FF,
-SLVT 27.00%) with 99,342 placed cells, 642 over the bar. The other runs at 666 ps ended between 99,006
+SLVT 27.00%) with 99,342 placed cells, 642 over the bar. Sign-off's slack check at 666 ps on that
+layout reads +2.6 ps of setup at SS and +4.3 ps of hold at FF. The other runs at 666 ps ended between 99,006
 and 102,813 cells (runs k0 to k32), and the one run closed to 709 ps on this RTL at 99,427 (run k20),
 against release 1.3's 96,587. So the 1.5 GHz grade is not closed within the bar, and release 1.3's
 layout stays the one signed off.

@@ -78,6 +78,29 @@ route stage                    +115      +554      +1,491    +1,077
 ECO stage                      +520      +402      -         +408
 ============================== ========= ========= ========= =========
 
+Sign-off on k30's layout
+------------------------
+
+``signoff run signoff/groundsel-1500.toml --only slack,clocks,electrical`` on k30's final layout (no
+record, not release mode):
+
+============== ========================= =============================================================
+check          result                    figures
+============== ========================= =============================================================
+slack          42 of 42 passed           setup +2.6 ps at SS (``proj_out_ready`` into entry 0), +52.2
+                                         at TT, +75.9 at FF; hold +10.3 ps at SS, +7.9 at TT, +4.3 at
+                                         FF
+electrical     13 of 13 passed
+clocks         14 of 16 passed           clock-pin slew 60.431 ps at TT against 60, at
+                                         ``spare_000_flop_0/CLK``, 4 of 15,143 pins over, in both modes
+============== ========================= =============================================================
+
+The worst pin is on ``clknet_leaf_76_clk``, a BUFx4 leaf of 21 registers of the projection queue, to
+which the spare stage added two spare flops about 35 um from its driver. Run k33 kept spare flops
+on clk off leaves driven by less than a BUFx6f. It changed the layout from the spare stage on, and the
+ECO stage then ended at -2.2 ps (``proj_out_ready`` into entry 0), so it was not taken, and the item
+stays open.
+
 Faults
 ------
 

@@ -66,6 +66,11 @@ is commit 73e6a08's and the flow e82b793's (synthesis seed in fb8bb49).
   port's registers on clock branches of their own (e9368c4). With them and the repair margins of
   e82b793 the flow meets 666 ps: +0.3 ps of setup at SS and +5.6 ps of hold at FF, SLVT 27.00% (run
   k30).
+- Sign-off's slack, electrical and clocks checks under `signoff/groundsel-1500.toml` on k30's layout
+  (not a record, not release mode): slack passes with +2.6 ps of setup at SS and +4.3 ps of hold at
+  FF, electrical passes, and clocks fails on clock-pin slew at TT, 60.4 ps against 60 at 4 of 15,143
+  pins, where two spare flops joined a BUFx4 leaf. It is listed in `signoff/pending`; keeping spare
+  flops off weak leaves (run k33) cost setup and was not taken.
 - **Open: placed cells.** Run k30 has 99,342 placed cells against the bar of 98,700 that both grades
   share, so `signoff/pending` lists the goal under the 1.5 GHz grade. The other runs at 666 ps ended
   between 99,006 and 102,813, and the one run closed to 709 ps on this RTL at 99,427
@@ -93,7 +98,8 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 
 ## What is open
 
-- Release 1.4: the placed-cell bar at 666 ps (and at 709 ps on the new RTL), sign-off under both
+- Release 1.4: the placed-cell bar at 666 ps (and at 709 ps on the new RTL), the clock-pin slew of
+  two spare flops at TT, the setup aim at 666 ps (+2.6 ps against +10 in sign-off), sign-off under both
   configurations, views of the new layout (section Release 1.4 above).
 - Three mutants survive (1, 92 and 101), which no port can show; mutant 106 is now caught (Groundsel top-level testbench, section Mutants).
 - The placed-cell goal is met by 2,113 cells, and the margins by 1.0 ps of setup and 1.0 ps of hold (r6, as c1); the projection port binds both.
