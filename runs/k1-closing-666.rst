@@ -78,6 +78,12 @@ route stage                    +115      +554      +1,491    +1,077
 ECO stage                      +520      +402      -         +408
 ============================== ========= ========= ========= =========
 
+.. image:: k30_units.png
+
+Run k30's final DEF by unit, drawn by ``flow/lib/unit_picture.py`` as ``make unit-picture`` draws it
+(colours as in the README's picture): the projection output stage sits with the blur, in magenta, west
+of the east edge's pins.
+
 Sign-off on k30's layout
 ------------------------
 
