@@ -56,8 +56,8 @@ Release 1.4).
 
 Release 1.4 is to be one layout signed off at 709 ps (`signoff/groundsel.toml`) and at 666 ps
 (`signoff/groundsel-1500.toml`, whose limits are in the lock). It is not released, and the 1.5 GHz grade
-is not signed off. The figures below are the flow's own (not sign-off's) and name their runs; the RTL
-is commit 73e6a08's and the flow e82b793's (synthesis seed in fb8bb49).
+is not signed off. The figures below are the flow's own unless a line names sign-off, and each names
+its run; the RTL is commit 73e6a08's and the flow e82b793's (synthesis seed in fb8bb49).
 
 - The baseline at 666 ps (run k0, `runs/k0-speed-grade-baseline.rst`) failed at the projection port:
   -48.7 ps at global route from `proj_out_ready` into a clock-gate enable, -19.5 ps after the ECO stage.
@@ -82,8 +82,8 @@ is commit 73e6a08's and the flow e82b793's (synthesis seed in fb8bb49).
 - On the new RTL, sign-off's function groups pass with 99.21% of lines and 98.53% of branches covered
   and 29 of 30 and 18 of 20 mutants caught; the survivors are 1, 92 and 101, as in release 1.3 (`make ci`
   on a clean clone of e9368c4).
-- No sign-off run and no record has been made on the new RTL yet, the committed views are still
-  release 1.3's, and `make views` now also writes the 1.5 GHz grade's functional SDC.
+- No whole sign-off run and no record has been made on the new RTL yet, the committed views are
+  still release 1.3's, and `make views` now also writes the 1.5 GHz grade's functional SDC.
 
 ## Releases
 
