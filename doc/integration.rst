@@ -610,20 +610,25 @@ in revision 3: ``make census`` on c1's layout lists all 1,200 spare cells as unu
 Building and testing
 --------------------
 
-``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant groups, the
-gather-latency and four-state reset checks, the flow at full size from synthesis through clock tree,
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant groups, the design
+files and lock check of both grades (``make grades``), the bench at the 1.5 GHz grade's period
+(``make bench-grade``), the gather-latency and four-state reset checks, the flow at full size from synthesis through clock tree,
 spare cells, routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the placed
-DEF, the floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the
+DEF under both configurations, the floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the
 final netlist, a gate on the routed design's slack and router violations against ``signoff/pending``,
 the census of cells added after placement, the Liberty check of the views at SS, TT and FF, the
 hand-off views with their manifest, and the equivalence of the synthesized and final netlists with the
-RTL. It covers the one design in the checkout, revision 3. Before release 1.2 it took 20.8 minutes on 8
+RTL. It covers the one design in the checkout, revision 3 with release 1.4's output stage. Before release 1.2 it took 20.8 minutes on 8
 threads from a clean checkout of d86fbd0 with an empty HOME, with nothing else running (21.9 minutes on
 743e53c beside two drc runs, 11.6 minutes on 55dad76 for the layout of f8), and its final DEF was byte
 for byte the one of runs f9 and r3. In release 1.2, when it also built and checked revision 2, it took
-31 minutes on a clean clone of e0ce923, beside a sign-off run. ``make signoff`` rebuilds the layout to
-GDS, builds the views, runs the whole sign-off in release mode (about 35 minutes), then the own checks
-and the hand-off of that layout. It is not part of CI.
+31 minutes on a clean clone of e0ce923, beside a sign-off run. With release 1.4's additions it
+took 28.7 minutes on a clean clone of b295e4e with an empty HOME, beside a partial sign-off run, and
+its final DEF was run k30's byte for byte. ``make signoff`` rebuilds the layout to
+GDS, builds the views, runs the whole sign-off in release mode under each grade's configuration,
+one after the other (about two hours each in run r6's time), then the own checks and the hand-off of
+that layout. It is not part of CI. The flow closes to the period of ``FLOW_CONFIG`` (the 1.5 GHz
+grade's, 666 ps).
 
 ``make synth floorplan place report clock route recover eco vt finish``
     The flow, stage by stage, into ``build/groundsel/``. A stage reruns when the content of its inputs
