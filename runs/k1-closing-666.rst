@@ -46,7 +46,8 @@ k31     k30 with margin -15 ps, ECO hold margin 4 ps    -1.2 (ECO)   -          
 k32     k30 before the ECO change, ECO hold 4 ps        -1.3         +3.9       99,006     Vt
 ======= =============================================== ============ ========== ========== ============
 
-Run k30 is the flow as committed in e82b793 (synthesis seed 1 in fb8bb49). Before the ECO stage
+Run k30 is the flow as committed in e82b793 (synthesis seed 1 in fb8bb49). A CI run from a clean
+clone of b295e4e rebuilt its final DEF byte for byte (MD5 4def66c3...). Before the ECO stage
 closed setup to 2 ps, the same run read -1.3 ps and +5.1 ps at FF, and its only failing ends were ``proj_out_ready`` into entry 0 (bits 23 and
 22, -1.3 and -0.1 ps); the ECO stage resized cells on them and added none. The census of k30 counts
 7,518 cells added after placement and 3,110 removed: 1,168 in the tree, 1,921 hold cells (947 at
