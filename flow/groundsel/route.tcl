@@ -18,7 +18,12 @@ report_stage_timing 7_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Hold on global-route wires only to 0 ps: the ECO stage pads what
+# extraction leaves under its margins. A margin of 3 ps here ended 118
+# cells above one of 1 ps (runs k36 and k37), and 1 ps 34 and 39 cells
+# above 0 (runs k40 and k41, k42 and k47).
+set route_hold_margin 0
+repair_hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 7_route_congestion_repair rpt]
 estimate_parasitics -global_routing

@@ -68,8 +68,9 @@ set clock_layers M4-M7
 # cells against the placed-cell bar (runs k7, k30 and a CI run of e9368c4).
 set setup_margin -10
 
-# Hold margin of repair at global route. Only the ends under it are padded,
-# and the ECO stage mends what extraction moves.
+# Hold margin that the SRAM clock advance aims at (the plan, SRAM clock
+# arrival). Hold repair keeps margins of its own: 0 ps at global route
+# (route.tcl) and one for each class of end in the ECO stage (eco.tcl).
 set hold_margin 3
 
 # Row fill

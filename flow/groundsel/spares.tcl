@@ -175,15 +175,32 @@ proc slice_centroid {members} {
     return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $domain]
 }
 
+# A spare flop adds its clock pin and the wire to it to the leaf of the
+# flop that it follows. On leaves of clk driven by less than a BUFx6f that
+# put the spare's clock pin at 60.4 ps of slew at TT, over sign-off's 60 ps
+# (run k30, a BUFx4 leaf of 21 registers, the spare 35 um from its driver),
+# so links on such leaves count weak_leaf_penalty um further away. Keeping
+# them out altogether sent spare flops to far links, whose long shift wires
+# loaded functional outputs (run k34: a spare's shift input on the
+# QN net of u_proj.u_queue.count[0], -102 ps at the spare stage).
+set weak_leaf_penalty 40.0
+proc weak_leaf {flop} {
+    set driver [net_driver [[$flop findITerm CLK] getNet]]
+    expr {$driver ne "NULL" && [regexp {^BUFx[2-5]_} [[[$driver getInst] getMaster] getName]]}
+}
+
 # Nearest free chain link of a domain
 proc nearest_link {x y domain} {
-    global links taken
+    global links taken scale weak_leaf_penalty
     set best ""
     set index 0
     foreach link $links {
         lassign $link link_x link_y inst pin link_domain
         if {$link_domain eq $domain && ![dict exists $taken $index]} {
             set distance [expr {abs($link_x - $x) + abs($link_y - $y)}]
+            if {$domain eq "clk" && [weak_leaf $inst]} {
+                set distance [expr {$distance + $weak_leaf_penalty * $scale}]
+            }
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
         }
         incr index
