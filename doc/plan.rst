@@ -664,7 +664,19 @@ long one then carries too.
 At 666 ps (release 1.4's flow) the repairs before the ECO stage stop at -10 ps instead, since a
 margin of 8 ps there bought no slack at the end, which the projection port sets, and cost about 2,200
 cells against the placed-cell bar (runs k7 and k30). The ECO stage then closes setup to 2 ps on the
-extracted design, where few ends are left (two in run k30), and pads hold to 7 ps at FF as before.
+extracted design, where few ends are left (two in run k30), after it has sized the projection port's
+branch buffers (section Port branches of the tree).
+
+Hold at 666 ps is padded by class of end, since a single margin of 7 ps for the port paths' sake took
+512 hold cells in run k30. Sign-off read hold at FF under the ECO stage's figure by up to 4.19 ps at
+SRAM inputs, 3.44 ps at scan inputs, 3.12 ps at register D pins and 2.40 ps on port paths, end by end
+on the layouts of runs k30 and k47, and a single margin of 2 ps left an SRAM input at -0.16 ps there
+(k47). The ECO stage therefore pads SRAM inputs to 5 ps, register inputs to 4 ps and output ports to
+3 ps in the flow's figures (a margin of 3 ps, and the hold uncertainty at the register and SRAM clock
+pins 1 and 2 ps harder for the repair alone), which keeps sign-off's bar of 0 with about 0.6 ps to
+spare and not the aim of 2.8 ps. Hold repair at global route pads to 0 ps only, and the ECO stage mends
+what extraction moves.
+
 The aims of +10 ps of setup at SS and +2.8 ps of hold at FF in sign-off yield to the goals.
 
 Sizes and margins
@@ -929,6 +941,14 @@ the valids' paths are shorter, so both sides keep room, narrowly for entry 0's s
 a register clocked ahead gains what an input loses: d comes on top of the setup side of
 ``proj_out_valid``, and entry 0's outputs have the time that its QN saves.
 
+On the extracted layouts entry 0's paths in and out share about 8 ps of setup slack, and the offset set
+on placement estimates can leave the input side short (run k40: -3.9 ps in, +12.1 ps out). The ECO
+stage therefore sizes each branch buffer whose registers end a setup path under its margin, from
+BUFx16f down to BUFx6f, and keeps the drive that gives the most of the least of setup in and out over
+the margin and hold in and out over 4 ps at FF, with the slew at the registers under 40 ps at SS. In
+run k48 entry 0's branch took a BUFx8 (+3.9 ps in, +2.7 ps out, hold +3.8 ps at FF) and the valids'
+branch a BUFx10.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -975,31 +995,42 @@ paths from ``proj_out_ready`` into them needed hold cells that the long path thr
 carried too. The output stage and its branches take that cause away: in run k7 the census counts 1,599
 hold cells, 842 at register D pins, 383 on scan shift, 182 at port registers, 165 at SRAM write data and
 27 elsewhere. Leaving hold to the route stage alone (run k28) left the cell count after routing where it was
-(99,565 cells against 99,550 in run k18, the same but for that).
+(99,565 cells against 99,550 in run k18, the same but for that). With the margins by class of end
+(section Setup and hold margins) run k48 has 1,440 hold cells: 664 at register D pins, 310 at SRAM
+write data, 240 on scan shift, 165 at port registers and 61 elsewhere. The port registers' share is the
+descriptor queue's 128 data bits and the brick and correction inputs: with a minimum input delay of 0,
+the 5% derate on the whole of both clock paths and 8 ps of uncertainty, each needs one delay cell, and
+its registers could come forward by no more than the 30 ps that the clocks check allows. In run k47,
+by the registers at each end, most of the register D pins' share was in the brick buffer's arbiter
+(about 215, where one stage copies the last from register to register; the path read from ``w1_addr``
+to ``w2_fields_n`` runs through two gates that part at the root, so the derate covers almost all of
+both clock paths) and in the banks' read-modify-write registers (about 100).
 
 Cells at 666 ps
 ~~~~~~~~~~~~~~~
 
 Both grades share the placed-cell bar of 98,700, set as release 1.3's 96,587 plus room. The flow as
-committed meets 666 ps in its own timing (run k30: +0.3 ps of setup at SS, +5.6 ps of hold at FF,
-SLVT 27.00%) with 99,342 placed cells, 642 over the bar. Sign-off's slack check at 666 ps on that
-layout reads +2.6 ps of setup at SS and +4.3 ps of hold at FF. The other runs at 666 ps ended between 99,006
-and 102,813 cells (runs k0 to k32), and the one run closed to 709 ps on this RTL at 99,427 (run k20),
-against release 1.3's 96,587. So the 1.5 GHz grade is not closed within the bar, and release 1.3's
-layout stays the one signed off.
+committed in 681a3f8 meets 666 ps in its own timing (run k48: +2.7 ps of setup at SS, +4.1 ps of hold
+at FF) with 98,861 placed cells, 161 over the bar; run k30, the flow before it, had 99,342. The runs at
+666 ps ended between 98,692 and 102,813 cells (runs k0 to k48); the one under the bar, k47 (98,692),
+padded hold to 2 ps inside the block and failed sign-off's hold at an SRAM input by 0.16 ps. The same
+flow closed to 709 ps (run k54) ends at 98,106 cells, 594 under the bar, against release 1.3's 96,587:
+the 666 ps grade costs about 750 cells on this RTL, and the bar holds the 1.41 GHz grade alone. So the
+1.5 GHz grade is not closed within the bar, and release 1.3's layout stays the one signed off.
 
 Two things move the count by more than most settings. Synthesis finds 666 ps out of reach by its
 estimate and then builds for what it can reach, so the netlist moves by up to 1,800 cells with the seed
 or any small change (seed 1 gave the fewest cells after layout, runs k13 and k30). The tree builder,
 whose 25 ps skew bound is taken up by its own reserve for routing, made 979 to 1,684 clock buffers on
-different placements. Margins of 8 ps against -10 ps in the repairs before the ECO stage moved the
-count by about 2,200 cells, and an ECO hold margin of 4 ps instead of 7 would save 336 more at the cost
-of the hold aim (run k32). Repair that gives slack to area, a price on speed, synthesis at 709 ps or
-with SLVT, a looser skew bound, skew on purpose and capped leaves did not help (the runs' record).
-The cells that the 666 ps repair adds go to the lanes, the brick buffer's scatter and gather networks
-and the blur (1,428 endpoints within 30 ps of setup at global route in run k0), which is where a cut
-in the logic would have to come from, and the hold cells (1,921 in k30) to register D pins, scan
-shift, SRAM write data and port registers.
+different placements, and any change at the clock stage moves the route stage's repair by several
+hundred cells (runs k39 and k43 against k40). Margins of 8 ps against -10 ps in the repairs before the
+ECO stage moved the count by about 2,200 cells, and hold margins by class of end instead of 7 ps
+everywhere by about 480 (k48 against k30). Repair that gives slack to area, a price on speed, synthesis
+at 709 ps or with SLVT, a looser skew bound, skew on purpose, capped or wider leaves, farther SRAM clock
+feeds and scan chains ordered by arrival did not help (the runs' record). The cells that the 666 ps
+repair adds go to the lanes, the brick buffer's scatter and gather networks and the blur (1,428
+endpoints within 30 ps of setup at global route in run k0; 4,427 setup cells in k48), which is where a
+cut in the logic would have to come from.
 
 Vt
 ~~

@@ -43,6 +43,7 @@ k7    e9368c4# Vt stage         +2.6       0           +6.9 FF   0        0 / - 
 k18   e9368c4# ECO stage        -10.1      -101.7      +17.4 SS  0        0 / -  50,870         99,958
 k20   e9368c4# ECO stage, 709ps +22.3      0           +15.0 SS  0        0 / -  50,870         99,427
 k30   e82b793  Vt stage         +0.3       0           +5.6 FF   0        0 / -  50,870         99,342
+k48   681a3f8  Vt stage         +2.7       0           +4.1 FF   0        0 / -  50,870         98,861
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -55,7 +56,9 @@ on g1's routed design. Their figures are sign-off's slack check alone.
 extracted parasitics (the ECO and Vt stages): k0 is release 1.3's RTL and flow with only the period
 changed; k7 the output stage and the port branches; k18 k7 with a setup margin of -10 ps; k20 k7 closed
 to 709 ps; k30 the flow of e82b793 (synthesis seed 1, repairs stopping at -10 ps, the ECO stage
-closing setup to 2 ps). The other k runs are in their record.
+closing setup to 2 ps); k48 the flow of 681a3f8 (hold padded by class of end, the projection port's
+branch buffers sized in the ECO stage), whose layout sign-off's slack check reads at +4.3 ps of setup at
+SS and +1.7 ps of hold at FF. The other k runs are in their record.
 
 Records:
 
@@ -146,6 +149,6 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   the hand-off passed: ``r6-release-1.3.rst``
 - k0, release 1.3 at 666 ps: setup by class of path, the worst paths, the tree, hold cells near setup
   and the SLVT share (``make path-classes``): ``k0-speed-grade-baseline.rst``
-- k1 to k28, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
-  synthesis and tree settings, and where the cells go; the fault patches at both periods:
-  ``k1-closing-666.rst``
+- k1 to k48, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
+  synthesis and tree settings, hold margins by class of end against sign-off's readings, and where the
+  cells go; the fault patches at both periods: ``k1-closing-666.rst``

@@ -57,25 +57,26 @@ Release 1.4).
 Release 1.4 is to be one layout signed off at 709 ps (`signoff/groundsel.toml`) and at 666 ps
 (`signoff/groundsel-1500.toml`, whose limits are in the lock). It is not released, and the 1.5 GHz grade
 is not signed off. The figures below are the flow's own unless a line names sign-off, and each names
-its run; the RTL is commit 73e6a08's and the flow e82b793's (synthesis seed in fb8bb49).
+its run; the RTL is commit 73e6a08's and the flow 681a3f8's (synthesis seed in fb8bb49).
 
 - The baseline at 666 ps (run k0, `runs/k0-speed-grade-baseline.rst`) failed at the projection port:
   -48.7 ps at global route from `proj_out_ready` into a clock-gate enable, -19.5 ps after the ECO stage.
 - The RTL now has a two-entry output stage at the projection port, the correction register's gate off
   the port path and `proj_out_valid` off the core reset (73e6a08), and the flow puts the projection
-  port's registers on clock branches of their own (e9368c4). With them and the repair margins of
-  e82b793 the flow meets 666 ps: +0.3 ps of setup at SS and +5.6 ps of hold at FF, SLVT 27.00% (run
-  k30).
-- Sign-off's slack, electrical and clocks checks under `signoff/groundsel-1500.toml` on k30's layout
-  (not a record, not release mode): slack passes with +2.6 ps of setup at SS and +4.3 ps of hold at
-  FF, electrical passes, and clocks fails on clock-pin slew at TT, 60.4 ps against 60 at 4 of 15,143
-  pins, where two spare flops joined a BUFx4 leaf. It is listed in `signoff/pending`; keeping spare
-  flops off weak leaves (run k33) cost setup and was not taken.
-- **Open: placed cells.** Run k30 has 99,342 placed cells against the bar of 98,700 that both grades
-  share, so `signoff/pending` lists the goal under the 1.5 GHz grade. The other runs at 666 ps ended
-  between 99,006 and 102,813, and the one run closed to 709 ps on this RTL at 99,427
-  (`runs/k1-closing-666.rst`). Neither grade is closed within the bar on this RTL, and release 1.3
-  (f291aa2) stays the signed-off release.
+  port's registers on clock branches of their own (e9368c4), which the ECO stage sizes on extracted
+  wires, and pads hold by class of end (681a3f8). The flow meets 666 ps: +2.7 ps of setup at SS and
+  +4.1 ps of hold at FF, SLVT 27.00% (run k48). A CI run from a clean clone of 681a3f8 rebuilt k48's
+  ECO-stage DEF byte for byte.
+- Sign-off's slack and electrical checks under `signoff/groundsel-1500.toml` on k48's layout (not a
+  record, not release mode) pass: setup +4.3 ps at SS, hold +1.7 ps at FF (aims +10 and +2.8 ps, which
+  yield to the goals).
+- **Open: placed cells.** Run k48 has 98,861 placed cells against the bar of 98,700 that both grades
+  share (k30, the flow before it, had 99,342), so `signoff/pending` lists the goal under the 1.5 GHz
+  grade. The one run under the bar, k47 (98,692), padded hold less and failed sign-off's hold by
+  0.16 ps at an SRAM input; the others at 666 ps ended between 98,731 and 102,813
+  (`runs/k1-closing-666.rst`). The same flow closed to 709 ps (run k54, `FLOW_CONFIG=groundsel`) ends
+  at 98,106 cells, 594 under the bar, so on this RTL the bar holds the 1.41 GHz grade alone; that
+  layout is not signed off either, and release 1.3 (f291aa2) stays the signed-off release.
 - The plan's section 1.5 GHz speed grade was reviewed before the RTL change, and Groundsel design review
   lists the ten findings (S1 to S10) with what covers each.
 - The sixteen fault patches apply unchanged, and each fails the bench at both periods (outside sign-off).
@@ -98,9 +99,9 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 
 ## What is open
 
-- Release 1.4: the placed-cell bar at 666 ps (and at 709 ps on the new RTL), the clock-pin slew of
-  two spare flops at TT, the setup aim at 666 ps (+2.6 ps against +10 in sign-off), sign-off under both
-  configurations, views of the new layout (section Release 1.4 above).
+- Release 1.4: the placed-cell bar at 666 ps (and at 709 ps on the new RTL), the setup and hold aims
+  at 666 ps (+4.3 and +1.7 ps against +10 and +2.8 in sign-off), sign-off under both configurations,
+  views of the new layout (section Release 1.4 above).
 - Three mutants survive (1, 92 and 101), which no port can show; mutant 106 is now caught (Groundsel top-level testbench, section Mutants).
 - The placed-cell goal is met by 2,113 cells, and the margins by 1.0 ps of setup and 1.0 ps of hold (r6, as c1); the projection port binds both.
 - The late-CORE_RESET fault is caught by one trial of `reset_min` only (r6; Groundsel top-level testbench, section Faults the bench was seen to catch).
