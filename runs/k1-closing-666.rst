@@ -143,7 +143,7 @@ Sign-off on k48's layout
 ------------------------
 
 ``signoff run signoff/groundsel-1500.toml --only slack,clocks,electrical`` on k48's final layout (no
-record, not release mode):
+record, not release mode; the clocks check took 86 minutes):
 
 ============== ========================= =============================================================
 check          result                    figures
@@ -153,7 +153,14 @@ slack          42 of 42 passed           setup +4.3 ps at SS (``s1_fraction[0]``
                                          at SS, +4.7 at TT, +1.7 at FF (the arbiter's ``w2_fields_n``
                                          into ``h_addr[43]``)
 electrical     13 of 13 passed
+clocks         16 of 17 passed           every clock item passes: clock-pin slew 45.6 ps at TT (limit
+                                         60), latency 261.9 ps at SS, skew 27.9 ps, port-register skew
+                                         15.1 ps; the one failing item is the pending row for k30's
+                                         slew, under which nothing fails now, so the row is removed
 ============== ========================= =============================================================
+
+The spare flops' links on weak leaves counting 40 um further (commit 681a3f8) took k30's slew item
+away: no spare flop sits on a BUFx4 leaf far from its driver.
 
 A CI run from a clean clone of 681a3f8 (``.ci/run`` with an empty HOME, passed in 1,876 s) rebuilt k48's
 ECO-stage DEF byte for byte (MD5 5dfc438e...).

@@ -67,9 +67,9 @@ its run; the RTL is commit 73e6a08's and the flow 681a3f8's (synthesis seed in f
   wires, and pads hold by class of end (681a3f8). The flow meets 666 ps: +2.7 ps of setup at SS and
   +4.1 ps of hold at FF, SLVT 27.00% (run k48). A CI run from a clean clone of 681a3f8 rebuilt k48's
   ECO-stage DEF byte for byte.
-- Sign-off's slack and electrical checks under `signoff/groundsel-1500.toml` on k48's layout (not a
-  record, not release mode) pass: setup +4.3 ps at SS, hold +1.7 ps at FF (aims +10 and +2.8 ps, which
-  yield to the goals).
+- Sign-off's slack, electrical and clocks checks under `signoff/groundsel-1500.toml` on k48's layout
+  (not a record, not release mode) pass: setup +4.3 ps at SS, hold +1.7 ps at FF (aims +10 and +2.8 ps,
+  which yield to the goals), clock-pin slew 45.6 ps at TT, where k30's spare flops had broken 60 ps.
 - **Open: placed cells.** Run k48 has 98,861 placed cells against the bar of 98,700 that both grades
   share (k30, the flow before it, had 99,342), so `signoff/pending` lists the goal under the 1.5 GHz
   grade. The one run under the bar, k47 (98,692), padded hold less and failed sign-off's hold by
