@@ -624,7 +624,8 @@ threads from a clean checkout of d86fbd0 with an empty HOME, with nothing else r
 for byte the one of runs f9 and r3. In release 1.2, when it also built and checked revision 2, it took
 31 minutes on a clean clone of e0ce923, beside a sign-off run. With release 1.4's additions it
 took 28.7 minutes on a clean clone of b295e4e with an empty HOME, beside a partial sign-off run, and
-its final DEF was run k30's byte for byte. ``make signoff`` rebuilds the layout to
+its final DEF was run k30's byte for byte; on a clean clone of 681a3f8 it took 31.3 minutes beside a
+partial sign-off run and a layout run, and its ECO-stage DEF was run k48's byte for byte. ``make signoff`` rebuilds the layout to
 GDS, builds the views, runs the whole sign-off in release mode under each grade's configuration,
 one after the other (about two hours each in run r6's time), then the own checks and the hand-off of
 that layout. It is not part of CI. The flow closes to the period of ``FLOW_CONFIG`` (the 1.5 GHz

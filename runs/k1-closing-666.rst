@@ -75,6 +75,8 @@ k52     k48, the arbiter's six gates and each bank's     -            -         
         five on one branch buffer per group
 k54     k48's flow closed to 709 ps (``FLOW_CONFIG=      +5.6 (709)   +3.4       98,106     Vt
         groundsel``, synthesis at 709 ps too)
+k55     k48 with the ECO's hold 0.5 ps harder at         +2.7         +3.5       98,817     ECO
+        registers and 1 ps at SRAMs (not 1 and 2)
 ======= =============================================== ============ ========== ========== ============
 
 Run k30 is the flow as committed in e82b793 (synthesis seed 1 in fb8bb49). A CI run from a clean
@@ -228,6 +230,10 @@ Tried and not taken, each with its cause read from the run:
 - One branch buffer for the arbiter's six clock gates (k52), so that its register-to-register copies
   share more of the clock path: the gates lie far apart, and their registers came 74 to 132 ps after
   the mean; the run was stopped at the clock stage.
+
+Padding register inputs to 3.5 ps and SRAM inputs to 4 ps instead (k55, which the ends under 6 ps in
+k47's table would still allow) saves 44 cells and leaves the count 117 over the bar, so it was not
+taken.
 
 Closed to 709 ps instead (k54, the flow of 681a3f8 with ``FLOW_CONFIG=groundsel``), the same RTL ends at
 98,106 placed cells, 594 under the bar, with +5.6 ps of setup at SS at 709 ps and +3.4 ps of hold at FF
