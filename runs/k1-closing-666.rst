@@ -77,6 +77,9 @@ k54     k48's flow closed to 709 ps (``FLOW_CONFIG=      +5.6 (709)   +3.4      
         groundsel``, synthesis at 709 ps too)
 k55     k48 with the ECO's hold 0.5 ps harder at         +2.7         +3.5       98,817     ECO
         registers and 1 ps at SRAMs (not 1 and 2)
+k56     k48, the arbiter's w2 and h gates and each       -6.9         +5.0       100,350    ECO
+        bank's delta gate on early branches (-25 and
+        -20 ps at SS)
 ======= =============================================== ============ ========== ========== ============
 
 Run k30 is the flow as committed in e82b793 (synthesis seed 1 in fb8bb49). A CI run from a clean
@@ -230,6 +233,14 @@ Tried and not taken, each with its cause read from the run:
 - One branch buffer for the arbiter's six clock gates (k52), so that its register-to-register copies
   share more of the clock path: the gates lie far apart, and their registers came 74 to 132 ps after
   the mean; the run was stopped at the clock stage.
+
+Clocking the capture side of register-to-register copies earlier (k56): the arbiter's ``w2_fields_n``
+and the banks' ``delta_n`` have 388 and 425 ps of setup slack at their D pins in k48, and their inputs
+took about 250 hold cells between them, so their gates (and the arbiter's h gate after w2) went on
+branches of their own 25 and 20 ps ahead of the mean at SS. Hold at global route improved (total
+-13,437 ps against -20,811 ps), but setup at global route fell to -64.2 ps (against -35.4 ps; the
+arbiter's two feeds were level-2 trunk nets, and which paths lost was not read before the run was
+removed), and the run ended at -6.9 ps with 100,350 cells.
 
 Padding register inputs to 3.5 ps and SRAM inputs to 4 ps instead (k55, which the ends under 6 ps in
 k47's table would still allow) saves 44 cells and leaves the count 117 over the bar, so it was not
