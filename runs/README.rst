@@ -149,6 +149,8 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   the hand-off passed: ``r6-release-1.3.rst``
 - k0, release 1.3 at 666 ps: setup by class of path, the worst paths, the tree, hold cells near setup
   and the SLVT share (``make path-classes``): ``k0-speed-grade-baseline.rst``
+- k54, the same flow closed to 709 ps and judged by a whole sign-off run under the base grade:
+  ``k54-base-grade-709.rst``
 - k1 to k48, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
   synthesis and tree settings, hold margins by class of end against sign-off's readings, and where the
   cells go; the fault patches at both periods: ``k1-closing-666.rst``

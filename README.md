@@ -75,8 +75,11 @@ its run; the RTL is commit 73e6a08's and the flow 681a3f8's (synthesis seed in f
   grade. The one run under the bar, k47 (98,692), padded hold less and failed sign-off's hold by
   0.16 ps at an SRAM input; the others at 666 ps ended between 98,731 and 102,813
   (`runs/k1-closing-666.rst`). The same flow closed to 709 ps (run k54, `FLOW_CONFIG=groundsel`) ends
-  at 98,106 cells, 594 under the bar, so on this RTL the bar holds the 1.41 GHz grade alone; that
-  layout is not signed off either, and release 1.3 (f291aa2) stays the signed-off release.
+  at 98,106 cells, 594 under the bar, so on this RTL the bar holds the 1.41 GHz grade alone. A whole
+  sign-off run under `signoff/groundsel.toml` on k54's layout (not a record) passed every goal and
+  all but two checks: the committed views are still release 1.3's, and three spare flops' clock pins
+  reach 68.5 ps of slew at TT against 60 (`runs/k54-base-grade-709.rst`). That layout is not signed
+  off either, and release 1.3 (f291aa2) stays the signed-off release.
 - The plan's section 1.5 GHz speed grade was reviewed before the RTL change, and Groundsel design review
   lists the ten findings (S1 to S10) with what covers each.
 - The sixteen fault patches apply unchanged, and each fails the bench at both periods (outside sign-off).
