@@ -1,6 +1,7 @@
-# Groundsel, 1.5 GHz grade: the core clock at 666 ps, on the same layout as
-# the 1.41 GHz grade (signoff/groundsel.toml). The outside delays are the base
-# grade's in picoseconds, so the inside shares of the port budgets shrink.
+# Groundsel, 1.5 GHz grade: the core clock at 666 ps, meant for the same
+# layout as the 1.41 GHz grade (signoff/groundsel.toml). It is not signed off
+# (signoff/pending). The outside delays are the base grade's in picoseconds,
+# so the inside shares of the port budgets shrink.
 include = ["signoff/groundsel-1500.limits.toml", "signoff/common/groundsel.toml"]
 design = "design-1500.json"
 

@@ -1,6 +1,6 @@
-# Groundsel, 1.41 GHz grade: the core clock at 709 ps. The layout is the one
-# closed at the 1.5 GHz grade's 666 ps; this configuration judges it against
-# the base grade's limits and release 1.3's goals.
+# Groundsel, 1.41 GHz grade: the core clock at 709 ps. The layout closes to
+# this grade's period (FLOW_CONFIG in the Makefile), and this configuration
+# judges it against the base grade's limits and release 1.3's goals.
 include = ["signoff/groundsel.limits.toml", "signoff/common/groundsel.toml"]
 design = "design.json"
 
