@@ -118,6 +118,8 @@ offset name            access reset         fields
 0x34   CONFLICTS       RO     0             extra arbiter slots since the core's reset, modulo 2^32
 ====== =============== ====== ============= ==============================================================
 
+Bits outside the listed fields read 0 and ignore writes. KDATA0 to KDATA3 keep all 32 bits.
+
 The configuration registers (CTRL, DET_COLS, WEIGHT01, WEIGHT23) are held on the APB side. APPLY sends
 all of them to the core, which uses them from the cycle in which it is next idle. KERNEL sends KDATA0 to
 KDATA3 and KADDR to the kernel store. CLEAR and DRAIN start those operations.
