@@ -1,8 +1,10 @@
 // Core-side command control: takes APB commands from the crossing and orders them against traffic.
-// APPLY, CLEAR and DRAIN share one pending slot and KERNEL has its own. From the take on, descriptors
-// and fill beats are refused; the command waits until the queue is empty and no step is in flight,
-// then APPLY loads the active configuration and CLEAR or DRAIN starts brick_io and waits for it.
-// The counters and a status snapshot for the APB side are kept here as well.
+// APPLY, CLEAR and DRAIN share one pending slot and KERNEL has its own. While a command is pending,
+// the descriptor queue closes its input at the next view boundary, so the views already begun are
+// taken in full. The command waits for that boundary, an empty queue and no step in flight, and an
+// APPLY also for the blur to finish its views, then APPLY loads the active configuration and CLEAR
+// or DRAIN starts brick_io and waits for it. The counters and a status snapshot for the APB side
+// are kept here as well.
 module core_ctrl
   import groundsel_pkg::*;
 (
@@ -22,6 +24,8 @@ module core_ctrl
   input  logic                   queue_empty,
   input  logic                   steps_in_flight,
   input  logic                   blur_idle,
+  input  logic                   blur_view_idle,
+  input  logic                   view_open,
   output logic                   accept_hold,
   output logic                   dispatch_hold,
   output logic                   fill_allow,
@@ -99,7 +103,7 @@ module core_ctrl
 
   // Operation slot
   assign quiet   = queue_empty & ~steps_in_flight & ~fill_active;
-  assign op_fire = (op_state == OpWait) & quiet & ((op_code != 3'(CmdApply)) | blur_idle);
+  assign op_fire = (op_state == OpWait) & quiet & ~view_open & ((op_code != 3'(CmdApply)) | blur_view_idle);
 
   assign apply_fire    = op_fire & (op_code == 3'(CmdApply));
   assign start_pending = clear_start | drain_start;
@@ -202,10 +206,11 @@ module core_ctrl
   assign kwr_data = ~kwr_data_n;
 
   // Holds toward the projector and brick_io
-  // A pending kernel write also holds descriptors, so that a view's first descriptor accepted
-  // after the take is fetched with the new word.
+  // The take is part of the hold so that the queue, which registers it, closes in the cycle after
+  // the take. A pending kernel write holds descriptors too, so that a view's first descriptor
+  // accepted after the take is fetched with the new word.
   assign command_pending = (op_state != OpIdle) | kwr_valid;
-  assign accept_hold     = command_pending | op_busy;
+  assign accept_hold     = command_pending | take;
   assign dispatch_hold   = fill_active | (op_state == OpRun) | op_busy;
   assign fill_allow      = queue_empty & ~steps_in_flight & ~command_pending & ~op_busy;
 

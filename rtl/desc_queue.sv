@@ -1,7 +1,8 @@
 // Eight-entry descriptor queue with two read ports, the head and the entry after it.
 // A write lands in its entry through that entry's own clock gate, so the write side needs no
 // multiplexer. The pairing rule is decided here: the head goes alone when it is marked last
-// (or when there is only one channel group), otherwise it waits for its partner.
+// (or when there is only one channel group), otherwise it waits for its partner. A hold closes
+// the input only at a view boundary, so that no command waits on a view that cannot end.
 module desc_queue #(
   parameter int Width = 122,
   parameter bit Pairs = 1'b1
@@ -14,6 +15,7 @@ module desc_queue #(
   output logic             in_ready,
   input  logic [Width-1:0] in_data,
   input  logic             hold,
+  output logic             view_open,
 
   output logic [Width-1:0] head_data,
   output logic [Width-1:0] next_data,
@@ -30,17 +32,34 @@ module desc_queue #(
   logic [3:0]       count;
   logic             push;
   logic             pop_two;
+  logic             held;
+  logic             view_open_next;
   logic [Width-1:0] entry [Depth];
 
   // Occupancy
   assign push     = in_valid & in_ready;
-  assign in_ready = rst_n & ~hold & ~count[3];
+  assign in_ready = rst_n & ~held & ~count[3];
   assign empty    = (count == 4'd0);
 
   // Pairing
   assign pair_single = ~Pairs | head_data[groundsel_pkg::DescLastBit];
   assign pair_ready  = ~empty & (pair_single | (count >= 4'd2));
   assign pop_two     = pop & ~pair_single;
+
+  // View boundary and hold
+  // The hold is registered to keep the request's logic off desc_ready. It follows the boundary
+  // as it stands after the edge, so a view opened at the edge of a request is taken in full.
+  assign view_open_next = push ? ~in_data[groundsel_pkg::DescLastBit] : view_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_open <= 1'b0;
+      held      <= 1'b0;
+    end else begin
+      view_open <= view_open_next;
+      held      <= hold & ~view_open_next;
+    end
+  end
 
   // Pointers, one-hot
   always_ff @(posedge clk) begin

@@ -34,6 +34,7 @@ module detector_blur (
   input  logic [7:0]   kwr_addr,
   input  logic [127:0] kwr_data,
   output logic         blur_idle,
+  output logic         blur_view_idle,
   output logic         blur_saturated
 );
 
@@ -216,7 +217,7 @@ module detector_blur (
 
   // Local copy of the mode for the kernel flip and the view's sign
   // It trails cfg_mode by one cycle, which no view start can see: the mode changes only while
-  // the blur is idle, and a view start waits for a kernel fetch of at least two cycles.
+  // no view is open or fetched, and a view start waits for a kernel fetch of at least two cycles.
   logic view_mode;
 
   always_ff @(posedge clk) begin
@@ -541,7 +542,11 @@ module detector_blur (
 
   assert property (@(posedge clk) disable iff (!rst_n) view_start |-> (view_mode == cfg_mode));
 
-  assign blur_idle = fifo_empty & queue_empty & ~view_active & ~next_valid & ~fetch_read & ~fetch_land;
+  // Idle but for samples in the input FIFO. With no view open or fetched, those can only be
+  // corrections of a view whose first descriptor has not been dispatched, and an APPLY does not
+  // wait for them.
+  assign blur_view_idle = queue_empty & ~view_active & ~next_valid & ~fetch_read & ~fetch_land;
+  assign blur_idle      = fifo_empty & blur_view_idle;
 
   // Every output counts, also the blurred padding of a short last row in transpose mode, which
   // the dispatcher drops. The blur cannot tell those apart from the samples that are used.

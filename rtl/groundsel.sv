@@ -180,6 +180,8 @@ module groundsel
   logic        queue_empty;
   logic        steps_in_flight;
   logic        blur_idle;
+  logic        blur_view_idle;
+  logic        view_open;
   logic        accept_hold;
   logic        dispatch_hold;
   logic        fill_allow;
@@ -212,6 +214,8 @@ module groundsel
     .queue_empty     (queue_empty),
     .steps_in_flight (steps_in_flight),
     .blur_idle       (blur_idle),
+    .blur_view_idle  (blur_view_idle),
+    .view_open       (view_open),
     .accept_hold     (accept_hold),
     .dispatch_hold   (dispatch_hold),
     .fill_allow      (fill_allow),
@@ -302,6 +306,7 @@ module groundsel
     .cfg_mode        (cfg_mode),
     .cfg_weights     (cfg_weights),
     .accept_hold     (accept_hold),
+    .view_open       (view_open),
     .dispatch_hold   (dispatch_hold),
     .queue_empty     (queue_empty),
     .steps_in_flight (steps_in_flight),
@@ -402,6 +407,7 @@ module groundsel
     .kwr_addr       (kwr_addr),
     .kwr_data       (kwr_data),
     .blur_idle      (blur_idle),
+    .blur_view_idle (blur_view_idle),
     .blur_saturated (blur_saturated)
   );
 

@@ -46,7 +46,7 @@ module lane (
   // Local copies of the mode
   // The mode net reaches every lane from the core control, so each lane registers two copies of
   // its own, one for the W1 selects and one for the rest. They trail the mode by one cycle, which
-  // is safe because the mode changes only while the core is idle. The check at the end holds
+  // is safe because the mode changes only while no step is in flight. The check at the end holds
   // this for every cycle in which a stage loads.
   logic        front_mode;
   logic        back_mode;
