@@ -126,8 +126,9 @@ shows it. Run names are the testbench's runs (``+test=NAME``) and the flow's sta
        reads at single-port banks or replaced voxels that queued rays still needed, and a drain or clear
        after the last descriptor lost sums. Tests that wait for idle pass.
      - A fill starts only with the queue empty and nothing in flight; a clear or drain waits for the
-       descriptors accepted before it, write-backs included, and holds the descriptor and fill ports from
-       its arrival; dispatch is held while any of them runs. Stated at the ports in the interface document.
+       descriptors accepted before it, write-backs included, and holds the fill port from its arrival and
+       the descriptor port from the next view boundary; dispatch is held while any of them runs. Stated at
+       the ports in the interface document.
      - ``fwd_brick`` (first descriptor with the first fill beat), ``backpressure`` (DRAIN while descriptors
        are queued, a fill offered right behind queued descriptors), and a port check in every run
    * - R16

@@ -67,8 +67,14 @@ in five cycles. It holds its data while ``brick_out_ready`` is low, for any time
 Descriptor port
 ~~~~~~~~~~~~~~~
 
-``desc_ready`` is high when the queue (8 entries) has room, the core is out of reset, and no command
-(kernel writes included) is pending or running in the core. Descriptors may arrive during a fill; they wait in the queue until the fill ends.
+``desc_ready`` is high when the queue (8 entries) has room, the core is out of reset, and the port is not
+held for a command. A command (kernel writes included) holds the port from the cycle after the core takes
+it if the latest accepted descriptor was marked ``last`` (or none has been accepted since reset), and
+otherwise from the cycle after the transfer of the next descriptor marked ``last``. So a view that has
+begun is always accepted in full, and the command runs after it. The hold ends in the second cycle after
+the command has ended (the configuration applied, the kernel word written, or the clear or drain
+finished), which after a drain is the fourth cycle after the cycle of its last beat.
+Descriptors may arrive during a fill; they wait in the queue until the fill ends.
 
 Projection port
 ~~~~~~~~~~~~~~~
@@ -121,7 +127,8 @@ offset name            access reset         fields
 Bits outside the listed fields read 0 and ignore writes. KDATA0 to KDATA3 keep all 32 bits.
 
 The configuration registers (CTRL, DET_COLS, WEIGHT01, WEIGHT23) are held on the APB side. APPLY sends
-all of them to the core, which uses them from the cycle in which it is next idle. KERNEL sends KDATA0 to
+all of them to the core, which uses them once the views before the command have finished (see Where
+requests meet). KERNEL sends KDATA0 to
 KDATA3 and KADDR to the kernel store. CLEAR and DRAIN start those operations.
 
 STATUS bits:
@@ -238,11 +245,19 @@ idle                                                 fill's last beat
 fill requested while descriptors are queued or in    ``brick_in_ready`` stays low until they have finished,
 flight                                               write-backs included
 descriptors during a fill                            accepted while the queue has room, dispatched after the fill
-CLEAR or DRAIN with descriptors queued               the descriptors finish first; from the cycle after the core
-                                                     takes the command ``desc_ready`` and ``brick_in_ready`` are
-                                                     low
+CLEAR or DRAIN with descriptors queued               the descriptors finish first; ``brick_in_ready`` is low
+                                                     from the cycle after the core takes the command,
+                                                     ``desc_ready`` as given under Descriptor port
+command while a view is open (its latest accepted    ``desc_ready`` is held only from the cycle after the view's
+descriptor not marked ``last``)                      descriptor marked ``last`` is accepted; the command runs
+                                                     after the view
 CLEAR or DRAIN during a fill                         waits for the fill's last beat
 APPLY (mode change) during traffic                   taken by the core, applied when the core is next idle
+                                                     after the views that have begun, corrections of a later
+                                                     view aside
+APPLY with corrections of a later view accepted      the APPLY does not wait for them; they are blurred with
+(transpose)                                          their view under the new configuration, which therefore
+                                                     must not be forward mode
 KERNEL while the blur fetches a kernel               the fetch goes first, the write in the next free cycle
 KERNEL to a view whose kernel is in use              the copy in the blur is unchanged; later fetches see the write
 second command while the first is crossing           ``pslverr``, ignored (poll STATUS.BUSY)

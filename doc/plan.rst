@@ -334,12 +334,24 @@ A fill, a drain or a clear never overlaps a projection, so the arbiter never see
   is in flight, and no command is pending or running. It is 1,024 beats, always in full. Descriptors that
   arrive during the fill are accepted into the queue (while it has room) and wait until the last beat has
   been written.
-- A clear, a drain and a configuration update (APPLY) are commands from APB. From the cycle after the
-  core takes the command, ``desc_ready`` is low, and so is ``brick_in_ready`` unless a fill is running
-  (a running fill completes first). The command waits until the descriptor queue is empty, no step is in
-  flight and no fill is running (APPLY also waits for idle), then runs to its end. Descriptors accepted
-  before the command are therefore finished first, write-backs included. A pending kernel write holds the
-  two ports in the same way, so that a kernel written before a view's first descriptor is the one used.
+- A clear, a drain and a configuration update (APPLY) are commands from APB. From the cycle after the core
+  takes the command, ``brick_in_ready`` is low unless a fill is running (a running fill completes first).
+  ``desc_ready`` falls in the cycle after the take if the latest accepted descriptor was marked ``last``
+  (or none has been accepted since reset), and otherwise in the cycle after the transfer of the next
+  descriptor marked ``last``. A view that has begun is therefore taken in full. The command waits for that
+  hold, an empty descriptor queue, no step in flight and no running fill, and then runs to its end. So the
+  descriptors accepted before ``desc_ready`` fell finish first, write-backs included, and a command never
+  falls inside a view. For example, with 8 lanes and a CLEAR taken after d0 to d2 of a four-descriptor
+  view, d2 waits at the head for its partner, so d3 is still accepted, the pair d2 and d3 runs, and then
+  the clear.
+- An APPLY also waits until the blur has finished every view whose kernel it has fetched and its output
+  queue is empty. It does not wait for corrections already accepted for a later view, because that view
+  cannot start while ``desc_ready`` is held. They stay in the blur's input FIFO and are blurred with their
+  view under the new configuration, so an APPLY of forward mode must not follow them.
+- A pending kernel write holds both ports by the same rules until the word is in the kernel store, so that
+  a view whose first descriptor is accepted after the take is fetched with the new word.
+- The ports return once the command has ended, ``desc_ready`` one cycle after ``brick_in_ready``. After a
+  drain that is the third and fourth cycle after the cycle of its last beat's transfer.
 - Pair dispatch is held from an operation's start to its last bank access.
 
 A clear writes zero to every word of every bank in 256 cycles. A drain reads the brick in beat order
@@ -347,7 +359,7 @@ and sends 1,024 beats on ``brick_out``, and waits for ``brick_out_ready`` with n
 reads only when its output buffer has room for every beat already read. The credit that a taken beat
 returns is registered, to keep ``brick_out_ready`` off the path to the bank enables, so with four buffer
 entries a drain runs at four beats in five cycles (about 1,280 cycles a brick). The mode and zbase change only by
-APPLY, so they change only when the core is idle.
+APPLY, so they change only between views.
 
 Beat b of a fill or drain is the column ``x = b[4:0]``, ``y = b[9:5]``; its word w (0 to 3) is bits
 ``64*w +: 64`` of the beat, at bank ``bank(x, y, w)`` and address ``{x[4:1], y[4:1]}``. In a forward brick
