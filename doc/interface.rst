@@ -88,9 +88,11 @@ later than in release 1.3, and the stage holds up to two samples while ``proj_ou
 rate of samples and the order are unchanged.
 
 In transpose mode the corrections of each view arrive on ``proj_in`` in raster order, and the last one
-carries the last flag. A view's pairs wait for their blurred corrections, so corrections must run ahead of
-the descriptors by at least one detector row and one sample, or the pipeline waits (it never
-deadlocks as long as corrections and descriptors come in the same view order). ``proj_out_valid`` stays
+carries the last flag. A pair waits until the blurred corrections of its descriptors are ready, which takes the view's
+corrections one detector row and one sample ahead of it. At most 16 corrections of a view are taken
+before the view's first descriptor reaches the head of the descriptor queue, so descriptors must be
+offered without waiting for corrections to be taken. Offered that way, in the same view order, the two
+streams never deadlock. Commands never hold ``proj_in``. ``proj_out_valid`` stays
 low in transpose mode. A correction is accepted when the blur's input FIFO has room.
 
 Registers
@@ -260,6 +262,8 @@ APPLY with corrections of a later view accepted      the APPLY does not wait for
                                                      must not be forward mode
 KERNEL while the blur fetches a kernel               the fetch goes first, the write in the next free cycle
 KERNEL to a view whose kernel is in use              the copy in the blur is unchanged; later fetches see the write
+CLEAR, DRAIN or APPLY written while a clear or drain stays in the crossing with BUSY set until the running
+runs                                                 operation ends, then is taken
 second command while the first is crossing           ``pslverr``, ignored (poll STATUS.BUSY)
 APB access to a core register while the core is in   ``pslverr`` (CMD, STEPS, CONFLICTS); other registers as normal
 reset

@@ -422,7 +422,8 @@ and the source drops ``req`` when it sees ``ack``. Both ends and both level sign
 domain's reset, so after any reset both are idle; a command in flight is dropped, never replayed or half
 applied, and ``STATUS.DROPPED`` records it when the core reset alone dropped it. The core takes a command
 only when it has room for it (one pending command and one pending kernel write), and acknowledges it in
-the cycle in which it takes it. A crossing path is bounded by one core period (709 or 666 ps) in the
+the cycle in which it takes it. A running clear or drain keeps the place, so a CLEAR, DRAIN or APPLY
+written during it stays in the crossing, with BUSY set, until it ends. A crossing path is bounded by one core period (709 or 666 ps) in the
 constraints, which is far below the synchronizer's margin.
 
 From revision 2 on, the status snapshot also carries the blur's saturation event, as bit 71 of a 72-bit
