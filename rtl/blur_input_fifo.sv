@@ -1,8 +1,11 @@
-// Blur input FIFO of 16 samples, each with the last-of-view flag in bit 32.
-// Forward results arrive up to two a cycle from the bundle sums, and every entry taken is
-// returned to the projector as a credit on res_pop. Transpose corrections come in through a
+// Blur input FIFO, one entry per forward credit, each sample with the last-of-view flag in bit 32.
+// Forward results arrive from the bundle sums, up to two a cycle with pairs, and every entry taken
+// is returned to the projector as a credit on res_pop. Transpose corrections come in through a
 // port register at the projection port, and proj_in_ready counts that register as occupied.
-module blur_input_fifo (
+module blur_input_fifo #(
+  parameter int Depth = 16,
+  parameter bit Pairs = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -23,13 +26,13 @@ module blur_input_fifo (
   output logic        empty
 );
 
-  localparam int Depth = 16;
+  localparam int PointerWidth = $clog2(Depth);
+  localparam int CountWidth   = $clog2(Depth + 1);
 
   logic        correction_valid;
   logic [32:0] correction;
   logic        room;
   logic        correction_take;
-  logic        credit;
 
   logic        write0;
   logic        write1;
@@ -37,12 +40,18 @@ module blur_input_fifo (
   logic [32:0] entry1;
   logic [1:0]  writes;
 
-  logic [3:0]  write_pointer;
-  logic [3:0]  write_pointer_next;
-  logic [3:0]  read_pointer;
-  logic [4:0]  count;
-  logic [4:0]  count_next;
-  logic [32:0] storage [Depth];
+  logic [PointerWidth-1:0] write_pointer;
+  logic [PointerWidth-1:0] write_pointer_next;
+  logic [PointerWidth-1:0] write_pointer_after;
+  logic [PointerWidth-1:0] read_pointer;
+  logic [PointerWidth-1:0] read_pointer_next;
+  logic [CountWidth-1:0]   count;
+  logic [CountWidth-1:0]   count_next;
+  logic [32:0]             storage [Depth];
+
+  function automatic logic [PointerWidth-1:0] successor(input logic [PointerWidth-1:0] pointer);
+    successor = (pointer == PointerWidth'(Depth - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // correction port register
   // No reset term here: cfg_mode is low from the first edge of a core reset, and the top masks
@@ -76,12 +85,13 @@ module blur_input_fifo (
 
   // write ports
   assign write0 = cfg_mode ? correction_valid : res_push[0];
-  assign write1 = ~cfg_mode & res_push[1];
+  assign write1 = Pairs & ~cfg_mode & res_push[1];
   assign entry0 = cfg_mode ? correction : {res_last0, res_data0};
   assign entry1 = {res_last1, res_data1};
   assign writes = {1'b0, write0} + {1'b0, write1};
 
-  assign write_pointer_next = write_pointer + 4'd1;
+  assign write_pointer_next  = successor(write_pointer);
+  assign write_pointer_after = successor(write_pointer_next);
 
   for (genvar i = 0; i < Depth; i++) begin : g_entry
     logic        select0;
@@ -89,8 +99,8 @@ module blur_input_fifo (
     logic        entry_clk;
     logic [32:0] entry;
 
-    assign select0 = write0 & (write_pointer == 4'(i));
-    assign select1 = write1 & (write_pointer_next == 4'(i));
+    assign select0 = write0 & (write_pointer == PointerWidth'(i));
+    assign select1 = write1 & (write_pointer_next == PointerWidth'(i));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -107,13 +117,16 @@ module blur_input_fifo (
   end
 
   // read port
-  assign head_valid = (count != 5'd0);
+  assign head_valid = (count != '0);
   assign head_data  = storage[read_pointer][31:0];
   assign head_last  = storage[read_pointer][32];
   assign empty      = ~head_valid & ~correction_valid;
 
   // pointers and occupancy
-  assign count_next = count + {3'b0, writes} - {4'b0, pop};
+  // The pointers' successors come from the pointers alone, and the blur's take, which is late in
+  // the cycle, only selects.
+  assign read_pointer_next = successor(read_pointer);
+  assign count_next        = count + CountWidth'(writes) - CountWidth'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,9 +134,15 @@ module blur_input_fifo (
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      write_pointer <= write_pointer + {2'b0, writes};
-      read_pointer  <= read_pointer + {3'b0, pop};
-      count         <= count_next;
+      if (write1) begin
+        write_pointer <= write_pointer_after;
+      end else if (write0) begin
+        write_pointer <= write_pointer_next;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer_next;
+      end
+      count <= count_next;
     end
   end
 
@@ -134,27 +153,20 @@ module blur_input_fifo (
     if (!rst_n) begin
       room <= 1'b1;
     end else if (correction_take) begin
-      room <= (count_next < 5'd15);
+      room <= (count_next < CountWidth'(Depth - 1));
     end else begin
-      room <= (count_next < 5'd16);
+      room <= (count_next < CountWidth'(Depth));
     end
   end
 
-  // credit return
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit <= 1'b0;
-    end else begin
-      credit <= pop & ~cfg_mode;
-    end
-  end
-
-  assign res_pop = credit & rst_n;
+  // The credit is not registered here, because a register would lengthen the credit loop by a
+  // cycle and the FIFO by an entry. The projector's counter takes it only as a late select.
+  assign res_pop = pop & ~cfg_mode;
 
   // overflow and underflow
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count_next <= 5'(Depth));
+      assert (count_next <= CountWidth'(Depth));
       assert (!(res_push[1] && !res_push[0]));
     end
   end

@@ -1,5 +1,5 @@
-// Bundle sum of each channel group at the end of a pair (B1), then the push of one or two
-// channel values into the blur's input FIFO (B2), group 0 first.
+// Bundle sum of each channel group at the end of a pair (B1), which is pushed from there into the
+// blur's input FIFO, group 0 first.
 module bundle_sum #(
   parameter int LANES = 8
 ) (
@@ -21,16 +21,10 @@ module bundle_sum #(
 
   localparam int GROUPS = LANES / 4;
 
-  logic                b1_gclk;
-  logic                b2_gclk;
-  logic [31:0]         channel [GROUPS];
-  logic [GROUPS-1:0]   b1_view_last;
-  logic                b1_single;
-  logic                b1_valid;
-  logic                b2_valid;
-  logic                b2_single;
-  logic [31:0]         b2_data [2];
-  logic [1:0]          b2_last;
+  logic              b1_gclk;
+  logic [31:0]       channel [GROUPS];
+  logic [GROUPS-1:0] b1_view_last;
+  logic              b1_valid;
 
   // B1: four line integrals of each group
   clock_gate u_b1_gate (
@@ -46,45 +40,34 @@ module bundle_sum #(
                   + line_integral[(4*g+2)*32 +: 32] + line_integral[(4*g+3)*32 +: 32];
     end
     b1_view_last <= sum_view_last;
-    b1_single    <= sum_single | (GROUPS == 1);
   end
 
-  // B2: push register beside the blur
-  clock_gate u_b2_gate (
-    .clk         (clk),
-    .enable      (b1_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (b2_gclk)
-  );
-
-  always_ff @(posedge b2_gclk) begin
-    b2_data[0] <= channel[0];
-    b2_last[0] <= b1_view_last[0];
-    b2_single  <= b1_single;
-    if (GROUPS > 1) begin
-      b2_data[1] <= channel[GROUPS-1];
-      b2_last[1] <= b1_view_last[GROUPS-1];
-    end else begin
-      b2_data[1] <= 32'd0;
-      b2_last[1] <= 1'b0;
-    end
-  end
-
-  // Valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b1_valid <= 1'b0;
-      b2_valid <= 1'b0;
     end else begin
       b1_valid <= sum_valid;
-      b2_valid <= b1_valid;
     end
   end
 
-  assign res_push  = {2{rst_n & b2_valid}} & {~b2_single, 1'b1};
-  assign res_data0 = b2_data[0];
-  assign res_data1 = b2_data[1];
-  assign res_last0 = b2_last[0];
-  assign res_last1 = b2_last[1];
+  // Push
+  assign res_data0 = channel[0];
+  assign res_last0 = b1_view_last[0];
+
+  if (GROUPS > 1) begin : g_pair
+    logic b1_single;
+
+    always_ff @(posedge b1_gclk) begin
+      b1_single <= sum_single;
+    end
+
+    assign res_push  = {2{rst_n & b1_valid}} & {~b1_single, 1'b1};
+    assign res_data1 = channel[GROUPS-1];
+    assign res_last1 = b1_view_last[GROUPS-1];
+  end else begin : g_single
+    assign res_push  = {1'b0, rst_n & b1_valid};
+    assign res_data1 = 32'd0;
+    assign res_last1 = 1'b0;
+  end
 
 endmodule

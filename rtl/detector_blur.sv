@@ -4,7 +4,9 @@
 // The two row buffers hold rows r-2 and r-1, and six pipeline registers lie between the issue
 // and the output queue. A view opens by moving the fetched next kernel to the current one and
 // closes when its last output has been written to the queue.
-module detector_blur (
+module detector_blur #(
+  parameter int LANES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -335,7 +337,10 @@ module detector_blur (
 
   assign reserved = issued - returned;
 
-  blur_input_fifo u_input (
+  blur_input_fifo #(
+    .Depth (groundsel_pkg::result_credits(LANES)),
+    .Pairs (LANES > 4)
+  ) u_input (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

@@ -377,7 +377,9 @@ module groundsel
   );
 
   // Detector blur
-  detector_blur u_blur (
+  detector_blur #(
+    .LANES (LANES)
+  ) u_blur (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

@@ -16,6 +16,15 @@ package groundsel_pkg;
   // Sub-ray lanes of the block, set from the first synthesis's cell count
   localparam int Lanes = 4;
 
+  // Forward result credits, one for each entry of the blur's input FIFO. A credit can serve a
+  // dispatch again CreditLoop cycles after its last one. Pairs (8 lanes) need two more, because a
+  // pair must have both of its credits at hand.
+  localparam int CreditLoop = 19;
+
+  function automatic int result_credits(input int lanes);
+    result_credits = CreditLoop + 2 * (lanes / 4 - 1);
+  endfunction
+
   // lane payload carried from S1 to G4
   localparam int TagWidth = 72;
 

@@ -64,7 +64,7 @@ module projector #(
 
   localparam int GROUPS    = LANES / 4;
   localparam int DescWidth = 122;
-  localparam int Credits   = 16;
+  localparam int Credits   = result_credits(LANES);
 
   // Tag layout. Group g's fractions sit at 32*g: u of lanes 0 and 2, u of lanes 1 and 3,
   // v of lanes 0 and 1, v of lanes 2 and 3. Bits above 70 are zero.
@@ -127,16 +127,31 @@ module projector #(
   end
 
   // Forward credits against the blur's input FIFO
-  logic [4:0] credits;
-  logic       credit_ok;
+  localparam int CreditWidth = $clog2(Credits + 1);
 
-  assign credit_ok = pair_single ? (credits != 5'd0) : (credits >= 5'd2);
+  logic [CreditWidth-1:0] credits;
+  logic                   credit_ok;
+  logic [1:0]             credits_used;
+  logic [CreditWidth-1:0] credits_less [3];
+  logic [CreditWidth-1:0] credits_back [3];
+
+  assign credit_ok    = pair_single ? (credits != '0) : (credits >= CreditWidth'(2));
+  assign credits_used = (dispatch & ~cfg_mode) ? result_count : 2'd0;
+
+  // The next counts come from the counter alone. The dispatch and the returned credit, which
+  // comes straight from the blur's take, arrive late and only select among them.
+  for (genvar k = 0; k < 3; k++) begin : g_credit_step
+    assign credits_less[k] = credits - CreditWidth'(k);
+    assign credits_back[k] = credits - CreditWidth'(k) + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 5'(Credits);
+      credits <= CreditWidth'(Credits);
+    end else if (res_pop) begin
+      credits <= credits_back[credits_used];
     end else begin
-      credits <= credits - ((dispatch & ~cfg_mode) ? {3'd0, result_count} : 5'd0) + {4'd0, res_pop};
+      credits <= credits_less[credits_used];
     end
   end
 
@@ -436,7 +451,7 @@ module projector #(
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) !(res_push[0] && cfg_mode));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(Credits));
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= CreditWidth'(Credits));
   assert property (@(posedge clk) disable iff (!rst_n) !(retire && pairs_in_flight == 6'd0 && !dispatch));
 
 endmodule
