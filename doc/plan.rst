@@ -184,6 +184,16 @@ A pair is dispatched when all of these hold:
   next-kernel register (see Kernel handling);
 - no fill, drain or clear is running (see Ordering).
 
+A credit is taken at dispatch and returned when the blur takes the result from its input FIFO. With no
+stall, a pair dispatched in cycle 0 passes the 17 stages from S0 to B1 in cycles 1 to 17, its result is
+written into the FIFO at the end of cycle 17, and the blur takes it in cycle 18 at the earliest. The take
+returns the credit unregistered to the counter at the end of that cycle, so the credit can serve another
+dispatch in cycle 19. The loop is therefore 19 cycles, and one result a cycle needs 19 credits, which is
+the count with 4 lanes. With 8 lanes a pair needs both of its credits at hand, its two results arrive
+together and leave one a cycle, and a pair held back by an extra arbiter slot must still find results
+queued for the blur. So the count is one pair above the loop (21). With 20, 300 one-step descriptors
+took 307 to 310 cycles instead of 300. Each credit is an entry of the blur's input FIFO.
+
 Forward pipeline
 ----------------
 
@@ -202,7 +212,7 @@ G2           bank read register at the channel mouth, loaded on the edge after e
 G3           window register: each group's nine voxels, each loaded in its slot from its bank's word
 G4           lane operand register: each lane's four voxels from its group's window
 L1 to L5     corner weights, products, sample, sub-ray weight, line-integral accumulation
-B1, B2       bundle sum of each group and the push into the blur's input FIFO
+B1           bundle sum of each group, pushed from its register into the blur's input FIFO
 Q            head of the blur's output queue, after the blur's own stages (Detector blur)
 P            projection output stage: entry 0 is the port register, entry 1 takes a sample that
              comes while entry 0 is stalled (1.5 GHz speed grade)
@@ -699,7 +709,8 @@ Sizes and margins
 item                     value   reason
 ======================== ======= =========================================================================
 descriptor queue         8       covers the dispatch loop and a kernel fetch with no bubble
-blur input FIFO          16      credits for eight pairs, the forward pipeline's depth of short pairs
+blur input FIFO          19, 21  one entry per credit, for the 19-cycle credit loop at one result a cycle
+                                 (4 lanes) and one pair more (8 lanes), as derived in Pair dispatch
 blur output queue        depth   blur pipeline plus two, so a one-cycle-late stop loses nothing
                          + 2
 projection output stage  2       entry 0 holds while stalled, entry 1 takes the sample in flight
