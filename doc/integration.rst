@@ -284,9 +284,10 @@ reset alone      at the ports
                  shows ``CORE_RESET``, a command still crossing is dropped and sets ``STATUS.DROPPED``,
                  and a ``CMD`` write or a ``STEPS`` or ``CONFLICTS`` read ends with ``apb_pslverr``.
                  A transfer may come in the first cycle after the end of reset.
-``presetn``      The APB registers return to their reset values, an APB access has no effect and
-                 ``apb_pslverr`` stays low. Traffic on the other ports goes on with the configuration
-                 last applied, and a command not yet taken by the core is dropped.
+``presetn``      The APB registers return to their reset values. ``apb_pready`` is low from the
+                 assertion to the end of reset, so an APB access in progress waits and then completes
+                 normally. Traffic on the other ports goes on with the configuration last applied, and a
+                 command not yet taken by the core is dropped.
 ================ =========================================================================================
 
 Because the handshake outputs fall between edges, a top that keeps running while a copy's ``rst_n`` is

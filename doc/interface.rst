@@ -45,7 +45,8 @@ port                      dir   width  use
 ``apb_paddr``             in    12     byte address; bits 1:0 are ignored
 ``apb_pwdata``            in    32     write data
 ``apb_prdata``            out   32     read data
-``apb_pready``            out   1      always high: every access takes two pclk cycles
+``apb_pready``            out   1      low while the APB domain is in reset (see Responses), otherwise
+                                       high, so an access takes two pclk cycles
 ``apb_pslverr``           out   1      error response (see Registers)
 ``scan_en``               in    1      scan shift enable; 0 in functional mode
 ``scan_in``               in    16     scan chain inputs (0 to 14 clk, 15 pclk)
@@ -233,6 +234,11 @@ Responses
 
 - A write to CMD while BUSY is set, or while CORE_RESET is set, ends with ``pslverr`` and is ignored.
 - A read of STEPS or CONFLICTS while CORE_RESET is set ends with ``pslverr`` and reads 0.
+- ``apb_pready`` is low from the assertion of ``presetn`` until the APB domain leaves reset, at the second
+  pclk edge after the release (the third if the synchronizer resolves late). An access whose access
+  phase meets that reset waits and completes at the next pclk edge after it. A write then takes effect,
+  and a read returns the register's value at the edge that ends the reset. The read data and ``pslverr``
+  are decided at that edge, as they are at the end of the setup phase of an access that does not wait.
 - Every other access ends without error. APB registers are accessible while the core is in reset, and the
   APB reset does not change the core.
 

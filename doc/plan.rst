@@ -464,8 +464,9 @@ reset                     effect
 both                      everything above
 ========================= =============================================================================
 
-While a domain is in reset none of its ports accepts a transfer: ready and valid outputs are low, and an
-APB access to a core register (CMD, STEPS, CONFLICTS) while the core is in reset ends with ``pslverr``.
+While a domain is in reset none of its ports accepts a transfer. Its ready and valid outputs are low, and
+so is ``apb_pready``, which holds an APB access until the APB domain leaves reset. An APB access to a
+core register (CMD, STEPS, CONFLICTS) while the core is in reset ends with ``pslverr``.
 
 The minimum assertion is three cycles of the domain's clock (2.2 ns for ``rst_n``, 30 ns for
 ``presetn``). It is derived as follows. The asynchronous assertion clears both synchronizers of the

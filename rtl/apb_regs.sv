@@ -45,17 +45,18 @@ module apb_regs
   localparam logic [9:0] RegConflicts = 10'h0D;
 
   logic [9:0] index;
-  logic       access;
-  logic       write;
-  logic       read;
-
   logic       setup;
+  logic       access;
+  logic       waiting;
+  logic       write;
 
-  assign index  = apb_paddr[11:2];
-  assign setup  = apb_psel & ~apb_penable;
-  assign access = apb_psel & apb_penable;
-  assign write  = access & apb_pwrite;
-  assign read   = access & ~apb_pwrite;
+  // pready is low while the APB domain is in reset, so an access phase that meets the reset waits
+  // for its end. Every register is held in reset until then, so no write lands early.
+  assign index   = apb_paddr[11:2];
+  assign setup   = apb_psel & ~apb_penable;
+  assign access  = apb_psel & apb_penable;
+  assign waiting = access & ~rst_n;
+  assign write   = access & apb_pwrite;
 
   // Command state
   logic       cmd_pending;
@@ -341,22 +342,26 @@ module apb_regs
   end
 
   // Responses are registered in the setup phase, so that no port reaches another through logic
-  // alone (both sides of the bus have half the period). A command is refused or taken by the state
-  // seen in the setup phase, which keeps the action and pslverr consistent. The response registers
-  // have no reset, so an access in the first cycle after presetn rises reads as before.
+  // alone (both sides of the bus have half the period), and again in every cycle of an access that
+  // waits for the end of the APB reset. A command is refused or taken by the state seen in the setup
+  // phase, which keeps the action and pslverr consistent. The response registers have no reset, so an
+  // access in the first cycle after presetn rises reads as before.
   logic [31:0] read_data;
   logic        read_error;
   logic        write_refused;
+  logic        respond;
+
+  assign respond = setup | waiting;
 
   always_ff @(posedge pclk) begin
-    read_error    <= setup & ~apb_pwrite & core_register & core_in_reset;
-    read_data     <= (setup && !apb_pwrite && !(core_register && core_in_reset)) ? read_value : 32'd0;
-    write_refused <= setup & apb_pwrite & (index == RegCmd) & (busy | core_in_reset);
+    read_error    <= respond & ~apb_pwrite & core_register & core_in_reset;
+    read_data     <= (respond && !apb_pwrite && !(core_register && core_in_reset)) ? read_value : 32'd0;
+    write_refused <= respond & apb_pwrite & (index == RegCmd) & (busy | core_in_reset);
     cmd_refused   <= busy | core_in_reset;
   end
 
   assign apb_prdata  = read_data;
-  assign apb_pready  = 1'b1;
+  assign apb_pready  = rst_n;
   // The response registers have no reset, so the error is held low while the APB domain is in reset
   assign apb_pslverr = (read_error | write_refused) & rst_n;
 

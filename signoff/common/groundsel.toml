@@ -60,8 +60,8 @@ reason = "handshake data, held in the source register from before req rises unti
 
 [[allow]]
 what = "constant_output"
-names = ["apb_pready", "proj_out_data[33]", "proj_out_data[34]", "proj_out_data[35]", "proj_out_data[36]", "proj_out_data[37]", "proj_out_data[38]", "proj_out_data[39]", "proj_out_data[40]", "proj_out_data[41]", "proj_out_data[42]", "proj_out_data[43]", "proj_out_data[44]", "proj_out_data[45]", "proj_out_data[46]", "proj_out_data[47]", "proj_out_data[48]", "proj_out_data[49]", "proj_out_data[50]", "proj_out_data[51]", "proj_out_data[52]", "proj_out_data[53]", "proj_out_data[54]", "proj_out_data[55]", "proj_out_data[56]", "proj_out_data[57]", "proj_out_data[58]", "proj_out_data[59]", "proj_out_data[60]", "proj_out_data[61]", "proj_out_data[62]", "proj_out_data[63]"]
-reason = "the interface document fixes pready high (no wait states) and the unused bits of a projection sample at 0"
+names = ["proj_out_data[33]", "proj_out_data[34]", "proj_out_data[35]", "proj_out_data[36]", "proj_out_data[37]", "proj_out_data[38]", "proj_out_data[39]", "proj_out_data[40]", "proj_out_data[41]", "proj_out_data[42]", "proj_out_data[43]", "proj_out_data[44]", "proj_out_data[45]", "proj_out_data[46]", "proj_out_data[47]", "proj_out_data[48]", "proj_out_data[49]", "proj_out_data[50]", "proj_out_data[51]", "proj_out_data[52]", "proj_out_data[53]", "proj_out_data[54]", "proj_out_data[55]", "proj_out_data[56]", "proj_out_data[57]", "proj_out_data[58]", "proj_out_data[59]", "proj_out_data[60]", "proj_out_data[61]", "proj_out_data[62]", "proj_out_data[63]"]
+reason = "Groundsel interface, section Ports, fixes the unused bits of a projection sample at 0"
 
 [[allow]]
 what = "unread_input"
