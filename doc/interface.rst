@@ -233,6 +233,8 @@ Responses
 ~~~~~~~~~
 
 - A write to CMD while BUSY is set, or while CORE_RESET is set, ends with ``pslverr`` and is ignored.
+- A CMD write that ``rst_n`` meets only in its access phase ends without error, and its command is
+  dropped and sets DROPPED.
 - A read of STEPS or CONFLICTS while CORE_RESET is set ends with ``pslverr`` and reads 0.
 - ``apb_pready`` is low from the assertion of ``presetn`` until the APB domain leaves reset, at the second
   pclk edge after the release (the third if the synchronizer resolves late). An access whose access

@@ -468,6 +468,14 @@ While a domain is in reset none of its ports accepts a transfer. Its ready and v
 so is ``apb_pready``, which holds an APB access until the APB domain leaves reset. An APB access to a
 core register (CMD, STEPS, CONFLICTS) while the core is in reset ends with ``pslverr``.
 
+On the APB side the command state (pending, crossing, acknowledged, DROPPED and the count of commands
+sent) and the command crossing's request take the core reset from one flop behind the pclk copy of
+``rst_n``. The copy asserts between pclk edges, and the flop makes all of them see it at the same edge,
+so a command that the reset meets is either sent or dropped with DROPPED set. The copy stays asserted
+over at least two pclk edges, so even a minimum core reset reaches the command state, one pclk edge
+after the copy. The refusal of a CMD write and its ``pslverr`` come from one flop, as do the refusal of
+a STEPS or CONFLICTS read and its zero data.
+
 The minimum assertion is three cycles of the domain's clock (2.2 ns for ``rst_n``, 30 ns for
 ``presetn``). It is derived as follows. The asynchronous assertion clears both synchronizers of the
 reset at once, so the other domain needs no cycle inside the pulse. After release each synchronizer holds

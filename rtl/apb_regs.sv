@@ -19,6 +19,7 @@ module apb_regs
   output logic                   apb_pslverr,
   output logic                   cmd_valid,
   input  logic                   cmd_ready,
+  output logic                   cmd_rst_n,
   input  logic                   cmd_acked,
   output logic [CmdWidth-1:0]    cmd_data,
   input  logic                   st_valid,
@@ -58,6 +59,18 @@ module apb_regs
   assign waiting = access & ~rst_n;
   assign write   = access & apb_pwrite;
 
+  // Core reset for the command state
+  // core_in_reset asserts between pclk edges, so it is registered once here, and every flop that
+  // decides a command's fate, the crossing's request included, takes the core reset from this
+  // flop. They then see it at the same edge, and a command met by it is either sent or dropped.
+  logic core_reset_seen;
+
+  always_ff @(posedge pclk) begin
+    core_reset_seen <= core_in_reset;
+  end
+
+  assign cmd_rst_n = rst_n & ~core_reset_seen;
+
   // Command state
   logic       cmd_pending;
   logic       cmd_crossing;
@@ -65,14 +78,14 @@ module apb_regs
   logic       busy;
   logic       dropped;
   logic       cmd_write;
-  logic       cmd_refused;
+  logic       write_refused;
   logic       cmd_accept;
   logic       cmd_sent;
 
   assign busy        = cmd_pending | cmd_crossing;
   assign cmd_write   = write & (index == RegCmd);
-  assign cmd_accept  = cmd_write & ~cmd_refused & (apb_pwdata[2:0] >= 3'(CmdApply)) & (apb_pwdata[2:0] <= 3'(CmdDrain));
-  assign cmd_valid   = rst_n & ~core_in_reset & cmd_pending;
+  assign cmd_accept  = cmd_write & ~write_refused & (apb_pwdata[2:0] >= 3'(CmdApply)) & (apb_pwdata[2:0] <= 3'(CmdDrain));
+  assign cmd_valid   = cmd_pending;
   assign cmd_sent    = cmd_valid & cmd_ready;
 
   always_ff @(posedge pclk) begin
@@ -80,7 +93,7 @@ module apb_regs
       cmd_pending  <= 1'b0;
       cmd_crossing <= 1'b0;
       cmd_code     <= 3'd0;
-    end else if (core_in_reset) begin
+    end else if (core_reset_seen) begin
       cmd_pending  <= 1'b0;
       cmd_crossing <= 1'b0;
     end else begin
@@ -108,7 +121,7 @@ module apb_regs
   logic cmd_taken;
 
   always_ff @(posedge pclk) begin
-    if (!rst_n || core_in_reset) begin
+    if (!rst_n || core_reset_seen) begin
       cmd_taken <= 1'b0;
     end else if (cmd_crossing && cmd_acked) begin
       cmd_taken <= 1'b1;
@@ -118,10 +131,11 @@ module apb_regs
   end
 
   // DROPPED, write 1 to clear
+  // A CMD write that completes at the edge where the core reset is first seen is dropped as well.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       dropped <= 1'b0;
-    end else if (core_in_reset && (cmd_pending || (cmd_crossing && !cmd_taken && !cmd_acked))) begin
+    end else if (core_reset_seen && (cmd_accept || cmd_pending || (cmd_crossing && !cmd_taken && !cmd_acked))) begin
       dropped <= 1'b1;
     end else if (write && (index == RegStatus) && apb_pwdata[2]) begin
       dropped <= 1'b0;
@@ -303,7 +317,7 @@ module apb_regs
     if (!rst_n) begin
       sent_count  <= 4'd0;
       count_known <= 1'b0;
-    end else if (core_in_reset) begin
+    end else if (core_reset_seen) begin
       sent_count  <= 4'd0;
       count_known <= 1'b1;
     end else if (snap_take && !count_known) begin
@@ -343,24 +357,23 @@ module apb_regs
 
   // Responses are registered in the setup phase, so that no port reaches another through logic
   // alone (both sides of the bus have half the period), and again in every cycle of an access that
-  // waits for the end of the APB reset. A command is refused or taken by the state seen in the setup
-  // phase, which keeps the action and pslverr consistent. The response registers have no reset, so an
-  // access in the first cycle after presetn rises reads as before.
+  // waits for the end of the APB reset. A CMD write is refused or taken by the one flop that also
+  // gives its pslverr, and a STEPS or CONFLICTS read is zeroed by the flop of its pslverr, so the
+  // response and the action cannot part when rst_n asserts at that edge. The response registers have
+  // no reset, so an access in the first cycle after presetn rises reads as before.
   logic [31:0] read_data;
   logic        read_error;
-  logic        write_refused;
   logic        respond;
 
   assign respond = setup | waiting;
 
   always_ff @(posedge pclk) begin
     read_error    <= respond & ~apb_pwrite & core_register & core_in_reset;
-    read_data     <= (respond && !apb_pwrite && !(core_register && core_in_reset)) ? read_value : 32'd0;
+    read_data     <= (respond && !apb_pwrite) ? read_value : 32'd0;
     write_refused <= respond & apb_pwrite & (index == RegCmd) & (busy | core_in_reset);
-    cmd_refused   <= busy | core_in_reset;
   end
 
-  assign apb_prdata  = read_data;
+  assign apb_prdata  = read_data & {32{~read_error}};
   assign apb_pready  = rst_n;
   // The response registers have no reset, so the error is held low while the APB domain is in reset
   assign apb_pslverr = (read_error | write_refused) & rst_n;

@@ -8,6 +8,7 @@ module cdc_handshake #(
   input  logic             scan_en,
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             src_state_rst_n,
   input  logic             src_valid,
   output logic             src_ready,
   output logic             src_acked,
@@ -35,6 +36,9 @@ module cdc_handshake #(
   assign ack_level = dst_ack & dst_rst_n;
 
   // Source end
+  // The request flop and src_ready take their reset from src_state_rst_n. The command crossing
+  // gives it the APB side's registered copy of the core reset, so that its request and the APB
+  // side's command state see that reset at the same edge, while req_level above drops at once.
   sync_2ff u_ack_sync (
     .clk      (src_clk),
     .rst_n    (src_rst_n),
@@ -42,11 +46,11 @@ module cdc_handshake #(
     .sync_out (src_ack_seen)
   );
 
-  assign src_ready = src_rst_n & ~src_req & ~src_ack_seen;
+  assign src_ready = src_state_rst_n & ~src_req & ~src_ack_seen;
   assign src_acked = src_ack_seen;
 
   always_ff @(posedge src_clk) begin
-    if (!src_rst_n) begin
+    if (!src_state_rst_n) begin
       src_req <= 1'b0;
     end else if (src_valid && src_ready) begin
       src_req <= 1'b1;

@@ -104,6 +104,7 @@ module groundsel
   // APB registers and crossings
   logic                   apb_cmd_valid;
   logic                   apb_cmd_ready;
+  logic                   apb_cmd_rst_n;
   logic                   apb_cmd_acked;
   logic [CmdWidth-1:0]    apb_cmd_data;
   logic                   apb_st_valid;
@@ -131,6 +132,7 @@ module groundsel
     .apb_pslverr   (apb_pslverr),
     .cmd_valid     (apb_cmd_valid),
     .cmd_ready     (apb_cmd_ready),
+    .cmd_rst_n     (apb_cmd_rst_n),
     .cmd_acked     (apb_cmd_acked),
     .cmd_data      (apb_cmd_data),
     .st_valid      (apb_st_valid),
@@ -141,35 +143,37 @@ module groundsel
   cdc_handshake #(
     .WIDTH (CmdWidth)
   ) u_cmd_cdc (
-    .scan_en   (scan_en),
-    .src_clk   (pclk),
-    .src_rst_n (pclk_end_rst_n),
-    .src_valid (apb_cmd_valid),
-    .src_ready (apb_cmd_ready),
-    .src_acked (apb_cmd_acked),
-    .src_data  (apb_cmd_data),
-    .dst_clk   (clk),
-    .dst_rst_n (clk_end_rst_n),
-    .dst_valid (core_cmd_valid),
-    .dst_ready (core_cmd_ready),
-    .dst_data  (core_cmd_data)
+    .scan_en         (scan_en),
+    .src_clk         (pclk),
+    .src_rst_n       (pclk_end_rst_n),
+    .src_state_rst_n (apb_cmd_rst_n),
+    .src_valid       (apb_cmd_valid),
+    .src_ready       (apb_cmd_ready),
+    .src_acked       (apb_cmd_acked),
+    .src_data        (apb_cmd_data),
+    .dst_clk         (clk),
+    .dst_rst_n       (clk_end_rst_n),
+    .dst_valid       (core_cmd_valid),
+    .dst_ready       (core_cmd_ready),
+    .dst_data        (core_cmd_data)
   );
 
   cdc_handshake #(
     .WIDTH (StatusWidth)
   ) u_status_cdc (
-    .scan_en   (scan_en),
-    .src_clk   (clk),
-    .src_rst_n (clk_end_rst_n),
-    .src_valid (core_st_valid),
-    .src_ready (core_st_ready),
-    .src_acked (),
-    .src_data  (core_st_data),
-    .dst_clk   (pclk),
-    .dst_rst_n (pclk_end_rst_n),
-    .dst_valid (apb_st_valid),
-    .dst_ready (apb_st_ready),
-    .dst_data  (apb_st_data)
+    .scan_en         (scan_en),
+    .src_clk         (clk),
+    .src_rst_n       (clk_end_rst_n),
+    .src_state_rst_n (clk_end_rst_n),
+    .src_valid       (core_st_valid),
+    .src_ready       (core_st_ready),
+    .src_acked       (),
+    .src_data        (core_st_data),
+    .dst_clk         (pclk),
+    .dst_rst_n       (pclk_end_rst_n),
+    .dst_valid       (apb_st_valid),
+    .dst_ready       (apb_st_ready),
+    .dst_data        (apb_st_data)
   );
 
   // Core control
