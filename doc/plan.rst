@@ -468,6 +468,14 @@ While a domain is in reset none of its ports accepts a transfer. Its ready and v
 so is ``apb_pready``, which holds an APB access until the APB domain leaves reset. An APB access to a
 core register (CMD, STEPS, CONFLICTS) while the core is in reset ends with ``pslverr``.
 
+The core's ports are masked with a copy of the core reset of their own (``port_rst_n``), so that the
+handshake outputs fall with the pin without loading the core's reset tree onto the port paths. The
+units' side of each handshake (``desc_valid``, ``brick_in_valid``, ``proj_in_valid``,
+``brick_out_ready`` and ``proj_out_ready``) gets the same mask. The two copies resolve an asynchronous
+release each on its own and can leave reset one clk edge apart, and with the mask a unit takes exactly
+the transfers seen at the pins whichever copy is first. On ``proj_out_ready`` the mask is one gate
+ahead of the output stage.
+
 On the APB side the command state (pending, crossing, acknowledged, DROPPED and the count of commands
 sent) and the command crossing's request take the core reset from one flop behind the pclk copy of
 ``rst_n``. The copy asserts between pclk edges, and the flop makes all of them see it at the same edge,
@@ -902,8 +910,8 @@ entry 1 takes the sample that comes while entry 0 is stalled::
     entry0_n <= ~(ready ? fill0 : hold0),  fill0 = valid1 ? entry1 : in_data,  hold0 = valid0 ? entry0 : fill0
     entry1   <= in_data while ~valid1, through a clock gate enabled by ~valid1
 
-So the port's ready selects between two values formed from flops, through one gate and its fan-out
-buffers. No clock gate is on the path, because a gate's enable is timed at the gate's own clock, which
+So the port's ready selects between two values formed from flops, through the reset mask (section
+Resets), one gate and its fan-out buffers. No clock gate is on the path, because a gate's enable is timed at the gate's own clock, which
 comes ahead of its registers by the gate and its subtree. Run k4 tried one on entry 0 and lost 41 ps
 there: the gate took 43 ps of setup and was clocked about 100 ps ahead of its flops. Entry 0 holds the
 complement of the sample (``entry0_n``), so the flop's QN drives the port's buffer with no inverter

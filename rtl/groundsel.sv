@@ -94,6 +94,21 @@ module groundsel
   assign proj_in_ready   = unit_proj_in_ready & port_rst_n;
   assign proj_out_valid  = unit_proj_out_valid & port_rst_n;
 
+  // The units' side of each handshake gets the same mask. The units run on the core's copy of the
+  // reset, which may leave reset one edge before or after this one, so a unit takes exactly the
+  // transfers seen at the pins. proj_out_ready gains this one gate on its way to the output stage.
+  logic unit_brick_in_valid;
+  logic unit_brick_out_ready;
+  logic unit_desc_valid;
+  logic unit_proj_in_valid;
+  logic unit_proj_out_ready;
+
+  assign unit_brick_in_valid  = brick_in_valid & port_rst_n;
+  assign unit_brick_out_ready = brick_out_ready & port_rst_n;
+  assign unit_desc_valid      = desc_valid & port_rst_n;
+  assign unit_proj_in_valid   = proj_in_valid & port_rst_n;
+  assign unit_proj_out_ready  = proj_out_ready & port_rst_n;
+
   // Crossing ends see both resets
   logic pclk_end_rst_n;
   logic clk_end_rst_n;
@@ -248,11 +263,11 @@ module groundsel
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .brick_in_valid  (brick_in_valid),
+    .brick_in_valid  (unit_brick_in_valid),
     .brick_in_ready  (unit_brick_in_ready),
     .brick_in_data   (brick_in_data),
     .brick_out_valid (unit_brick_out_valid),
-    .brick_out_ready (brick_out_ready),
+    .brick_out_ready (unit_brick_out_ready),
     .brick_out_data  (brick_out_data),
     .fill_allow      (fill_allow),
     .fill_active     (fill_active),
@@ -304,7 +319,7 @@ module groundsel
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .desc_valid      (desc_valid),
+    .desc_valid      (unit_desc_valid),
     .desc_ready      (unit_desc_ready),
     .desc_data       (desc_data),
     .cfg_mode        (cfg_mode),
@@ -395,11 +410,11 @@ module groundsel
     .res_last0      (res_last0),
     .res_last1      (res_last1),
     .res_pop        (res_pop),
-    .proj_in_valid  (proj_in_valid),
+    .proj_in_valid  (unit_proj_in_valid),
     .proj_in_ready  (unit_proj_in_ready),
     .proj_in_data   (proj_in_data),
     .proj_out_valid (unit_proj_out_valid),
-    .proj_out_ready (proj_out_ready),
+    .proj_out_ready (unit_proj_out_ready),
     .proj_out_data  (proj_out_data),
     .tq_valid       (tq_valid),
     .tq_data        (tq_data),

@@ -2,7 +2,7 @@
 // register (entry 0) drives proj_out_data and proj_out_valid, and entry 1 takes the sample
 // that arrives while entry 0 is stalled. The queue behind it sees in_ready, which is entry 1
 // free, a flop, so proj_out_ready stops here: it drives only the load of entry 0 and the two
-// valids, one or two gates from the port.
+// valids, one or two gates after the top's reset mask.
 module proj_out_stage (
   input  logic        clk,
   input  logic        rst_n,
