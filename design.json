@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=workload",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/plan.rst",

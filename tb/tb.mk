@@ -8,7 +8,8 @@ TWO_STATE_BUILD ?= verilator
 TB_BUILD := build/tb
 TB_THREADS := 4
 TB_PERIOD_NS := 0.709
-TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload saturation
+TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload saturation \
+	apb_reset
 
 TB_SOURCES := tb/groundsel_tb_pkg.sv tb/handshake_checker.sv tb/groundsel_tb.sv
 TB_DUT_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
