@@ -79,6 +79,8 @@
       "+test=reset_min",
       "+test=workload",
       "+test=saturation",
+      "+test=commands",
+      "+test=dispatch",
       "+test=apb_reset"
     ]
   },

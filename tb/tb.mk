@@ -1,4 +1,4 @@
-# Testbench targets: bench, bench-one TEST=resets, bench-four-state TEST=resets, xcheck
+# Testbench targets: bench, bench-one TEST=resets, bench-lanes8, bench-four-state TEST=resets, xcheck
 
 # The simulators' command lines come from the tool include (FOUR_STATE_RUN, TWO_STATE_BUILD).
 # Without it the two-state build falls back to Verilator, which sign-off runs the testbench in.
@@ -9,7 +9,7 @@ TB_BUILD := build/tb
 TB_THREADS := 4
 TB_PERIOD_NS := 0.709
 TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload saturation \
-	apb_reset
+	commands dispatch apb_reset
 
 TB_SOURCES := tb/groundsel_tb_pkg.sv tb/handshake_checker.sv tb/groundsel_tb.sv
 TB_DUT_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
@@ -20,7 +20,7 @@ TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module groundsel_
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
 	--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-one bench-build bench-four-state xcheck
+.PHONY: bench bench-one bench-build bench-lanes8 bench-four-state xcheck
 
 $(TB_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
 	@mkdir -p $(TB_BUILD)
@@ -30,17 +30,36 @@ $(TB_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
 bench-build: $(TB_BUILD)/obj/groundsel_tb
 
 # Each run's last line decides its verdict
-bench: $(TB_BUILD)/obj/groundsel_tb
+# Runs $(2) of the testbench $(1), logs in the testbench's folder
+define tb_run_list
 	@failed=0; \
-	for test in $(TB_TESTS); do \
+	for test in $(2); do \
 		start=$$(date +%s.%N); \
-		$(TB_BUILD)/obj/groundsel_tb +test=$$test +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$$test.log 2>&1; \
+		$(1) +test=$$test +period_ns=$(TB_PERIOD_NS) > $(dir $(1))../$$test.log 2>&1; \
 		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
-		if [ "$$(grep -v '^- ' $(TB_BUILD)/$$test.log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; \
+		if [ "$$(grep -v '^- ' $(dir $(1))../$$test.log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; \
 		else verdict=FAIL; failed=$$((failed + 1)); fi; \
 		printf '%-14s %s  %5.1f s\n' $$test $$verdict $$seconds; \
 	done; \
 	[ $$failed -eq 0 ]
+endef
+
+bench: $(TB_BUILD)/obj/groundsel_tb
+	$(call tb_run_list,$(TB_BUILD)/obj/groundsel_tb,$(TB_TESTS))
+
+# The block at 8 lanes, for the runs whose checks differ from 4 lanes (pairs waiting for a partner,
+# and the dispatch rate of pairs). TEST picks one run.
+TB_LANES8_BUILD := $(TB_BUILD)/lanes8
+TB_LANES8_TESTS := commands dispatch
+
+$(TB_LANES8_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
+	@mkdir -p $(TB_LANES8_BUILD)
+	$(TWO_STATE_BUILD) $(TB_VERILATOR_FLAGS) +define+GROUNDSEL_TB_LANES=8 -Mdir $(TB_LANES8_BUILD)/obj -o groundsel_tb \
+		$(TB_SOURCES) $(TB_DUT_SOURCES) > $(TB_LANES8_BUILD)/build.log 2>&1 || \
+		{ grep -A4 '%Error' $(TB_LANES8_BUILD)/build.log | head -40; exit 1; }
+
+bench-lanes8: $(TB_LANES8_BUILD)/obj/groundsel_tb
+	$(call tb_run_list,$(TB_LANES8_BUILD)/obj/groundsel_tb,$(or $(TEST),$(TB_LANES8_TESTS)))
 
 bench-one: $(TB_BUILD)/obj/groundsel_tb
 	@test -n "$(TEST)" || { echo "TEST is not set"; exit 1; }
