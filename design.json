@@ -81,6 +81,8 @@
       "+test=saturation",
       "+test=commands",
       "+test=dispatch",
+      "+test=cmd_reset",
+      "+test=port_reset",
       "+test=apb_reset"
     ]
   },

@@ -9,7 +9,7 @@ TB_BUILD := build/tb
 TB_THREADS := 4
 TB_PERIOD_NS := 0.709
 TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload saturation \
-	commands dispatch apb_reset
+	commands dispatch cmd_reset port_reset apb_reset
 
 TB_SOURCES := tb/groundsel_tb_pkg.sv tb/handshake_checker.sv tb/groundsel_tb.sv
 TB_DUT_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
