@@ -189,14 +189,21 @@ proc weak_leaf {flop} {
     expr {$driver ne "NULL" && [regexp {^BUFx[2-5]_} [[[$driver getInst] getMaster] getName]]}
 }
 
+# Every spare flop on a leaf adds its pin and wire to the same driver. Run
+# k54 put six spares on one leaf of 278 pins, whose driver (BUFx8) stood
+# 88 um from them, and three spares' clock pins read up to 68.5 ps of slew
+# at TT, over sign-off's 60 ps. So a leaf takes one spare flop at most.
+set spare_leaves [dict create]
+
 # Nearest free chain link of a domain
 proc nearest_link {x y domain} {
-    global links taken scale weak_leaf_penalty
+    global links taken scale weak_leaf_penalty spare_leaves
     set best ""
     set index 0
     foreach link $links {
         lassign $link link_x link_y inst pin link_domain
-        if {$link_domain eq $domain && ![dict exists $taken $index]} {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$link_domain eq $domain && ![dict exists $taken $index] && ![dict exists $spare_leaves $leaf]} {
             set distance [expr {abs($link_x - $x) + abs($link_y - $y)}]
             if {$domain eq "clk" && [weak_leaf $inst]} {
                 set distance [expr {$distance + $weak_leaf_penalty * $scale}]
@@ -207,7 +214,9 @@ proc nearest_link {x y domain} {
     }
     if {$best eq ""} { error "no free scan link on $domain near $x $y" }
     dict set taken [lindex $best 1] 1
-    return [lindex $links [lindex $best 1]]
+    set link [lindex $links [lindex $best 1]]
+    dict set spare_leaves [[[lindex $link 2] findITerm CLK] getNet] 1
+    return $link
 }
 
 # Every cell of the design is locked while the spares are legalized, so
@@ -219,6 +228,14 @@ foreach inst [$block getInsts] {
     dict set locations $inst [$inst getLocation]
     if {[$inst isPlaced]} { $inst setPlacementStatus LOCKED }
 }
+
+# Where every free link lies far from a group (logic behind clock gates
+# has none), the group's flop is placed beside its link instead, so that
+# its clock and shift wires stay short. In run k54 such spares sat 90 to
+# 140 um from their links and leaf drivers, each the farthest pin of its
+# leaf, at up to 68 ps of clock slew at TT.
+set flop_reach 20.0
+set far_flops 0
 
 set tie_low [[ord::get_db] findMaster $tie_master]
 set taken [dict create]
@@ -264,6 +281,14 @@ foreach bin [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $groups
                     }
                     $inst setDoNotTouch 1
                 }
+                if {$kind eq "flop" && abs($link_x - $x) + abs($link_y - $y) > $flop_reach * $scale} {
+                    $inst setLocation $link_x $link_y
+                    $inst setPlacementStatus PLACED
+                    dict set targets $inst [list $link_x $link_y]
+                    incr far_flops
+                    incr cells
+                    continue
+                }
                 $inst setLocation [expr {$x + $offset}] $y
                 $inst setPlacementStatus PLACED
                 dict set targets $inst [list [expr {$x + $offset}] $y]
@@ -275,8 +300,8 @@ foreach bin [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $groups
         incr group
     }
 }
-puts [format "Spares: %d groups, %d cells and %d tie cells; flops on clk %d, on pclk %d" \
-    $group $cells $group [dict get $flops clk] [dict get $flops pclk]]
+puts [format "Spares: %d groups, %d cells and %d tie cells; flops on clk %d, on pclk %d, %d beside their links" \
+    $group $cells $group [dict get $flops clk] [dict get $flops pclk] $far_flops]
 
 detailed_placement -max_displacement {40 20}
 set moved 0
