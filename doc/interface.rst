@@ -160,7 +160,8 @@ DROPPED is set when the core reset meets a command between the CMD write and the
 the core takes the command, when the acknowledge has crossed back to the APB side. Up to that edge the
 APB side cannot know whether the core took the command, so a command that the core took in the last two
 pclk cycles before ``rst_n`` was asserted has taken effect although DROPPED is set. A core reset later in
-the handshake leaves DROPPED clear, and the command has taken effect.
+the handshake leaves DROPPED clear. A KERNEL has then been written, and a CLEAR or DRAIN that has not
+finished is dropped with the core traffic (a clear cut short leaves part of the brick zeroed).
 
 IDLE, MODE, OP, STEPS and CONFLICTS come from the latest status snapshot, which trails the core by at
 most 12 pclk cycles. So IDLE reflects a descriptor or fill beat only when it is read 12 pclk cycles or
