@@ -192,19 +192,26 @@ proc weak_leaf {flop} {
 # Every spare flop on a leaf adds its pin and wire to the same driver. Run
 # k54 put six spares on one leaf of 278 pins, whose driver (BUFx8) stood
 # 88 um from them, and three spares' clock pins read up to 68.5 ps of slew
-# at TT, over sign-off's 60 ps. So a leaf takes one spare flop at most.
+# at TT, over sign-off's 60 ps. So a link counts leaf_share_penalty um
+# further away for each spare flop already on its leaf. Barring a second
+# spare outright left the last spares without a link, because few leaves
+# of clk are ungated.
 set spare_leaves [dict create]
+set leaf_share_penalty 40.0
 
 # Nearest free chain link of a domain
 proc nearest_link {x y domain} {
-    global links taken scale weak_leaf_penalty spare_leaves
+    global links taken scale weak_leaf_penalty spare_leaves leaf_share_penalty
     set best ""
     set index 0
     foreach link $links {
         lassign $link link_x link_y inst pin link_domain
-        set leaf [[$inst findITerm CLK] getNet]
-        if {$link_domain eq $domain && ![dict exists $taken $index] && ![dict exists $spare_leaves $leaf]} {
+        if {$link_domain eq $domain && ![dict exists $taken $index]} {
             set distance [expr {abs($link_x - $x) + abs($link_y - $y)}]
+            set leaf [[$inst findITerm CLK] getNet]
+            if {[dict exists $spare_leaves $leaf]} {
+                set distance [expr {$distance + [dict get $spare_leaves $leaf] * $leaf_share_penalty * $scale}]
+            }
             if {$domain eq "clk" && [weak_leaf $inst]} {
                 set distance [expr {$distance + $weak_leaf_penalty * $scale}]
             }
@@ -215,7 +222,7 @@ proc nearest_link {x y domain} {
     if {$best eq ""} { error "no free scan link on $domain near $x $y" }
     dict set taken [lindex $best 1] 1
     set link [lindex $links [lindex $best 1]]
-    dict set spare_leaves [[[lindex $link 2] findITerm CLK] getNet] 1
+    dict incr spare_leaves [[[lindex $link 2] findITerm CLK] getNet]
     return $link
 }
 
