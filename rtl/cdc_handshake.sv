@@ -31,8 +31,11 @@ module cdc_handshake #(
   // Reset-qualified levels
   // The synchronized resets assert asynchronously, so these gates drop req and ack at once. A short
   // reset of the other domain could otherwise release the far end before the near end's next edge
-  // clears its flop, and a stale req would replay the word.
-  assign req_level = src_req & src_rst_n;
+  // clears its flop, and a stale req would replay the word. The command crossing clears its request
+  // flop from src_state_rst_n, an edge after src_rst_n asserts, and a short reset can release
+  // src_rst_n at that same edge. req therefore also waits for src_state_rst_n, so that it cannot
+  // pulse while the flop clears.
+  assign req_level = src_req & src_rst_n & src_state_rst_n;
   assign ack_level = dst_ack & dst_rst_n;
 
   // Source end
