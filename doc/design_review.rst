@@ -299,3 +299,130 @@ of its runs at 0.666 ns in four-state simulation. The rows below are what the re
        grade's sign-off configuration runs the bench at 666 ps. The block-level harness was not taken
        into the project: the top-level bench exercises the stage in every forward run.
      - ``make bench-grade``; sign-off's bench under ``signoff/groundsel-1500.toml``
+
+Revision 3 mends
+----------------
+
+The mends of release 1.4 (the command hold at view boundaries, the forward credit loop, ``apb_pready``
+in the APB reset, a command's fate at a core reset and the port masks) were reviewed from the plan and
+the interface document alone, by working cases through them by hand, cycle by cycle where it matters.
+Nothing was simulated for the review. Where a finding did not hold against the RTL, the row says why
+and which run shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - A minimum ``rst_n`` (2.2 ns) between two pclk edges. The command crossing's request flop clears
+       from the APB side's registered copy of the core reset, one pclk edge after the synchronized copy
+       asserts, and the synchronized copy can release at that same edge. ``req`` could then pulse for
+       the two flops' difference in clock-to-output, and the core end, already out of reset, take the
+       command a second time.
+     - ``req`` is also gated by the registered copy, so it stays low until the flop has cleared
+       (``cdc_handshake``).
+     - reasoning only, since a zero-delay simulation cannot show the pulse; ``reset_min`` (resets in
+       each cycle of a crossing) and ``cmd_reset`` still pass
+   * - D2
+     - serious
+     - The ports' reset copy releases an edge before the core's. The review asked whether a unit's
+       ready could then be high while the unit is still in reset.
+     - None needed. Every unit ready that reaches a port is low while its unit is in reset (brick_io
+       and the descriptor queue gate it with their reset, and ``proj_in_ready`` follows the mode, which
+       the reset sets to forward). The units' input valids and output readies are gated with the ports'
+       copy, so a take equals a pin transfer whichever copy releases first.
+     - ``port_reset`` (each copy forced an edge late, descriptor and fill beat)
+   * - D3
+     - serious
+     - A command taken in the same cycle as a descriptor transfer that opens a view, or as the one that
+       closes it. If the hold read the view flag before that transfer, the port would close inside the
+       view (a hang at 8 lanes) or one view late.
+     - None needed. The queue registers the hold from the view flag's next value, which counts the
+       transfer of the same cycle. The interface document says so under Descriptor port.
+     - ``commands`` (APPLY at a view boundary right after the next view's first descriptor)
+   * - D4
+     - serious
+     - The plan's workload figures, 0.987 and 0.496, read as if they were at 8 lanes.
+     - None needed. They are measured at 4 lanes, where the bars scale to 0.6 and 0.25 (1.974 and 0.992
+       scaled to 8 lanes). The 8-lane build measures 1.841 and 0.949.
+     - ``workload``; the 8-lane build's ``workload`` run
+   * - D5
+     - serious
+     - A CMD write whose setup phase starts as the core reset is released. If the refusal and the
+       command state saw the reset at different edges, the write could end OKAY with no command and
+       DROPPED clear.
+     - None needed. Both are registered at the setup edge from the same sample of the synchronized
+       core reset, so a write either ends with ``pslverr`` or is taken.
+     - ``cmd_reset`` (88 reset times a command), ``reset_min``
+   * - D6
+     - serious
+     - At 8 lanes one-step pairs give one result a cycle, the blur's rate, which is 1.0 channel-step a
+       cycle and not LANES/4.
+     - None. The blur takes one sample a cycle, so one-step pairs cannot go faster. The workload bars
+       of the requirements are met (D4).
+     - ``dispatch`` (the blur's rate), ``workload``
+   * - D7
+     - moderate
+     - The corrections-ahead rule said 16 corrections, the input FIFO's old depth.
+     - The rule gives the FIFO's depth, 19 entries with 4 lanes and 21 with 8.
+     - the interface document (Projection port)
+   * - D8
+     - moderate
+     - A KERNEL taken while a view is open, before the view's kernel is fetched. The Descriptor port
+       section said the command runs after the view, but the word is written at once and the view gets
+       it.
+     - The interface document states that a KERNEL is written within a few cycles of its take and that
+       a view whose kernel has not been fetched gets the new word.
+     - the interface document (Descriptor port, Where requests meet)
+   * - D9
+     - moderate
+     - The DROPPED window after the registered copy of the core reset. The review asked whether a reset
+       between the two pclk edges of the acknowledge now leaves DROPPED clear for a dropped command.
+     - None needed. The acknowledge's synchronizer is cleared by the synchronized copy, which asserts
+       at once, and the window is unchanged.
+     - ``cmd_reset`` (sweep over the access phase and after it), ``reset_min``
+   * - D10
+     - moderate
+     - The masks on ``proj_out_ready`` and ``brick_out_ready`` add a gate to the projection port's path,
+       and no budget was given for it.
+     - Kept, so that an output is never taken at a unit while its pin is masked. The layout meets the
+       port budget with it (run m2).
+     - run m2's sign-off (slack)
+   * - D11
+     - moderate
+     - Corrections accepted for a view that has not started keep STATUS.IDLE at 0. A host that waits
+       for IDLE after an APPLY before offering that view's descriptors waits for good.
+     - The interface document tells the host not to wait for IDLE between a view's corrections and its
+       descriptors.
+     - the interface document (STATUS)
+   * - D12
+     - minor
+     - An APPLY of forward mode with corrections of a later transpose view in the input FIFO leaves
+       them to be taken as forward results, and the credits no longer match the free entries.
+     - None in the RTL. The interface document forbids that order, which no transpose pass needs.
+     - listed as a rule of use; no test
+   * - D13
+     - minor
+     - The credit derivation read as if 20 credits failed without conflicts at 8 lanes.
+     - The plan's Pair dispatch says that the 21st credit covers a pair held back by an extra arbiter
+       slot.
+     - ``dispatch`` (8-lane build, two steps a descriptor)
+   * - D14
+     - minor
+     - ``presetn`` asserted just before the edge that completes an access, within the master's setup
+       time, makes ``apb_pready`` fall at that edge.
+     - None. The reset is asynchronous and the master sees either an ended or a waiting access, as with
+       any asynchronous reset of an APB slave.
+     - ``apb_reset`` (accesses at several offsets of the reset)
+   * - D15
+     - minor
+     - Where requests meet listed a command written while a clear or drain runs, but not one written
+       while another command is still pending.
+     - The row covers both.
+     - the interface document (Where requests meet)

@@ -72,7 +72,8 @@ Descriptor port
 held for a command. A command (kernel writes included) holds the port from the cycle after the core takes
 it if the latest accepted descriptor was marked ``last`` (or none has been accepted since reset), and
 otherwise from the cycle after the transfer of the next descriptor marked ``last``. So a view that has
-begun is always accepted in full, and the command runs after it. The hold ends in the second cycle after
+begun is always accepted in full, and a CLEAR, DRAIN or APPLY runs after it. A KERNEL is written within
+a few cycles of its take, so a view whose kernel has not been fetched yet gets the new word. The hold ends in the second cycle after
 the command has ended (the configuration applied, the kernel word written, or the clear or drain
 finished), which after a drain is the fourth cycle after the cycle of its last beat.
 Descriptors may arrive during a fill; they wait in the queue until the fill ends.
@@ -90,8 +91,9 @@ rate of samples and the order are unchanged.
 
 In transpose mode the corrections of each view arrive on ``proj_in`` in raster order, and the last one
 carries the last flag. A pair waits until the blurred corrections of its descriptors are ready, which takes the view's
-corrections one detector row and one sample ahead of it. At most 16 corrections of a view are taken
-before the view's first descriptor reaches the head of the descriptor queue, so descriptors must be
+corrections one detector row and one sample ahead of it. At most as many corrections of a view as the
+blur's input FIFO holds (19 with 4 lanes, 21 with 8) are taken before the view's first descriptor
+reaches the head of the descriptor queue, so descriptors must be
 offered without waiting for corrections to be taken. Offered that way, in the same view order, the two
 streams never deadlock. Commands never hold ``proj_in``. ``proj_out_valid`` stays
 low in transpose mode. A correction is accepted when the blur's input FIFO has room.
@@ -165,7 +167,9 @@ finished is dropped with the core traffic (a clear cut short leaves part of the 
 
 IDLE, MODE, OP, STEPS and CONFLICTS come from the latest status snapshot, which trails the core by at
 most 12 pclk cycles. So IDLE reflects a descriptor or fill beat only when it is read 12 pclk cycles or
-more after that transfer; it reflects a command as soon as BUSY has fallen.
+more after that transfer; it reflects a command as soon as BUSY has fallen. Corrections accepted for a
+view that has not started keep IDLE at 0 until that view runs, so a host must not wait for IDLE between
+offering a view's corrections and its descriptors.
 
 Saturation flag (revision 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,8 +263,8 @@ descriptors during a fill                            accepted while the queue ha
 CLEAR or DRAIN with descriptors queued               the descriptors finish first; ``brick_in_ready`` is low
                                                      from the cycle after the core takes the command,
                                                      ``desc_ready`` as given under Descriptor port
-command while a view is open (its latest accepted    ``desc_ready`` is held only from the cycle after the view's
-descriptor not marked ``last``)                      descriptor marked ``last`` is accepted; the command runs
+CLEAR, DRAIN or APPLY while a view is open (its      ``desc_ready`` is held only from the cycle after the view's
+latest accepted descriptor not marked ``last``)      descriptor marked ``last`` is accepted; the command runs
                                                      after the view
 CLEAR or DRAIN during a fill                         waits for the fill's last beat
 APPLY (mode change) during traffic                   taken by the core, applied when the core is next idle
@@ -271,8 +275,8 @@ APPLY with corrections of a later view accepted      the APPLY does not wait for
                                                      must not be forward mode
 KERNEL while the blur fetches a kernel               the fetch goes first, the write in the next free cycle
 KERNEL to a view whose kernel is in use              the copy in the blur is unchanged; later fetches see the write
-CLEAR, DRAIN or APPLY written while a clear or drain stays in the crossing with BUSY set until the running
-runs                                                 operation ends, then is taken
+CLEAR, DRAIN or APPLY written while another is       stays in the crossing with BUSY set until the first
+pending or a clear or drain runs                     has been applied or has ended, then is taken
 second command while the first is crossing           ``pslverr``, ignored (poll STATUS.BUSY)
 APB access to a core register while the core is in   ``pslverr`` (CMD, STEPS, CONFLICTS); other registers as normal
 reset
