@@ -416,7 +416,7 @@ grades-fails:
 
 # Continuous integration: the sources' sign-off groups, the flow at full size as
 # far as it goes, the early sign-off of the placed design and the floorplan check
-ci: function grades bench-grade bench-lanes8 gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
+ci: function grades bench-grade bench-lanes8 bench-reset-copies gather-latency xcheck place report early check scan-shift route-gate vt-mix-final census liberty-check handoff equiv-synth equiv-final
 .PHONY: unit-picture picture function ci unit-cells route-gate route-gate-fails
 
 # Routed design: negative slack or a router violation fails unless signoff/pending lists it

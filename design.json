@@ -78,12 +78,7 @@
       "+test=resets",
       "+test=reset_min",
       "+test=workload",
-      "+test=saturation",
-      "+test=commands",
-      "+test=dispatch",
-      "+test=cmd_reset",
-      "+test=port_reset",
-      "+test=apb_reset"
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

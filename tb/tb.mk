@@ -1,4 +1,4 @@
-# Testbench targets: bench, bench-one TEST=resets, bench-lanes8, bench-four-state TEST=resets, xcheck
+# Testbench targets: bench, bench-one TEST=resets, bench-lanes8, bench-reset-copies, bench-four-state TEST=resets, xcheck
 
 # The simulators' command lines come from the tool include (FOUR_STATE_RUN, TWO_STATE_BUILD).
 # Without it the two-state build falls back to Verilator, which sign-off runs the testbench in.
@@ -8,8 +8,9 @@ TWO_STATE_BUILD ?= verilator
 TB_BUILD := build/tb
 TB_THREADS := 4
 TB_PERIOD_NS := 0.709
-TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload saturation \
-	commands dispatch cmd_reset port_reset apb_reset
+# The twelve runs of sign-off. live also runs commands, conflicts dispatch, and resets cmd_reset and
+# apb_reset (Groundsel top-level testbench, Runs).
+TB_TESTS := fwd_brick tr_pass conflicts edges faces views backpressure live resets reset_min workload saturation
 
 TB_SOURCES := tb/groundsel_tb_pkg.sv tb/handshake_checker.sv tb/groundsel_tb.sv
 TB_DUT_SOURCES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
@@ -20,7 +21,7 @@ TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module groundsel_
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
 	--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-one bench-build bench-lanes8 bench-four-state xcheck
+.PHONY: bench bench-one bench-build bench-lanes8 bench-reset-copies bench-four-state xcheck
 
 $(TB_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
 	@mkdir -p $(TB_BUILD)
@@ -60,6 +61,19 @@ $(TB_LANES8_BUILD)/obj/groundsel_tb: $(TB_SOURCES) $(TB_DUT_SOURCES)
 
 bench-lanes8: $(TB_LANES8_BUILD)/obj/groundsel_tb
 	$(call tb_run_list,$(TB_LANES8_BUILD)/obj/groundsel_tb,$(or $(TEST),$(TB_LANES8_TESTS)))
+
+# The bench with the one force inside the design, for the run port_reset: a copy of the core reset
+# held one clk edge late (tb/reset_copies.svh)
+TB_RESET_COPIES_BUILD := $(TB_BUILD)/reset_copies
+
+$(TB_RESET_COPIES_BUILD)/obj/groundsel_tb: $(TB_SOURCES) tb/reset_copies.svh $(TB_DUT_SOURCES)
+	@mkdir -p $(TB_RESET_COPIES_BUILD)
+	$(TWO_STATE_BUILD) $(TB_VERILATOR_FLAGS) +define+GROUNDSEL_TB_RESET_COPIES +incdir+tb -Mdir $(TB_RESET_COPIES_BUILD)/obj \
+		-o groundsel_tb $(TB_SOURCES) $(TB_DUT_SOURCES) > $(TB_RESET_COPIES_BUILD)/build.log 2>&1 || \
+		{ grep -A4 '%Error' $(TB_RESET_COPIES_BUILD)/build.log | head -40; exit 1; }
+
+bench-reset-copies: $(TB_RESET_COPIES_BUILD)/obj/groundsel_tb
+	$(call tb_run_list,$(TB_RESET_COPIES_BUILD)/obj/groundsel_tb,port_reset)
 
 bench-one: $(TB_BUILD)/obj/groundsel_tb
 	@test -n "$(TEST)" || { echo "TEST is not set"; exit 1; }
