@@ -54,6 +54,12 @@ modes = ["func"]
 reason = "synchronized resets; each domain's reset also clears the other domain's end of the handshakes, asserting at once and releasing through that domain's own synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb.core_reset_seen"]
+modes = ["func"]
+reason = "the APB side's registered copy of the core reset also gates the command request into the core end's two-flop synchronizer, so that the request cannot pulse while its flop clears; it asserts a pclk edge after the synchronized copy has already dropped the request, and releases a pclk edge after that copy, with the request flop cleared"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_cdc.src_word", "u_status_cdc.src_word"]
 reason = "handshake data, held in the source register from before req rises until ack is seen, and taken only while the synchronized req is high"
