@@ -845,9 +845,11 @@ outline and base layers). The scripts of that ECO are at commit 657250d.
 
 Release 1.4 adds a speed grade with ``clk`` at 666 ps (1.5 GHz) at SS, 0.63 V and 100 C, on the same
 layout as the 1.41 GHz grade at 709 ps. Function, register map, ID, outline, macros, pins and every other
-target stay as they are, so one layout is closed at 666 ps and signed off under both grades'
+target stay as they are, so one layout was to be closed at 666 ps and signed off under both grades'
 configurations. The core period comes from one variable, ``CORE_PERIOD_PS``, which each configuration
-sets for the functional mode and which the flow takes from the configuration it closes to.
+sets for the functional mode and which the flow takes from the configuration it closes to
+(``FLOW_CONFIG``). The layout at 666 ps stayed over the placed-cell bar (Cells at 666 ps), so release
+1.4 closes the layout at 709 ps and signs off the 1.41 GHz grade alone.
 
 The outside delays of the ports stay those of the base grade in picoseconds, because the wires and
 registers outside the block do not get faster. The inside shares therefore shrink by the whole 43 ps:
@@ -1072,6 +1074,12 @@ feeds and scan chains ordered by arrival did not help (the runs' record). The ce
 repair adds go to the lanes, the brick buffer's scatter and gather networks and the blur (1,428
 endpoints within 30 ps of setup at global route in run k0; 4,427 setup cells in k48), which is where a
 cut in the logic would have to come from.
+
+Release 1.4 therefore closes to 709 ps (``FLOW_CONFIG`` is ``groundsel``). On the RTL with the mends of
+revision 3, run m2 (RTL and flow of commit 97e21a1) has 96,657 placed cells with +8.5 ps of setup at
+SS and +4.1 ps of hold at FF in the flow's own timing. The mends themselves cost few cells: removing the bundle sum's
+push register takes out one of the blur input FIFO's write ports with 4 lanes, and synthesis moves the
+units around them by more than they add.
 
 Vt
 ~~
