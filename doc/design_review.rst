@@ -392,8 +392,8 @@ and which run shows it.
      - The masks on ``proj_out_ready`` and ``brick_out_ready`` add a gate to the projection port's path,
        and no budget was given for it.
      - Kept, so that an output is never taken at a unit while its pin is masked. The layout meets the
-       port budget with it (run m2).
-     - run m2's sign-off (slack)
+       port budget with it (run d2).
+     - run d2's sign-off (slack)
    * - D11
      - moderate
      - Corrections accepted for a view that has not started keep STATUS.IDLE at 0. A host that waits

@@ -1076,7 +1076,7 @@ endpoints within 30 ps of setup at global route in run k0; 4,427 setup cells in 
 cut in the logic would have to come from.
 
 Release 1.4 therefore closes to 709 ps (``FLOW_CONFIG`` is ``groundsel``). On the RTL with the mends of
-revision 3, run m2 (RTL and flow of commit 97e21a1) has 96,657 placed cells with +8.5 ps of setup at
+revision 3, run d2 (RTL and flow of commit 7d588bc) has 96,657 placed cells with +8.5 ps of setup at
 SS and +4.1 ps of hold at FF in the flow's own timing. The mends themselves cost few cells: removing the bundle sum's
 push register takes out one of the blur input FIFO's write ports with 4 lanes, and synthesis moves the
 units around them by more than they add.
