@@ -117,9 +117,20 @@ module blur_input_fifo #(
   end
 
   // read port
+  // The read is an AND-OR over the entries, so that a pointer value past the last entry, which
+  // never occurs, reads 0 and not an undefined value.
+  logic [32:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < Depth; i++) begin
+      head_entry = head_entry | (storage[i] & {33{read_pointer == PointerWidth'(i)}});
+    end
+  end
+
   assign head_valid = (count != '0);
-  assign head_data  = storage[read_pointer][31:0];
-  assign head_last  = storage[read_pointer][32];
+  assign head_data  = head_entry[31:0];
+  assign head_last  = head_entry[32];
   assign empty      = ~head_valid & ~correction_valid;
 
   // pointers and occupancy
