@@ -588,16 +588,28 @@ What changes for the top in release 1.3:
   command has taken effect (Groundsel interface, section Registers).
 - The scan chains are new, with other lengths and the spare flops in other places (section Scan).
 
-Release 1.4, in work, adds a 1.5 GHz grade: the same block with ``clk`` at 666 ps, on one layout
-with the 1.41 GHz grade at 709 ps. Each grade has its sign-off configuration (``signoff/groundsel.toml``
-and ``signoff/groundsel-1500.toml``) and its functional constraints among the views:
-``groundsel_func.sdc`` for 709 ps and ``groundsel-1500_func.sdc`` for 666 ps. The LEF, the Liberty
-models at SS, TT and FF, the SPEF, both netlists, the GDS and the shift constraints are one set for
-both grades, since the layout is one. The outside delays of the ports stay the same in picoseconds,
-so at 666 ps the inside shares are 361 ps (brick), 325 ps (descriptors) and 184 ps (projection). For
-the top, release 1.4 changes one thing at the ports: a forward sample leaves ``proj_out`` one clk
-cycle later, through a two-entry output stage (Groundsel interface, Projection port). Release 1.4 is
-not signed off, and the views in ``views/`` are still release 1.3's (README, Release 1.4).
+Release 1.4 is revision 3 with its defects mended (Groundsel design review, section Revision 3 mends)
+on a new layout, closed at 709 ps and signed off under ``signoff/groundsel.toml``, the 1.41 GHz grade.
+ID still reads 0x4753_0003. What changes for the top:
+
+- ``apb_pready`` is low while the APB domain is in reset, from the assertion of ``presetn`` until the
+  second ``pclk`` edge after its release (the third if its synchronizer resolves late), and an access
+  held through the reset completes after it (Groundsel interface, Ports and Responses).
+- A pending command holds ``desc_ready`` only from the next view boundary, so a view that has begun is
+  always taken in full (Groundsel interface, Descriptor port). Corrections are never held by a command.
+- A forward sample leaves ``proj_out`` one clk cycle later, through a two-entry output stage
+  (Groundsel interface, Projection port).
+- Short forward pairs follow back to back, at the blur's rate of one sample a cycle.
+- A CMD write met by ``rst_n`` in its access phase ends without ``pslverr`` and sets DROPPED.
+- The ports and the LEF are release 1.2's, byte for byte. The timing views in ``views/`` are the new
+  layout's, so the top must take these models again.
+
+The 1.5 GHz grade (``clk`` at 666 ps) has its configuration (``signoff/groundsel-1500.toml``) and its
+functional constraints (``groundsel-1500_func.sdc`` among the views), but it is not signed off: the
+layout closes at 709 ps, and the layouts closed at 666 ps stayed over the placed-cell bar that both
+grades share (``signoff/pending``; Groundsel projector slice, section Cells at 666 ps). Its outside
+delays are the base grade's in picoseconds, so at 666 ps the inside shares would be 361 ps (brick),
+325 ps (descriptors) and 184 ps (projection).
 
 A later metal-only fix on revision 3 is made as revision 2's was in run e1. The RTL change is a patch
 applied to a copy of the sources, which is synthesized, and the changed registers' fan-in cones are
@@ -613,7 +625,8 @@ Building and testing
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant groups, the design
 files and lock check of both grades (``make grades``), the bench at the 1.5 GHz grade's period
-(``make bench-grade``), the gather-latency and four-state reset checks, the flow at full size from synthesis through clock tree,
+(``make bench-grade``), the testbench's 8-lane build and its build with a late reset copy (``bench-lanes8``,
+``bench-reset-copies``), the gather-latency and four-state reset checks, the flow at full size from synthesis through clock tree,
 spare cells, routing, the recovery stage, ECO, Vt recovery and GDS, the early sign-off of the placed
 DEF under both configurations, the floorplan and scan check, the scan shift simulation of the final netlist, the Vt mix of the
 final netlist, a gate on the routed design's slack and router violations against ``signoff/pending``,
@@ -627,10 +640,10 @@ for byte the one of runs f9 and r3. In release 1.2, when it also built and check
 took 28.7 minutes on a clean clone of b295e4e with an empty HOME, beside a partial sign-off run, and
 its final DEF was run k30's byte for byte; on a clean clone of 681a3f8 it took 31.3 minutes beside a
 partial sign-off run and a layout run, and its ECO-stage DEF was run k48's byte for byte. ``make signoff`` rebuilds the layout to
-GDS, builds the views, runs the whole sign-off in release mode under each grade's configuration,
-one after the other (about two hours each in run r6's time), then the own checks and the hand-off of
-that layout. It is not part of CI. The flow closes to the period of ``FLOW_CONFIG`` (the 1.5 GHz
-grade's, 666 ps).
+GDS, builds the views, runs the whole sign-off in release mode under the configuration of each
+signed grade (``SIGNED_GRADES``, the 1.41 GHz grade alone; about two hours in run r6's time), then
+the own checks and the hand-off of that layout. It is not part of CI. The flow closes to the period
+of ``FLOW_CONFIG`` (the 1.41 GHz grade's, 709 ps).
 
 ``make synth floorplan place report clock route recover eco vt finish``
     The flow, stage by stage, into ``build/groundsel/``. A stage reruns when the content of its inputs
