@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's, c1's, r5's and r6's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's, c1's, r5's, r6's and d3's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -44,6 +44,7 @@ k18   e9368c4# ECO stage        -10.1      -101.7      +17.4 SS  0        0 / - 
 k20   e9368c4# ECO stage, 709ps +22.3      0           +15.0 SS  0        0 / -  50,870         99,427
 k30   e82b793  Vt stage         +0.3       0           +5.6 FF   0        0 / -  50,870         99,342
 k48   681a3f8  Vt stage         +2.7       0           +4.1 FF   0        0 / -  50,870         98,861
+d3    ac7813b  sign-off (stop)  +8.3       0           +2.1 FF   0        0 / 0 50,870         96,366
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -151,6 +152,9 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   and the SLVT share (``make path-classes``): ``k0-speed-grade-baseline.rst``
 - k54, the same flow closed to 709 ps and judged by a whole sign-off run under the base grade:
   ``k54-base-grade-709.rst``
+- d3, release 1.4's layout at 709 ps (revision 3 with its defects mended), and layouts d1 and d2 before
+  it; a whole sign-off run passed every check it finished and was stopped by lack of memory in the faults
+  check: ``d3-revision-3-mends.rst``
 - k1 to k48, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
   synthesis and tree settings, hold margins by class of end against sign-off's readings, and where the
   cells go; the fault patches at both periods: ``k1-closing-666.rst``
