@@ -40,7 +40,7 @@ Sign-off
 The whole run passed every check that it finished, but the kernel's out-of-memory killer stopped the
 sign-off command itself (9.8 GB) in the faults check, with six planted copies building at once beside
 it. So the run has no verdict and wrote no record, and release 1.4 is not signed off. The faults were
-then run alone with ``--only faults -j 4`` (see below). A whole run again, with fewer cores for the
+then run alone with ``--only faults -j 4``, which had not finished (see below). A whole run again, with fewer cores for the
 faults, is the next step.
 
 ============== ============================================================================================
@@ -83,3 +83,9 @@ sign-off run and rebuilt d3's final DEF byte for byte (MD5 e6cb0a34...). Its equ
 EQUIVALENT on both netlists (20 and 21 s).
 
 Not run: ``make signoff`` in release mode from a clean clone, and DRC on other seeds.
+
+The faults run alone (``signoff run signoff/groundsel.toml --only faults -j 4``, each planted copy's
+bench built on one core) had finished four of its twelve entries when this record was written, and
+each of the four failed the bench as it must: ``brick_in_ready_gap``, ``clear_ignored`` and
+``clear_wins`` (``saturation``), and ``conflicts_one_higher`` (``resets`` and ``reset_min``). The
+other eight entries and the clean bench were still running, so the faults check has no verdict here.
