@@ -40,8 +40,8 @@ Sign-off
 The whole run passed every check that it finished, but the kernel's out-of-memory killer stopped the
 sign-off command itself (9.8 GB) in the faults check, with six planted copies building at once beside
 it. So the run has no verdict and wrote no record, and release 1.4 is not signed off. The faults were
-then run alone with ``--only faults -j 4``, which had not finished (see below). A whole run again, with fewer cores for the
-faults, is the next step.
+then run alone with ``--only faults -j 4``, which had not finished (see below). A whole run
+again, with fewer cores for the faults, is the next step.
 
 ============== ============================================================================================
 result         checks
