@@ -305,9 +305,11 @@ early: $(BUILD_DIR)/5_place.def
 # the project's own checks on it, and the hand-off named after the run
 # (SIGNOFF_RUN). Every part runs; the target fails if any part failed.
 OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
-# Six checks at a time: the faults check builds a testbench for each planted
-# copy, about 4 GB each, and run r5 ran out of memory with all of them at once.
-SIGNOFF_FLAGS ?= --release -j 6
+# Four checks at a time: the faults check builds and runs a testbench for each
+# planted copy at once, up to about 6 GB each beside the sign-off command's own
+# 10 GB. Run r5 ran out of memory with all of them at once, and on run d3's
+# layout a whole run at -j 6 with nothing beside it ran out of 47 GB.
+SIGNOFF_FLAGS ?= --release -j 4
 RELEASE_CONFIGS ?= $(foreach grade,$(SIGNED_GRADES),signoff/$(grade).toml)
 signoff: $(BUILD_DIR)/9_final.gds views
 	status=0; for config in $(RELEASE_CONFIGS); do \
