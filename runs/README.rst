@@ -153,8 +153,8 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
 - k54, the same flow closed to 709 ps and judged by a whole sign-off run under the base grade:
   ``k54-base-grade-709.rst``
 - d3, release 1.4's layout at 709 ps (revision 3 with its defects mended), and layouts d1 and d2 before
-  it; a whole sign-off run passed every check it finished and was stopped by lack of memory in the faults
-  check: ``d3-revision-3-mends.rst``
+  it; two whole sign-off runs passed every check but faults and were stopped by lack of memory in the
+  faults check, whose entries were then run in parts: ``d3-revision-3-mends.rst``
 - k1 to k48, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
   synthesis and tree settings, hold margins by class of end against sign-off's readings, and where the
   cells go; the fault patches at both periods: ``k1-closing-666.rst``
