@@ -287,8 +287,7 @@ of its runs at 0.666 ns in four-state simulation. The rows below are what the re
    * - S9
      - minor
      - The bench's cycle count grows from 22,111 to 22,456 with the period alone, with release 1.3's RTL
-       too, so the stage does not cause it. The stage moves the last forward output by one cycle
-       (8,160 to 8,161 at 666 ps), which the wait for IDLE takes up.
+       too, so the stage does not cause it.
      - The plan says so.
      - the bench's workload run at both periods
    * - S10

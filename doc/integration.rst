@@ -601,8 +601,8 @@ changes for the top:
   held through the reset completes after it (Groundsel interface, Ports and Responses).
 - A pending command holds ``desc_ready`` only from the next view boundary, so a view that has begun is
   always taken in full (Groundsel interface, Descriptor port). Corrections are never held by a command.
-- A forward sample leaves ``proj_out`` one clk cycle later, through a two-entry output stage
-  (Groundsel interface, Projection port).
+- A forward sample passes a two-entry output stage at ``proj_out`` and leaves in the same cycle as in
+  release 1.3 (Groundsel interface, Projection port).
 - Short forward pairs follow back to back, at the blur's rate of one sample a cycle.
 - A CMD write met by ``rst_n`` in its access phase ends without ``pslverr`` and sets DROPPED.
 - The ports and the LEF are release 1.2's, byte for byte. The timing views in ``views/`` are the new

@@ -85,9 +85,9 @@ In forward mode each view gives ``R * DET_COLS`` samples in raster order, R bein
 the view's channel values fill (a short last row is padded with zero channel values). ``proj_out_valid``
 may stay low for long stretches, because each channel takes its steps first. ``proj_out_ready`` may be
 low for any time, in mid-view and in the flush, with no loss. ``proj_in_ready`` is low in forward mode.
-From release 1.4 a sample passes a two-entry output stage at the port, so it is offered one clk cycle
-later than in release 1.3, and the stage holds up to two samples while ``proj_out_ready`` is low. The
-rate of samples and the order are unchanged.
+From release 1.4 a sample passes a two-entry output stage at the port, which holds up to two samples
+while ``proj_out_ready`` is low. A sample is offered in the same cycle as in release 1.3. The rate of
+samples and the order are unchanged.
 
 In transpose mode the corrections of each view arrive on ``proj_in`` in raster order, and the last one
 carries the last flag. A pair waits until the blurred corrections of its descriptors are ready, which takes the view's

@@ -922,12 +922,13 @@ between, as the copies in Register polarity do.
 The queue's head leaves into the stage when entry 1 is free, so the blur's credit returns as before,
 and the stage adds two places behind the queue. The queue's ``empty`` includes the stage, so IDLE waits
 for a sample still at the port. Entry 0 holds while ``proj_out_ready`` is low, and with entry 1 both
-hold, so a sample that arrives in the cycle the port stops is kept. A forward sample reaches
-``proj_out`` one clk cycle later than in release 1.3, since it passes the queue head and then entry 0.
-Throughput is unchanged: the workload run gives 0.987 forward and 0.496 transpose channel steps a
-cycle, as before. The bench's cycle count grows from 22,111 at 709 ps to 22,456 at 666 ps with the
-period alone, with release 1.3's RTL as well; the stage moves the view's last forward output by one
-cycle (8,160 to 8,161 at 666 ps), which the wait for IDLE takes up.
+hold, so a sample that arrives in the cycle the port stops is kept. The stage adds a cycle after the
+queue head, and the bundle sum's push register, removed for the credit loop (Pair dispatch), took one
+away, so a forward sample reaches ``proj_out`` in the same cycle as in release 1.3. Throughput is
+unchanged: the workload run gives 0.987 forward and 0.496 transpose channel steps a cycle, as before.
+The bench's cycle count grows from 22,111 at 709 ps to 22,456 at 666 ps with the period alone, with
+release 1.3's RTL as well, and the view's last forward output leaves in the same cycle with either RTL
+(cycle 8,019 of the workload run at 709 ps, 8,160 at 666 ps).
 
 ``proj_out_valid`` is no longer masked with the core's synchronized reset inside the queue. The top
 masks it with the port's own copy of the reset, which asserts at the same moment from the same pin,
