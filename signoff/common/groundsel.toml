@@ -75,67 +75,86 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "desc_data[122]", "desc_data[123]", "de
 reason = "byte-address bits, reserved descriptor bits and unused correction bits that the interface document says are ignored"
 
 # Faults that hold the testbench: revision 2's saturation faults, the port faults of the
-# testbench's table of caught faults, and CORE_RESET a pclk cycle late
+# testbench's table of caught faults, and CORE_RESET a pclk cycle late. Each planted copy
+# runs the testbench's twelve runs (make bench), of which one or more must fail, and the
+# clean copy passes them all. These runs take seconds, where the sign-off bench check's
+# own runs of the same testbench take about half an hour a copy.
 [[fault]]
 patch = "tests/faults/brick_in_ready_gap.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/clear_ignored.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/clear_wins.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/conflicts_one_higher.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/core_reset_late.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/desc_ready_in_reset.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/drain_beat_bit.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/dropped_never_set.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/id_bit_wrong.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/idle_stuck_high.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/negative_missed.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/positive_missed.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/proj_out_data_unheld.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/proj_out_word_bit.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/pslverr_never_raised.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
 
 [[fault]]
 patch = "tests/faults/sticky_never_set.patch"
-fails = "bench"
+command = "make bench"
+says = "FAIL"
