@@ -305,11 +305,10 @@ early: $(BUILD_DIR)/5_place.def
 # the project's own checks on it, and the hand-off named after the run
 # (SIGNOFF_RUN). Every part runs; the target fails if any part failed.
 OWN_CHECKS := check vt-mix-final gather-latency scan-shift liberty-check
-# Four checks at a time: the faults check builds and runs a testbench for each
-# planted copy at once, up to about 6 GB each beside the sign-off command's own
-# 10 GB. Run r5 ran out of memory with all of them at once, and on run d3's
-# layout a whole run at -j 6 with nothing beside it ran out of 47 GB.
-SIGNOFF_FLAGS ?= --release -j 4
+# Six checks at a time. The faults check runs the testbench's own build (make bench)
+# in each planted copy; a whole run at -j 6 on run d3's layout peaked at 22.8 GB of
+# used memory, the sign-off command's own 10 GB included.
+SIGNOFF_FLAGS ?= --release -j 6
 RELEASE_CONFIGS ?= $(foreach grade,$(SIGNED_GRADES),signoff/$(grade).toml)
 signoff: $(BUILD_DIR)/9_final.gds views
 	status=0; for config in $(RELEASE_CONFIGS); do \
