@@ -9,9 +9,9 @@ models at SS, TT and FF, and the functional constraints written out in full. Wha
 ports is specified in Groundsel interface, and the design in Groundsel projector slice.
 
 Figures that depend on the layout (clock insertion, slack, power and drop) come from the run that each
-names. The views in ``views/`` are those of run d3, release 1.4's layout. Its whole sign-off runs
-passed every check but faults and were stopped by lack of memory in that one, so d3 has no record
-and no verdict yet (section Releases). Section Targets and results gives the figures of run c1,
+names. The views in ``views/`` are those of run d3, release 1.4's layout, which passed a whole
+``signoff run --record`` (``SIGNOFF PASS`` on commit 2fbb183) but not yet the release-mode run from a
+clean clone (section Releases). Section Targets and results gives the figures of run c1,
 release 1.3's layout (``signoff run --record`` on commit 3386eaf's layout, ``SIGNOFF PASS`` with 29
 groups), and the README gives d3's. Several sections still give figures of run f9, the release 1.1
 layout, or of c1, where a timing run of their own was not repeated on the later layouts, and they say
@@ -592,8 +592,9 @@ What changes for the top in release 1.3:
 
 Release 1.4 is revision 3 with its defects mended (Groundsel design review, section Revision 3 mends)
 on a new layout (run d3), closed at 709 ps for the 1.41 GHz grade and judged under
-``signoff/groundsel.toml``. It is not signed off yet: every check but faults passed in its whole runs,
-and the faults were run in parts (runs, d3 revision 3 mends). ID still reads 0x4753_0003. What
+``signoff/groundsel.toml``. Its whole ``signoff run --record`` on commit 2fbb183 gave ``SIGNOFF PASS``
+with 30 checks passed (runs, d3 revision 3 mends), and the release-mode run from a clean clone has not
+run yet, so release 1.4 is not signed off. ID still reads 0x4753_0003. What
 changes for the top:
 
 - ``apb_pready`` is low while the APB domain is in reset, from the assertion of ``presetn`` until the
@@ -645,8 +646,8 @@ took 28.7 minutes on a clean clone of b295e4e with an empty HOME, beside a parti
 its final DEF was run k30's byte for byte; on a clean clone of 681a3f8 it took 31.3 minutes beside a
 partial sign-off run and a layout run, and its ECO-stage DEF was run k48's byte for byte. ``make signoff`` rebuilds the layout to
 GDS, builds the views, runs the whole sign-off in release mode under the configuration of each
-signed grade (``SIGNED_GRADES``, the 1.41 GHz grade alone; two hours in run r6, and an estimated five on
-run d3's layout at ``-j 4``, which its faults check needs for memory), then
+signed grade (``SIGNED_GRADES``, the 1.41 GHz grade alone; two hours in run r6, and 145 minutes in
+run d3's whole ``--record`` run at ``-j 6``), then
 the own checks and the hand-off of that layout. It is not part of CI. The flow closes to the period
 of ``FLOW_CONFIG`` (the 1.41 GHz grade's, 709 ps).
 

@@ -44,7 +44,7 @@ k18   e9368c4# ECO stage        -10.1      -101.7      +17.4 SS  0        0 / - 
 k20   e9368c4# ECO stage, 709ps +22.3      0           +15.0 SS  0        0 / -  50,870         99,427
 k30   e82b793  Vt stage         +0.3       0           +5.6 FF   0        0 / -  50,870         99,342
 k48   681a3f8  Vt stage         +2.7       0           +4.1 FF   0        0 / -  50,870         98,861
-d3    ac7813b  sign-off (stop)  +8.3       0           +2.1 FF   0        0 / 0 50,870         96,366
+d3    2fbb183  sign-off PASS    +8.3       0           +2.1 FF   0        0 / 0 50,870         96,366
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -152,9 +152,11 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   and the SLVT share (``make path-classes``): ``k0-speed-grade-baseline.rst``
 - k54, the same flow closed to 709 ps and judged by a whole sign-off run under the base grade:
   ``k54-base-grade-709.rst``
-- d3, release 1.4's layout at 709 ps (revision 3 with its defects mended), and layouts d1 and d2 before
-  it; two whole sign-off runs passed every check but faults and were stopped by lack of memory in the
-  faults check, whose entries were then run in parts: ``d3-revision-3-mends.rst``
+- d3, release 1.4's layout at 709 ps (revision 3 with its defects mended, RTL and flow of ac7813b), and
+  layouts d1 and d2 before it; two whole sign-off runs were stopped by lack of memory in the faults
+  check, which then ran ``make bench`` in each planted copy instead of the sign-off bench, and
+  ``signoff run --record`` on 2fbb183 gave SIGNOFF PASS (30 passed); its figures replace c1's in
+  ``signoff.csv``: ``d3-revision-3-mends.rst``, verdict lines in ``d3-signoff.txt``
 - k1 to k48, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
   synthesis and tree settings, hold margins by class of end against sign-off's readings, and where the
   cells go; the fault patches at both periods: ``k1-closing-666.rst``

@@ -3,9 +3,9 @@ Run d3: revision 3 with its defects mended, closed at 709 ps
 
 Run d3 is the layout of release 1.4: revision 3's RTL with the mends of Groundsel design review,
 section Revision 3 mends, laid out by the flow at 709 ps (``FLOW_CONFIG`` = ``groundsel``, commit
-ac7813b for RTL and flow; views committed in b55c9ac). ``signoff run signoff/groundsel.toml --record
--j 6`` was run on it twice, at commits 06a5fe4 and e4c32b1, whose changes since ac7813b touch no input
-of the layout.
+ac7813b for RTL and flow; views committed in b55c9ac). ``signoff run signoff/groundsel.toml --record``
+was run on it four times, at commits 06a5fe4, e4c32b1, 5ed1993 and 2fbb183, whose changes since
+ac7813b touch no input of the layout. The fourth gave SIGNOFF PASS and wrote the record.
 
 Flow's figures (``build/groundsel/8_vt_timing.rpt`` and the final DEF):
 
@@ -25,7 +25,7 @@ session of their own, the way sign-off reads them; on run k54's layout that read
 sign-off gave 68.5 ps. d1 and d2 were not signed off:
 
 - d1 (RTL of the first mends) was stopped at the start of its sign-off, when working a minimum core
-  reset through the command crossing by hand showed that the request could pulse (design review, D1).
+  reset through the command crossing cycle by cycle showed that the request could pulse (design review, D1).
 - d2 (with the request gate) showed in sign-off that the testbench had 17 runs and reached inside the
   design, which sign-off refuses, and that the new gate was an unlisted crossing. The clean-clone CI run
   of the same tree then found the synthesized netlist INCONCLUSIVE against the RTL in the equivalence
@@ -38,19 +38,34 @@ differ by up to 957 cells and 9.7 ps of setup for changes of a few gates.
 Sign-off
 --------
 
-Neither whole run reached a verdict. Each time, the kernel's out-of-memory killer stopped the sign-off
-command itself in the faults check, which builds and runs the testbench of each planted copy, six at a
-time at ``-j 6``. So d3 has no record (``signoff.csv`` still holds c1's row), and release 1.4 is not
-signed off.
+The fourth whole run, ``signoff run signoff/groundsel.toml --record -j 6`` at 2fbb183 in a checkout
+holding d3's build (final DEF MD5 e6cb0a34...), with nothing else on the machine, ended::
 
-- The first run, at 06a5fe4, ran beside the clean-clone CI run of b55c9ac. The sign-off command had
-  9.8 GB when it was stopped, with the first six planted copies building.
-- The second run, at e4c32b1, ran with nothing else on the machine. Used memory, sampled every 30 s,
-  was about 25 GB while six copies compiled, and reached 44.0 of 47 GB when the first six ran their
-  benches. Those six and the clean bench finished. The sign-off command (10.2 GB) was stopped 227
-  minutes into the run, while the second six were building; the last sample before it read 40.7 GB.
+    PASS  faults       16 of 16 items passed, 74 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS groundsel: 30 passed; not applicable: frozen, antenna, levels, record
 
-Every other check ran to the end in both runs, passed, and read the same figures:
+It took 145 minutes (the last check, mutants, ended at 8,682 s), and used memory, sampled every 30 s,
+peaked at 22.8 GB of 47. Its figures replace c1's in ``signoff.csv``. It is not a release-mode run:
+``make signoff`` from a clean clone is still to run.
+
+The three runs before it reached no verdict:
+
+- The first, at 06a5fe4, ran beside the clean-clone CI run of b55c9ac. The kernel's out-of-memory
+  killer stopped the sign-off command (9.8 GB) in the faults check, with the first six planted copies
+  building.
+- The second, at e4c32b1, ran with nothing else on the machine. Used memory was about 25 GB while six
+  copies compiled, and reached 44.0 of 47 GB when the first six ran their benches. Those six and the
+  clean bench finished. The sign-off command (10.2 GB) was stopped 227 minutes into the run, while the
+  second six were building.
+- The third, at 5ed1993 with ``-j 4``, was stopped after 119 minutes, having passed rebuilt,
+  lock, size, structure, design, placement, crossings, grid, equiv and lvs. At the time the faults
+  check still ran the sign-off bench check's runs in each planted copy, about half an hour a copy, so
+  its sixteen copies at four a time would have taken about three hours more. Each fault entry now runs
+  ``make bench`` in its copy instead (section Faults), and the fourth run used that configuration.
+
+Every check but faults and record ran to the end in the first, second and fourth runs, passed, and read
+the same figures:
 
 ============== ============================================================================================
 result         checks
@@ -58,16 +73,15 @@ result         checks
 passed         rebuilt, lock, size, structure, placement, design, crossings, equiv, grid, lvs, parasitics,
                electrical, slack (42 of 42), corners, rtl, exceptions, constrained, clocks (16 of 16), sdc,
                power, bench, routing, ir, macros, gatesim (24 of 24), coverage, drc, mutants, goals (9 of 9)
-not applicable frozen, antenna, levels
-stopped        faults (six of the sixteen planted copies and the clean bench finished in the second run),
-               record
+not applicable frozen, antenna, levels; record in the fourth run, which wrote it
+faults         passed in the fourth run (16 of 16); stopped in the first two (section Faults)
 ============== ============================================================================================
 
-``make signoff`` now gives the sign-off command ``-j 4``, so that the faults check runs four planted
-copies at a time (about 35 GB at the rate above). At about 36 minutes a wave, the faults check then
-takes about three hours, and a whole run about five.
+``make signoff`` gives the sign-off command ``-j 6`` again (it had been ``-j 4`` for the memory of the
+old faults check).
 
-Figures read from the reports (``build/signoff/groundsel`` of each run, the same in both; not a record):
+Figures read from the reports (``build/signoff/groundsel`` of each run, the same in the three that got
+this far; the fourth run's are in ``signoff.csv``):
 
 =============================== ========================================================================
 figure                          d3
@@ -101,17 +115,24 @@ Not run: ``make signoff`` in release mode from a clean clone, and DRC on other s
 Faults
 ------
 
-The faults check plants each of its sixteen faults in a copy of the project and runs the sign-off
-bench on it, which must fail, beside a clean copy, which must pass. Its entries were run in three parts
-on d3's layout, none a whole run:
+The faults check plants each of its sixteen faults in a copy of the project, beside a clean copy. Up to
+the third run each entry named the sign-off bench check, which must fail on the planted copy and pass
+on the clean one. The sign-off bench's runs take about half an hour a copy (about 36 minutes a wave of
+copies, 31 to 34 minutes for the clean bench alone), which made the faults check about three hours at
+four copies a time and ran the machine out of memory at six. From 2fbb183 each entry runs the
+testbench's twelve runs in its copy (``make bench``), which must fail and print a failing run, while the
+clean copy passes all twelve.
 
-- the second whole run finished six planted copies and the clean bench before it was stopped;
-- an earlier ``signoff run signoff/groundsel.toml --only faults -j 4``, stopped unfinished, had
-  finished four of those six with the same results;
-- the other ten were run with ``--only faults -j 5`` under a copy of the configuration that lists only
-  them (not committed: ``signoff/groundsel.toml`` with the six finished ``[[fault]]`` entries taken
-  out), at commit e4c32b1. It printed ``PASS faults 10 of 10 items passed, 5674 s`` (95 minutes),
-  and used memory peaked at 27.4 GB.
+In the fourth whole run the faults check passed 16 of 16 in 74 s, and each planted copy failed the runs
+in the last column below, the same runs that the sign-off bench check failed on the earlier
+configuration. ``signoff run signoff/groundsel.toml --only faults -j 2`` on the new configuration (at
+c2163b2) had given the same 16 of 16, with the same failing runs, in 203 s.
+
+Under the earlier configuration the entries were run in three parts, none a whole run: the second whole
+run finished six planted copies and the clean bench; an earlier ``--only faults -j 4`` run, stopped
+unfinished, four of those six; and ``--only faults -j 5`` under a scratch copy of the configuration
+that listed only the other ten (not committed), at e4c32b1, printed ``PASS faults 10 of 10 items
+passed, 5674 s`` with used memory at 27.4 GB at most. The bench items column is theirs.
 
 ==================== ============ ==================================================================
 fault                bench items  failing runs
@@ -139,5 +160,4 @@ clean bench          16 of 16     none; 22,111 cycles, 0.987 and 0.496 channel-s
                                   whole runs' bench check
 ==================== ============ ==================================================================
 
-So every one of the sixteen faults fails the bench and the clean copy passes, but these are three
-partial runs, not the faults check of a whole run, so they sign nothing off.
+In the fourth run's clean copy ``make bench`` passed all twelve runs.

@@ -20,9 +20,9 @@ detector blur magenta, brick fill and drain green, APB, control and crossings wh
 The block is revision 3 as release 1.4 has it: revision 2's saturation flag in the RTL, ID 0x4753_0003,
 the DROPPED fix of release 1.3 and the mends of release 1.4 (section Release 1.4), on a layout built
 again from synthesis with release 1.2's LEF and closed at 709 ps. Figures come from the reports of
-run d3, two whole `signoff run signoff/groundsel.toml` runs (commits 06a5fe4 and e4c32b1) that were
-stopped by lack of memory in their faults check (so not a record), whose layout is that of the flow
-and RTL of ac7813b (`runs/d3-revision-3-mends.rst`), or from the run named. Power and IR drop rest on the
+run d3, the whole `signoff run signoff/groundsel.toml --record` at commit 2fbb183 (SIGNOFF PASS, its
+figures in `runs/signoff.csv`), whose layout is that of the flow and RTL of ac7813b
+(`runs/d3-revision-3-mends.rst`), or from the run named. Power and IR drop rest on the
 SRAMs' assumed power and are estimates. Groundsel integration, section Targets and results, gives
 release 1.3's figures in full.
 
@@ -50,7 +50,7 @@ release 1.3's figures in full.
 | power (estimate) | reported | 120.9 mW at TT, 16.4 outside the SRAMs | reported |
 | goals of release 1.2 | power, outside the macros, leakage, area, placed cells | 120.9 mW, 16.4 mW, 2.70 mW, area met, 96,366 (bars 126.7, 22.2, 2.83, 14,380.6, 98,700) | met |
 | hand-off views | GDS, LEF, netlist, timing models at SS, TT and FF | built, models within 0.5 ps of the layout | met |
-| full sign-off | SIGNOFF PASS in release mode | every check but faults passed in two whole runs, both stopped by lack of memory in the faults check, so no verdict (d3); its 16 faults, run in parts, each fail the bench | open |
+| full sign-off | SIGNOFF PASS in release mode | SIGNOFF PASS of the whole `--record` run (d3, 2fbb183: 30 passed, faults 16 of 16); `make signoff` in release mode from a clean clone not yet run | open |
 
 ## Release 1.4
 
@@ -75,13 +75,12 @@ review, section Revision 3 mends, lists the cases and what covers each.
   corrections that run ahead of descriptors.
 
 Run d3 is the layout of these mends at 709 ps: 96,366 placed cells, setup +8.3 ps at SS and hold
-+2.1 ps at FF in sign-off (`runs/d3-revision-3-mends.rst`). Two whole `signoff run --record` runs on it
-passed every check but faults, 29 of them, with the same figures. In both, the kernel stopped the
-sign-off command for lack of memory in the faults check, which ran six planted copies at a time, the
-second time with nothing else on the machine. So d3 has no verdict and no record, and release 1.4 is
-not signed off. The sixteen faults, run in three partial runs, each fail the bench as they must and
-the clean bench passes. `make signoff` now runs the sign-off command with `-j 4`, so that four
-copies run at a time; a whole run then takes an estimated five hours.
++2.1 ps at FF in sign-off (`runs/d3-revision-3-mends.rst`). `signoff run signoff/groundsel.toml
+--record -j 6` on it at 2fbb183 gave SIGNOFF PASS, 30 passed with frozen, antenna, levels and record
+not applicable, in 145 minutes, and wrote the record (`runs/signoff.csv`). Each fault entry of the
+faults check now runs the testbench (`make bench`) in its planted copy; with the sign-off bench in
+each copy, two earlier whole runs had run out of memory there. Release mode (`make signoff` from a
+clean clone) has not run yet, so release 1.4 is not signed off.
 
 The flow now closes to 709 ps (`FLOW_CONFIG` is `groundsel`), and `make signoff` signs off the
 1.41 GHz grade alone. The 1.5 GHz grade is **not signed off**: the layouts closed at 666 ps stayed over
@@ -101,14 +100,14 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 | 1.2 | 657250d | base with 80 spare-cell groups (run b1) and revision 2, STATUS.SATURATED and ID 0x4753_0002, as a metal-only ECO on it (run e1); the hand-off is revision 2's layout. Signed off in release mode from a clean clone in run r4, both layouts (`runs/r4-release-1.2.rst`). The ECO's scripts and targets are only at this commit |
 | 1.3 | f291aa2 | revision 3: revision 2's saturation flag in the RTL, ID 0x4753_0003, the DROPPED fix, a layout built again with release 1.2's LEF and the margins back (run c1, `runs/c1-revision-3.rst`). Signed off in release mode from a clean clone in run r6 (`runs/r6-release-1.3.rst`); r5, on 9e8772d with the same design, was stopped by lack of memory in the faults check (`runs/r5-release-1.3.rst`) |
 
-Release 1.4 (the head of main, layout of run d3) is not signed off yet, so release 1.3 stays the
-signed-off release.
+Release 1.4 (the head of main, layout of run d3) has passed a whole sign-off run with its record, but
+not yet `make signoff` in release mode from a clean clone, so release 1.3 stays the signed-off release.
 
 ## What is open
 
-- Release 1.4 is not signed off: both of run d3's whole sign-off runs stopped in the faults check for
-  lack of memory (section Release 1.4). A whole `signoff run --record` at `-j 4` (an estimated five hours),
-  and then `make signoff` from a clean clone, are next.
+- Release 1.4 is not signed off in release mode: run d3's whole `signoff run --record` passed
+  (section Release 1.4), and `make signoff` from a clean clone, with the hand-off built from it, is
+  next (about three hours: the flow, 145 minutes of sign-off at `-j 6`, the own checks).
 - The 1.5 GHz grade (666 ps) is not signed off: the placed-cell bar at 666 ps (`signoff/pending`,
   section Release 1.4 above). The aims at 666 ps (+10 ps of setup, +2.8 ps of hold) were not met either
   (+4.3 and +1.7 ps in sign-off's slack check on run k48).
