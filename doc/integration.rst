@@ -11,11 +11,10 @@ ports is specified in Groundsel interface, and the design in Groundsel projector
 Figures that depend on the layout (clock insertion, slack, power and drop) come from the run that each
 names. The views in ``views/`` are those of run d3, release 1.4's layout, which passed a whole
 ``signoff run --record`` (``SIGNOFF PASS`` on commit 2fbb183) but not yet the release-mode run from a
-clean clone (section Releases). Section Targets and results gives the figures of run c1,
-release 1.3's layout (``signoff run --record`` on commit 3386eaf's layout, ``SIGNOFF PASS`` with 29
-groups), and the README gives d3's. Several sections still give figures of run f9, the release 1.1
-layout, or of c1, where a timing run of their own was not repeated on the later layouts, and they say
-so. The outline, supply shapes and scan chain structure do not depend on closing the layout further.
+clean clone (section Releases). Section Targets and results gives d3's figures, as the README does.
+Several sections still give figures of run f9, the release 1.1 layout, or of run c1, release 1.3's
+layout (``signoff run --record`` on commit 3386eaf's layout, ``SIGNOFF PASS`` with 29 groups), where
+a timing run of their own was not repeated on the later layouts, and they say so. The outline, supply shapes and scan chain structure do not depend on closing the layout further.
 
 Outline and orientation
 -----------------------
@@ -487,59 +486,60 @@ keep it. Revision 2's copy made both blocks edge-sensitive (``eco/rev2_tb.patch`
 Targets and results
 -------------------
 
-The table gives the measured side of every target in full for release 1.3, revision 3's layout, from
-run c1 (``signoff run --record`` on the layout of commit 3386eaf) unless a row names another run. The
-release run r6 (``make signoff`` from a clean clone of commit f291aa2, in release mode) rebuilt c1's
-layout byte for byte, and its sign-off read the same figures (runs, r6 release 1.3). The records of
-runs f9 (release 1.1), b1 and e1 (release 1.2) give the earlier figures. Power and static IR drop rest
-on the SRAMs' assumed power and are estimates.
+The table gives the measured side of every target in full for release 1.4, run d3's layout, from d3's
+whole ``signoff run --record`` on commit 2fbb183 (``SIGNOFF PASS``, the layout of the flow and RTL of
+commit ac7813b) unless a row names another run (runs, d3 revision 3 mends). It is not yet a release-mode
+run from a clean clone. The records of runs f9 (release 1.1), b1 and e1 (release 1.2) and c1 (release
+1.3, rebuilt and signed off in release mode by run r6) give the earlier figures. Power and static IR
+drop rest on the SRAMs' assumed power and are estimates.
 
 =========================== ===========================================================================
-target                      measured (c1)
+target                      measured (d3)
 =========================== ===========================================================================
-core clock, setup at SS     +13.0 ps (extracted, 5% OCV, 21 ps uncertainty), ``proj_out_ready`` into
-                            the blur output queue's ``transpose_valid``; TT +72.6, FF +103.5 ps
-hold                        +3.8 ps at FF (into bank 2's SRAM write data), +6.3 ps at TT, +3.3 ps at
-                            SS (``proj_out_ready`` into the queue's ``forward_valid``)
-APB clock, modes            slack met in both modes at SS, TT and FF; shift setup +4.30 ns
-port budgets                from the mean clock arrival; port-register skew 17.4 ps at SS (limit 35.45)
-clock tree                  clock-pin slew 50.7 ps at TT (limit 60); mean latency 293.1 ps at SS;
-                            skew 35.4 ps
+core clock, setup at SS     +8.3 ps (extracted, 5% OCV, 21 ps uncertainty), the gather's
+                            ``g4_vox[144]`` into lane 2's ``cross_delta[15]``; TT +76.5, FF +103.9 ps
+hold                        +2.1 ps at FF (arbiter ``h_addr[50]`` into ``w1_addr[58]``), +5.9 ps at TT,
+                            +8.0 ps at SS
+APB clock, modes            slack met in both modes at SS, TT and FF; shift setup +4.28 ns
+port budgets                from the mean clock arrival; port-register skew 15.2 ps at SS (limit 35.45)
+clock tree                  clock-pin slew 26.6 ps at TT in sign-off (limit 60); mean latency 287.3 ps
+                            at SS; skew 29.7 ps
 outline                     die 184.896 x 275.13 um (50,870 um2), the locked limits' goal; core 180.576
-                            x 270.81 um; 56.3% routed
+                            x 270.81 um; 56.4% routed
 pin edges, layers           every signal pin at its release 1.2 shape (``make check`` against the pin
                             table); the LEF equals release 1.2's; signals on M2 to M7; routing and grid
                             pass
-static IR drop (estimate)   2.36% VDD (16.5 mV), 1.85% VSS (12.9 mV), with the M9 straps as ideal
+static IR drop (estimate)   2.35% VDD (16.5 mV), 1.85% VSS (12.9 mV), with the M9 straps as ideal
                             sources
-DRC, LVS                    0 markers beyond the stock rules on the windows of seven draws (runs, c1
-                            DRC windows); LVS passes; 0 router violations
+DRC, LVS                    0 markers beyond the stock rules on the 107 windows of the run's draw; LVS
+                            passes; 0 router violations
 electrical rules            every port buffered; no slew or capacitance miss
-Vt mix                      28.58% of the final netlist's 96,587 cells (``make vt-mix-final``)
-lanes                       4 lanes; 86,280 synthesized, 96,587 routed with the 1,200 spares, without
+Vt mix                      27.00% of the final netlist's cells (``make vt-mix-final``)
+lanes                       4 lanes; 85,154 synthesized, 96,366 routed with the 1,200 spares, without
                             fill and taps; 125,263 synthesized at 8 lanes (s1)
 gather latency              4 cycles, held by an RTL assertion (``make gather-latency``)
-forward throughput          0.987 at 4 lanes, 1.974 scaled to 8
-transpose throughput        0.496 at 4 lanes, 0.992 scaled to 8
-bit-exact against the model 12 bench runs pass on RTL; gate simulation of both netlists passes
+forward throughput          0.987 at 4 lanes, 1.974 scaled to 8; 1.841 in the 8-lane build
+transpose throughput        0.496 at 4 lanes, 0.992 scaled to 8; 0.949 in the 8-lane build
+bit-exact against the model 12 bench runs pass on RTL; gate simulation of both netlists passes (24 of 24)
 equivalence                 the outputs (scan outputs aside) and macro input pins of the synthesized
                             and final netlists proved equal to the RTL's in every cycle with
                             ``scan_en`` at 0, registers free (``make equiv-synth``, ``make
-                            equiv-final``, EQUIVALENT on c1's netlists, in CI); sign-off equiv
-                            passes, and sign-off rtl passes with 1,350 of its 46,961 compare points
-                            tried only at random (see What sign-off did not judge)
+                            equiv-final``, in CI); sign-off equiv passes, and sign-off rtl passes with
+                            1,351 of its 47,216 compare points tried only at random (see What sign-off
+                            did not judge)
 scan                        16 chains (15 on clk, 1 on pclk) with the 80 spare flops; shift simulation
-                            of the final netlist passes (2,024 shifts)
-coverage, mutants           99.2% lines, 98.5% branches; mutants 96.7% (29 of 30), control mutants 90%
+                            of the final netlist passes (``make scan-shift``, in CI)
+coverage, mutants           99.2% lines, 98.8% branches; mutants 96.7% (29 of 30), control mutants 90%
                             (18 of 20)
-power (estimate)            120.8 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram
+faults                      16 of 16 planted faults fail the testbench (``make bench``) in their copy
+power (estimate)            120.9 mW at TT on the workload; 104.5 mW of it in the SRAMs, the fakeram
                             views' power tables plus the specification's assumed 1.5 and 2.5 mW a
-                            macro; 16.3 mW outside them; leakage 2.72 mW
+                            macro; 16.4 mW outside them; leakage 2.70 mW
 hand-off views              Liberty at SS, TT and FF (one session each), LEF, SDC of both modes in
                             ``views/``, rebuilt equal; GDS, both netlists and SPEF per corner built by
-                            ``make handoff`` with a manifest; models within 5 ps of the layout in every
-                            port group (``make liberty-check`` on c1)
-full sign-off               SIGNOFF PASS with ``--record`` (c1); release mode from a clean clone: see
+                            ``make handoff`` with a manifest; models within 0.5 ps of the layout in
+                            every port group (``make liberty-check`` on d3's layout)
+full sign-off               SIGNOFF PASS with ``--record`` (d3); release mode from a clean clone: see
                             the README's release table
 =========================== ===========================================================================
 
