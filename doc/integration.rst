@@ -14,7 +14,8 @@ names. The views in ``views/`` are those of run d3, release 1.4's layout, which 
 clean clone (section Releases). Section Targets and results gives d3's figures, as the README does.
 Several sections still give figures of run f9, the release 1.1 layout, or of run c1, release 1.3's
 layout (``signoff run --record`` on commit 3386eaf's layout, ``SIGNOFF PASS`` with 29 groups), where
-a timing run of their own was not repeated on the later layouts, and they say so. The outline, supply shapes and scan chain structure do not depend on closing the layout further.
+a timing run of their own was not repeated on the later layouts, and they say so. The outline, supply
+shapes and scan chain structure do not depend on closing the layout further.
 
 Outline and orientation
 -----------------------
