@@ -529,7 +529,8 @@ equivalence                 the outputs (scan outputs aside) and macro input pin
                             1,351 of its 47,216 compare points tried only at random (see What sign-off
                             did not judge)
 scan                        16 chains (15 on clk, 1 on pclk) with the 80 spare flops; shift simulation
-                            of the final netlist passes (``make scan-shift``, in CI)
+                            of the final netlist passes (2,040 shifts, ``make scan-shift`` in the
+                            clean-clone CI run of eff273c, which rebuilt d3's final DEF byte for byte)
 coverage, mutants           99.2% lines, 98.8% branches; mutants 96.7% (29 of 30), control mutants 90%
                             (18 of 20)
 faults                      16 of 16 planted faults fail the testbench (``make bench``) in their copy
