@@ -108,7 +108,9 @@ repair at 709 ps ended short of its 8 ps margin on the gather-to-lane paths.
 
 The clean-clone CI run of b55c9ac (``.ci/run`` with an empty HOME) passed in 39 minutes beside the first
 sign-off run and rebuilt d3's final DEF byte for byte (MD5 e6cb0a34...). Its equivalence checks ended
-EQUIVALENT on both netlists (20 and 21 s).
+EQUIVALENT on both netlists (20 and 21 s). The clean-clone CI run of eff273c, with nothing beside it,
+passed in 42 minutes, rebuilt the same final DEF, ended EQUIVALENT on both netlists (25 and 26 s), and
+its scan shift simulation passed 16 chains with 2,040 shifts.
 
 Not run: ``make signoff`` in release mode from a clean clone, and DRC on other seeds.
 
