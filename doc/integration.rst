@@ -10,8 +10,9 @@ ports is specified in Groundsel interface, and the design in Groundsel projector
 
 Figures that depend on the layout (clock insertion, slack, power and drop) come from the run that each
 names. The views in ``views/`` are those of run d3, release 1.4's layout, which passed a whole
-``signoff run --record`` (``SIGNOFF PASS`` on commit 2fbb183) but not yet the release-mode run from a
-clean clone (section Releases). Section Targets and results gives d3's figures, as the README does.
+``signoff run --record`` (``SIGNOFF PASS`` on commit 2fbb183) and was signed off in release mode from
+a clean clone of commit 64fbb2a in run r7 (section Releases). Section Targets and results gives d3's
+figures, as the README does.
 Several sections still give figures of run f9, the release 1.1 layout, or of run c1, release 1.3's
 layout (``signoff run --record`` on commit 3386eaf's layout, ``SIGNOFF PASS`` with 29 groups), where
 a timing run of their own was not repeated on the later layouts, and they say so. The outline, supply
@@ -489,8 +490,9 @@ Targets and results
 
 The table gives the measured side of every target in full for release 1.4, run d3's layout, from d3's
 whole ``signoff run --record`` on commit 2fbb183 (``SIGNOFF PASS``, the layout of the flow and RTL of
-commit ac7813b) unless a row names another run (runs, d3 revision 3 mends). It is not yet a release-mode
-run from a clean clone. The records of runs f9 (release 1.1), b1 and e1 (release 1.2) and c1 (release
+commit ac7813b) unless a row names another run (runs, d3 revision 3 mends). The release-mode run r7
+from a clean clone of commit 64fbb2a rebuilt the same layout and read every figure again (runs, r7
+release 1.4). The records of runs f9 (release 1.1), b1 and e1 (release 1.2) and c1 (release
 1.3, rebuilt and signed off in release mode by run r6) give the earlier figures. Power and static IR
 drop rest on the SRAMs' assumed power and are estimates.
 
@@ -541,8 +543,8 @@ hand-off views              Liberty at SS, TT and FF (one session each), LEF, SD
                             ``views/``, rebuilt equal; GDS, both netlists and SPEF per corner built by
                             ``make handoff`` with a manifest; models within 0.5 ps of the layout in
                             every port group (``make liberty-check`` on d3's layout)
-full sign-off               SIGNOFF PASS with ``--record`` (d3); release mode from a clean clone: see
-                            the README's release table
+full sign-off               SIGNOFF PASS with ``--record`` (d3); SIGNOFF PASS in release mode from a
+                            clean clone of 64fbb2a, own checks and hand-off passed (r7)
 =========================== ===========================================================================
 
 Releases
@@ -595,9 +597,9 @@ What changes for the top in release 1.3:
 Release 1.4 is revision 3 with its defects mended (Groundsel design review, section Revision 3 mends)
 on a new layout (run d3), closed at 709 ps for the 1.41 GHz grade and judged under
 ``signoff/groundsel.toml``. Its whole ``signoff run --record`` on commit 2fbb183 gave ``SIGNOFF PASS``
-with 30 checks passed (runs, d3 revision 3 mends), and the release-mode run from a clean clone has not
-run yet, so release 1.4 is not signed off. ID still reads 0x4753_0003. What
-changes for the top:
+with 30 checks passed (runs, d3 revision 3 mends). Release 1.4 is commit 64fbb2a, signed off in
+release mode from a clean clone in run r7 (runs, r7 release 1.4), which rebuilt d3's layout byte for
+byte and wrote the hand-off. ID still reads 0x4753_0003. What changes for the top:
 
 - ``apb_pready`` is low while the APB domain is in reset, from the assertion of ``presetn`` until the
   second ``pclk`` edge after its release (the third if its synchronizer resolves late), and an access
@@ -648,8 +650,8 @@ took 28.7 minutes on a clean clone of b295e4e with an empty HOME, beside a parti
 its final DEF was run k30's byte for byte; on a clean clone of 681a3f8 it took 31.3 minutes beside a
 partial sign-off run and a layout run, and its ECO-stage DEF was run k48's byte for byte. ``make signoff`` rebuilds the layout to
 GDS, builds the views, runs the whole sign-off in release mode under the configuration of each
-signed grade (``SIGNED_GRADES``, the 1.41 GHz grade alone; two hours in run r6, and 145 minutes in
-run d3's whole ``--record`` run at ``-j 6``), then
+signed grade (``SIGNED_GRADES``, the 1.41 GHz grade alone; two hours in run r6, 133 minutes of the
+140 in run r7 at ``-j 6``), then
 the own checks and the hand-off of that layout. It is not part of CI. The flow closes to the period
 of ``FLOW_CONFIG`` (the 1.41 GHz grade's, 709 ps).
 

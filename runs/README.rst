@@ -5,7 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 functional mode, with 5% derates and the 21 ps setup uncertainty, placement parasitics and ideal
 clocks unless the row says otherwise. Hold is the same session's, at SS. Overflow and DRC come with
 routing; DRC is the router's count, then the sign-off deck's markers. f1 figures are the sign-off
-command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's, c1's, r5's, r6's and d3's; f2's timing is the ECO stage's own, f4's the routed stage's on
+command's, as are f3's, f5's, f6's, f7's, r1's, f8's, r2's, f9's, r3's, b1's, e1's, r4's, g0's to m2's, c1's, r5's, r6's, d3's and r7's; f2's timing is the ECO stage's own, f4's the routed stage's on
 extracted parasitics. Area is the die's.
 
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
@@ -45,6 +45,7 @@ k20   e9368c4# ECO stage, 709ps +22.3      0           +15.0 SS  0        0 / - 
 k30   e82b793  Vt stage         +0.3       0           +5.6 FF   0        0 / -  50,870         99,342
 k48   681a3f8  Vt stage         +2.7       0           +4.1 FF   0        0 / -  50,870         98,861
 d3    2fbb183  sign-off PASS    +8.3       0           +2.1 FF   0        0 / 0 50,870         96,366
+r7    64fbb2a  release PASS     +8.3       0           +2.1 FF   0        0 / 0 50,870         96,366
 ===== ======== ================ ========== =========== ========= ======== ===== ============== =======
 
 \* the RTL of that commit with ``Lanes = 4`` and a 72-bit lane payload, the change that 406e299 made.
@@ -157,6 +158,11 @@ Release 1.2 keeps release 1.1's RTL in the checkout. Revision 2 changes a copy o
   check, which then ran ``make bench`` in each planted copy instead of the sign-off bench, and
   ``signoff run --record`` on 2fbb183 gave SIGNOFF PASS (30 passed); its figures replace c1's in
   ``signoff.csv``: ``d3-revision-3-mends.rst``, verdict lines in ``d3-signoff.txt``
+- r7, release 1.4: ``make signoff`` from a clean clone of 64fbb2a with no build folder and an empty
+  HOME rebuilt d3's layout byte for byte and passed in release mode, SIGNOFF PASS with 31 passed (the
+  record within 2% of d3's row, 22 of 22 figures equal) and three not applicable, in 140 minutes with
+  22.3 GB of memory at the peak; every own check and the hand-off passed: ``r7-release-1.4.rst``,
+  verdict lines in ``r7-signoff.txt``
 - k1 to k48, closing at 666 ps within the placed-cell bar: the output stage, the port branches, margins,
   synthesis and tree settings, hold margins by class of end against sign-off's readings, and where the
   cells go; the fault patches at both periods: ``k1-closing-666.rst``

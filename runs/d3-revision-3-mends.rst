@@ -112,7 +112,8 @@ EQUIVALENT on both netlists (20 and 21 s). The clean-clone CI run of eff273c, wi
 passed in 42 minutes, rebuilt the same final DEF, ended EQUIVALENT on both netlists (25 and 26 s), and
 its scan shift simulation passed 16 chains with 2,040 shifts.
 
-Not run: ``make signoff`` in release mode from a clean clone, and DRC on other seeds.
+Not run in d3: ``make signoff`` in release mode from a clean clone (run r7 did it on 64fbb2a and
+rebuilt this layout, ``r7-release-1.4.rst``), and DRC on other seeds.
 
 Faults
 ------

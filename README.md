@@ -22,9 +22,11 @@ the DROPPED fix of release 1.3 and the mends of release 1.4 (section Release 1.4
 again from synthesis with release 1.2's LEF and closed at 709 ps. Figures come from the reports of
 run d3, the whole `signoff run signoff/groundsel.toml --record` at commit 2fbb183 (SIGNOFF PASS, its
 figures in `runs/signoff.csv`), whose layout is that of the flow and RTL of ac7813b
-(`runs/d3-revision-3-mends.rst`), or from the run named. Power and IR drop rest on the
+(`runs/d3-revision-3-mends.rst`), or from the run named. Run r7, `make signoff` in release mode from a
+clean clone of 64fbb2a, rebuilt the same layout and read every one of these figures again
+(`runs/r7-release-1.4.rst`). Power and IR drop rest on the
 SRAMs' assumed power and are estimates. Groundsel integration, section Targets and results, gives
-release 1.3's figures in full.
+release 1.4's figures in full.
 
 | target | specification | measured (d3) | status |
 |---|---|---|---|
@@ -50,7 +52,7 @@ release 1.3's figures in full.
 | power (estimate) | reported | 120.9 mW at TT, 16.4 outside the SRAMs | reported |
 | goals of release 1.2 | power, outside the macros, leakage, area, placed cells | 120.9 mW, 16.4 mW, 2.70 mW, area met, 96,366 (bars 126.7, 22.2, 2.83, 14,380.6, 98,700) | met |
 | hand-off views | GDS, LEF, netlist, timing models at SS, TT and FF | built, models within 0.5 ps of the layout | met |
-| full sign-off | SIGNOFF PASS in release mode | SIGNOFF PASS of the whole `--record` run (d3, 2fbb183: 30 passed, faults 16 of 16); `make signoff` in release mode from a clean clone not yet run | open |
+| full sign-off | SIGNOFF PASS in release mode | SIGNOFF PASS in release mode from a clean clone (r7, 64fbb2a: 31 passed, faults 16 of 16, record equal to d3's), own checks and hand-off pass | met |
 
 ## Release 1.4
 
@@ -79,8 +81,11 @@ Run d3 is the layout of these mends at 709 ps: 96,366 placed cells, setup +8.3 p
 --record -j 6` on it at 2fbb183 gave SIGNOFF PASS, 30 passed with frozen, antenna, levels and record
 not applicable, in 145 minutes, and wrote the record (`runs/signoff.csv`). Each fault entry of the
 faults check now runs the testbench (`make bench`) in its planted copy; with the sign-off bench in
-each copy, two earlier whole runs had run out of memory there. Release mode (`make signoff` from a
-clean clone) has not run yet, so release 1.4 is not signed off.
+each copy, two earlier whole runs had run out of memory there. Release mode followed in run r7:
+`make signoff` from a clean clone of 64fbb2a with no build folder and an empty HOME rebuilt d3's final
+DEF byte for byte, gave SIGNOFF PASS with 31 passed (frozen, antenna and levels not applicable; the
+record equal to d3's), passed every own check and wrote the hand-off, in 140 minutes
+(`runs/r7-release-1.4.rst`). **Release 1.4 is signed off.**
 
 The flow now closes to 709 ps (`FLOW_CONFIG` is `groundsel`), and `make signoff` signs off the
 1.41 GHz grade alone. The 1.5 GHz grade is **not signed off**: the layouts closed at 666 ps stayed over
@@ -99,20 +104,15 @@ Tags are not part of what lands, so the commits are the names. Each release stil
 | 1.1 | c054cef | power, area and cells taken back from 1.0, every release 1.1 goal met (runs f8 and f9). Signed off in release mode from a clean clone in run r3 (`runs/r3-release-1.1.rst`) |
 | 1.2 | 657250d | base with 80 spare-cell groups (run b1) and revision 2, STATUS.SATURATED and ID 0x4753_0002, as a metal-only ECO on it (run e1); the hand-off is revision 2's layout. Signed off in release mode from a clean clone in run r4, both layouts (`runs/r4-release-1.2.rst`). The ECO's scripts and targets are only at this commit |
 | 1.3 | f291aa2 | revision 3: revision 2's saturation flag in the RTL, ID 0x4753_0003, the DROPPED fix, a layout built again with release 1.2's LEF and the margins back (run c1, `runs/c1-revision-3.rst`). Signed off in release mode from a clean clone in run r6 (`runs/r6-release-1.3.rst`); r5, on 9e8772d with the same design, was stopped by lack of memory in the faults check (`runs/r5-release-1.3.rst`) |
-
-Release 1.4 (the head of main, layout of run d3) has passed a whole sign-off run with its record, but
-not yet `make signoff` in release mode from a clean clone, so release 1.3 stays the signed-off release.
+| 1.4 | 64fbb2a | revision 3 with its defects mended (commands during traffic, short-pair dispatch, resets at the command, port and APB sides), on a new layout closed at 709 ps with release 1.2's LEF (run d3, `runs/d3-revision-3-mends.rst`). Signed off in release mode from a clean clone in run r7 (`runs/r7-release-1.4.rst`). The 1.5 GHz grade is not signed off |
 
 ## What is open
 
-- Release 1.4 is not signed off in release mode: run d3's whole `signoff run --record` passed
-  (section Release 1.4), and `make signoff` from a clean clone, with the hand-off built from it, is
-  next (about three hours: the flow, 145 minutes of sign-off at `-j 6`, the own checks).
 - The 1.5 GHz grade (666 ps) is not signed off: the placed-cell bar at 666 ps (`signoff/pending`,
   section Release 1.4 above). The aims at 666 ps (+10 ps of setup, +2.8 ps of hold) were not met either
   (+4.3 and +1.7 ps in sign-off's slack check on run k48).
 - The hold aim of +2.8 ps at FF is missed by 0.7 ps (+2.1 ps at an arbiter register, d3); it yields to
-  the goals. Setup is +8.3 ps against the aim of +12.
+  the goals. Setup is +8.3 ps against the aim of +12. Run r7 read the same figures.
 - Three mutants survive (1, 92 and 103 in d3's draw), which no port can show (Groundsel top-level
   testbench, section Mutants).
 - The late-CORE_RESET fault is caught by one trial of `reset_min` only (Groundsel top-level testbench,
@@ -136,7 +136,8 @@ reset copy, builds the layout through GDS at the period of `FLOW_CONFIG` (709 ps
 under both configurations, and runs the project's own checks and the equivalence of both netlists with
 the RTL. On a clean clone of b55c9ac with an empty HOME it passed in 39 minutes beside a whole sign-off
 run, and rebuilt run d3's final DEF byte for byte. `make signoff` rebuilds to GDS, runs the sign-off of
-the 1.41 GHz grade in release mode, the project's own checks and the hand-off. It runs outside CI.
+the 1.41 GHz grade in release mode, the project's own checks and the hand-off (140 minutes on 8
+threads in run r7). It runs outside CI.
 Groundsel integration, section Building and testing, lists every target.
 
     make synth floorplan place report clock route recover eco vt finish
