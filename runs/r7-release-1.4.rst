@@ -129,6 +129,11 @@ The own checks ran after the sign-off and all passed:
 The LEF's digest equals that of release 1.3's hand-off (run r6): release 1.4 keeps release 1.2's
 abstract.
 
+After r7, the clean-clone CI run of 46b74d7 (``.ci/run`` with an empty HOME, the commit that adds this
+record to 64fbb2a's tree, documents only) passed in 42 minutes with nothing beside it. It rebuilt the
+same final DEF, both equivalence checks ended EQUIVALENT, and scan shift passed 16 chains with 2,040
+shifts.
+
 What r7 did not do
 ------------------
 
